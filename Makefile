@@ -18,13 +18,13 @@ YOSYS := yosys
 export THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES
 
 .PHONY: FORCE help clean ci ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
-	lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-repair \
+	lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair \
 	lane-cts lane-abstract lane-image check-floorplan-top \
-	top-synth top-scan top-floorplan top-pdn top-taps top-place top-repair top-image top-ir
+	top-synth top-scan top-floorplan top-pdn top-taps top-place top-stitch top-repair top-image top-ir
 
 help:
 	@echo "levels: lane (cpr_lane), top (cpr_top)"
-	@echo "stages: synth scan floorplan pdn taps place repair, then image; lane-cts and lane-abstract for the top"
+	@echo "stages: synth scan floorplan pdn taps place stitch repair, then image; lane-cts and lane-abstract for the top"
 	@echo "checks: ci-flow check-floorplan check-floorplan-bad check-floorplan-top ci; top-ir for the drop estimate"
 	@echo "example: make lane-repair THREADS=$(THREADS)"
 
@@ -94,10 +94,17 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash | $(BUILD)/$(1)/taps.odb
 	$$(call run_openroad,$(1),place,flow/place.tcl)
 	@grep -e "^timing" $(BUILD)/$(1)/place.log | sed 's/^/$(1) place: /'
 
-$(BUILD)/$(1)/repair.hash: $(BUILD)/$(1)/place.hash FORCE
-	$$(call stamp,$(BUILD)/$(1)/place.hash flow/setup.tcl flow/repair.tcl constraints/$(1).sdc,$(THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
+$(BUILD)/$(1)/stitch.hash: $(BUILD)/$(1)/place.hash FORCE
+	$$(call stamp,$(BUILD)/$(1)/place.hash flow/setup.tcl flow/stitch.tcl,$(THREADS))
 
-$(BUILD)/$(1)/repair.odb: $(BUILD)/$(1)/repair.hash | $(BUILD)/$(1)/place.odb
+$(BUILD)/$(1)/stitch.odb: $(BUILD)/$(1)/stitch.hash | $(BUILD)/$(1)/place.odb
+	$$(call run_openroad,$(1),stitch,flow/stitch.tcl)
+	@grep -e "^stitch: [0-9]* flops" $(BUILD)/$(1)/stitch.log | sed 's/^/$(1) /'
+
+$(BUILD)/$(1)/repair.hash: $(BUILD)/$(1)/stitch.hash FORCE
+	$$(call stamp,$(BUILD)/$(1)/stitch.hash flow/setup.tcl flow/repair.tcl constraints/$(1).sdc,$(THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
+
+$(BUILD)/$(1)/repair.odb: $(BUILD)/$(1)/repair.hash | $(BUILD)/$(1)/stitch.odb
 	$$(call run_openroad,$(1),repair,flow/repair.tcl)
 	@grep -e "^timing" -e "^Design area" $(BUILD)/$(1)/repair.log | sed 's/^/$(1) repair: /'
 
@@ -116,6 +123,7 @@ $(2)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(2)-pdn: $(BUILD)/$(1)/pdn.odb
 $(2)-taps: $(BUILD)/$(1)/taps.odb
 $(2)-place: $(BUILD)/$(1)/place.odb
+$(2)-stitch: $(BUILD)/$(1)/stitch.odb
 $(2)-repair: $(BUILD)/$(1)/repair.odb
 $(2)-image: $(BUILD)/$(1)/placed.png
 endef
@@ -174,8 +182,8 @@ ci-flow: $(BUILD)/cpr_lane/repair.odb
 	  $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(BUILD)/cpr_lane/check_flow.log | grep -e "^check" 
 
 # Floorplan and scan targets
-# Chains are stitched after this flow, so their item is the one expected to fail.
-EXPECTED_OPEN ?= chains
+# EXPECTED_OPEN lists items that may fail without failing the target.
+EXPECTED_OPEN ?=
 
 # Floorplan check of one level's placed database: level
 define check_floorplan_level

@@ -85,3 +85,8 @@ set_input_delay {*}$outside -max [expr {0.70 * $core_period}] $lane_inputs
 set_input_delay {*}$outside -min 0.0 $lane_inputs
 set_output_delay {*}$outside -max [expr {0.70 * $core_period}] [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Each scan output leaves a lockup latch that opens on the falling edge, for the first flop of
+# a top segment, which samples on the next rising edge. Half the period is left, and the top
+# keeps 25% of the period for its wire and that flop's setup.
+set_output_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports scan_out*]

@@ -68,6 +68,10 @@ if {$mode eq "mbist"} {
   set_case_analysis 0 $bist_mode_pin
 }
 
+# Slew limit (ps)
+# Hold every pin to the cells' own limit, the lanes' pins too, whose timing views carry none.
+set_max_transition 320 [current_design]
+
 # Drivers and loads (fF)
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -140,7 +144,7 @@ set_output_delay {*}$tck_outside -clock_fall -max [expr {0.50 * $tck_period}] [g
 set_output_delay {*}$tck_outside -clock_fall -min 0.0 [get_ports tap_tdo]
 
 # scan (south)
-# Each chain starts and ends on clk_core registers beside the scan ports.
+# Each chain starts on a lane register and ends on a clk_core register of the top.
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_out[*]}]

@@ -166,3 +166,15 @@ gaps, align, bist, tap) or by one of the project's own runs.
        iteration stage. Outputs and their edges are unchanged.
      - every bench run, bit-exact against the model; the old and new units
        compared cycle by cycle; the top's size check
+   * - S7
+     - With the top segment ahead of the lane, the flow must rewire each
+       lane's scan input from the RTL's constant to a lockup latch.
+       Equivalence then finds 32 lane inputs that differ from the RTL, and a
+       chain-end flop has to be added to keep the lane's falling-edge latch
+       off the port.
+     - moderate
+     - Chain c enters lane c/8 straight from ``scan_in[c]``, as the RTL
+       wires it, and continues from the lane's lockup latch into top
+       segment c, whose last flop drives ``scan_out[c]``. Every chain still
+       ends on a rising-edge flop, and no chain-end flop is needed.
+     - equivalence at sign-off; the shift simulation on the final netlist

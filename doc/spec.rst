@@ -634,10 +634,11 @@ the setup of its edge register. A functional output gets an output delay of
 buffers, and the top 266.7 ps for the 12 um strip to the block's port ahead of
 the 40% outside. The synchronized reset fans out to every register of the
 lane, so it gets an input delay of 40% and leaves the lane 533.3 ps for its
-buffer tree. In shift, the lane's ``scan_in`` is launched by a lockup latch in
-the top that opens at the falling edge, so it gets an input delay of 60%. Its
-``scan_out`` comes from the lane's own lockup latch, so it gets an output
-delay of 40%.
+buffer tree. The lane's ``scan_in`` comes from the block's port, and gets the
+70% of any input. Its ``scan_out`` comes from the lane's own lockup latch,
+which opens at the falling edge, for the first flop of a top segment at the
+next rising edge. It therefore gets an output delay of 25%, which leaves the
+lane 195.6 ps after the falling edge and the uncertainty.
 
 Clock crossings
 ---------------
@@ -944,18 +945,21 @@ Scan
 
 Full scan uses 32 chains of SDFH flops, stitched in placement order after
 global placement. Each lane has 8 segments and the top has 32. Chain c runs
-from ``scan_in[c]`` through top segment c, a lockup latch, segment c mod 8 of
-lane c / 8, a lockup latch inside the lane, and one rising-edge top flop beside
-the scan ports, to ``scan_out[c]``. The end flop keeps the falling-edge latch
-off the port, whose budget is 50% of the shift period. A lockup latch also
-stands wherever a top segment changes between ``clk_core`` and ``clk_apb``.
+from ``scan_in[c]`` through segment c mod 8 of lane c / 8, the lane's lockup
+latch at its ``scan_out``, and top segment c, whose last flop drives
+``scan_out[c]``. The lane's scan inputs are wired to the block's ports in the
+RTL, so the stitched netlist keeps every lane input as the RTL has it. Every
+chain ends on a rising-edge flop, so no latch drives a port, whose budget is
+50% of the shift period. A lockup latch also stands wherever a top segment
+changes between ``clk_core`` and ``clk_apb``. The top's APB flops come first
+in the order, so every top segment ends on a ``clk_core`` flop.
 
-Every chain holds one top segment, one lane segment and the end flop, so its
-length is F_top / 32 + F_lane / 8 + 1, with F_top and F_lane the scan flops of
-the top and of one lane. The chains balance within 3% of their mean when the
-top's segments are equal and the lane's are equal. The TAP's flops (clocked by
-TCK, which is held quiet in shift) and the reset synchronizers stay out of the
-chains, because they hold the test mode and the reset bypass.
+Every chain holds one lane segment and one top segment, so its length is
+F_lane / 8 + F_top / 32, with F_lane and F_top the scan flops of one lane and
+of the top. The chains balance within 3% of their mean when the top's segments
+are equal and the lane's are equal. The TAP's flops (clocked by TCK, which is
+held quiet in shift) and the reset synchronizers stay out of the chains,
+because they hold the test mode and the reset bypass.
 
 Memory BIST
 -----------

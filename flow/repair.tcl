@@ -1,7 +1,7 @@
 # Timing repair after placement
 
 source flow/setup.tcl
-read_db $out/place.odb
+read_db $out/stitch.odb
 read_constraints
 set_wire_parasitics
 bar_cells [concat $barred_cells $slvt_cells]
@@ -30,13 +30,16 @@ foreach port [get_ports -filter "direction == input"] {
 }
 
 # Electrical repair
-# Case analysis hides the scan enable, whose 2,000 loads would stay on one buffer, so it is
-# released for repair_design and set again after it.
-set scan_value [expr {$::env(FLOW_MODE) eq "shift" ? 1 : 0}]
-unset_case_analysis [get_ports scan_en]
+# Case analysis hides the scan enable and the registered test and BIST controls, whose
+# thousands of loads would stay on one driver. They are released for repair_design, and the
+# constraints are read again after it.
+foreach object [concat [get_ports -quiet {scan_en test_mode bist_mode}] \
+    [get_pins -quiet {test_mode_reg/QN bist_mode_reg/QN bist_mode_q_reg/QN}]] {
+  unset_case_analysis $object
+}
 estimate_parasitics -placement
 repair_design
-set_case_analysis $scan_value [get_ports scan_en]
+read_constraints
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 

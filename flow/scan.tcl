@@ -7,9 +7,11 @@ read_verilog $out/synth.v
 link_design $level
 set block [ord::get_db_block]
 
-# Synchronizer flops stay plain, so no chain starts or ends on a synchronizer stage.
-# Asynchronous-reset flops (TAP, reset synchronizers) have no scan twin and are left as they are.
-set kept_pattern {sync_meta_reg|sync_out_reg}
+# Synchronizer flops stay plain, so no chain starts or ends on a synchronizer stage. The TAP
+# stays out of the chains, because it holds the test mode, and TCK is no shift clock. Its
+# shift registers are tested through TDI and TDO. Asynchronous-reset flops (TAP controller and
+# instruction register, reset synchronizers) have no scan twin and are left as they are.
+set kept_pattern {sync_meta_reg|sync_out_reg|^u_tap\.}
 
 # find the scan enable port
 set enable_net [[$block findBTerm scan_en] getNet]
@@ -61,6 +63,6 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SI] connect $output_net
   incr swapped
 }
-puts "scan: $swapped flops replaced by SDFH, $kept synchronizer flops kept"
+puts "scan: $swapped flops replaced by SDFH, $kept synchronizer and TAP flops kept"
 
 write_db $out/scan.odb

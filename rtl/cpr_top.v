@@ -28,9 +28,7 @@ module cpr_top (
   input          tap_tdi,
   output         tap_tdo,
   input          scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  [31:0]  scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output [31:0]  scan_out
 );
 
@@ -327,7 +325,7 @@ module cpr_top (
     .sym_out_valid (sym_out_valid[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (8'd0),
+    .scan_in       (scan_in[7:0]),
     .scan_out      (lane_scan_out[7:0]),
     .bist_mode     (bist_mode),
     .bist_ce       (bist_ce),
@@ -353,7 +351,7 @@ module cpr_top (
     .sym_out_valid (sym_out_valid[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (8'd0),
+    .scan_in       (scan_in[15:8]),
     .scan_out      (lane_scan_out[15:8]),
     .bist_mode     (bist_mode),
     .bist_ce       (bist_ce),
@@ -379,7 +377,7 @@ module cpr_top (
     .sym_out_valid (sym_out_valid[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (8'd0),
+    .scan_in       (scan_in[23:16]),
     .scan_out      (lane_scan_out[23:16]),
     .bist_mode     (bist_mode),
     .bist_ce       (bist_ce),
@@ -405,7 +403,7 @@ module cpr_top (
     .sym_out_valid (sym_out_valid[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (8'd0),
+    .scan_in       (scan_in[31:24]),
     .scan_out      (lane_scan_out[31:24]),
     .bist_mode     (bist_mode),
     .bist_ce       (bist_ce),
@@ -418,7 +416,8 @@ module cpr_top (
     .bist_fail     (bist_fail[11])
   );
 
-  // The flow stitches the scan chains after placement.
+  // Chain c enters lane c/8 at its scan input c mod 8. The flow stitches the rest of each
+  // chain after placement, from the lane's scan output through top segment c to scan_out[c].
   assign scan_out = 32'd0;
 
 endmodule

@@ -289,20 +289,37 @@ verdict routing_layers [expr {[llength $layer_problems] == 0}] \
 
 # Scan chains
 # Each chain is traced from scan_in[c] through the SI (or lockup latch D) pins to scan_out[c].
-proc next_element {net} {
+# At the top it passes through a lane from scan_in[s] to scan_out[s].
+proc next_element {net {depth 0}} {
+  set buffers {}
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
     set pin [[$term getMTerm] getName]
-    set master [[[$term getInst] getMaster] getName]
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
     if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
-      return [$term getInst]
+      return $inst
     }
-    if {$pin eq "A" && [string match BUF* $master]} {
-      return [$term getInst]
+    if {[regexp {^scan_in\[([0-9]+)\]$} $pin -> segment] && [[$inst getMaster] isBlock]} {
+      return [list $inst $segment]
+    }
+    if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+      lappend buffers $inst
+    }
+  }
+
+  # look through buffers, which may also lie on functional nets
+  if {$depth < 6} {
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getBTerms]] || [next_element $output [expr {$depth + 1}]] ne "")} {
+        return $buffer
+      }
     }
   }
   return ""
 }
+
 set scan_flops 0
 set stitched 0
 foreach inst [$block getInsts] {
@@ -340,6 +357,11 @@ if {$stitched == 0} {
       if {$inst eq "" || [incr steps] > 100000} {
         lappend chain_problems "chain $chain breaks after $length flops"
         break
+      }
+      if {[llength $inst] == 2} {
+        lassign $inst lane segment
+        set net [[$lane findITerm "scan_out\[$segment\]"] getNet]
+        continue
       }
       if {[string match SDFH* [[$inst getMaster] getName]]} {
         incr length

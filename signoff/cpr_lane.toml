@@ -6,8 +6,11 @@ synth = "build/cpr_lane/synth.v"
 odb = "build/cpr_lane/final.odb"
 gds = "build/cpr_lane/final.gds"
 
-# Lane port budgets. Every lane input and output is registered at the lane's
-# edge, so 70% of each period is left to the top's side of the path.
+# Lane port budgets
+# Every lane input and output is registered at the lane's edge, so 70% of each
+# period is left to the top's side of the path. The scan outputs are the exception:
+# each leaves a lockup latch that opens on the falling edge, for the first flop of a
+# top segment on the next rising edge, so the top keeps 25% there.
 [[timing.port]]
 name = "clk_core"
 driver = "BUFx4_ASAP7_75t_R"
@@ -16,6 +19,18 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 input_pct = [0, 70]
+output_pct = [0, 25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "sym_out_*"
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "bist_fail"
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -49,3 +64,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in placement order after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each scan chain's data for half a cycle where it leaves a segment, so that a later clock edge downstream cannot catch it twice"

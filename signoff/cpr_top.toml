@@ -39,6 +39,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in placement order after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each scan chain's data for half a cycle where it leaves a segment, so that a later clock edge downstream cannot catch it twice"
+
+
 # hardened lane, placed four times
 [[macro]]
 name = "cpr_lane"

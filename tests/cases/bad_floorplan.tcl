@@ -30,4 +30,14 @@ place_pin -pin_name {sym_out_data[1]} -layer M7 -location {100 0} -pin_size {0.0
   -force_to_die_boundary
 puts "bad_floorplan: sym_out_data\[0\] on the west edge, sym_out_data\[1\] on M7"
 
+# cut scan chain 3 at its first flop
+set net [[$block findBTerm {scan_in[3]}] getNet]
+foreach term [$net getITerms] {
+  if {[$term isInputSignal]} {
+    $term disconnect
+    puts "bad_floorplan: scan_in\[3\] cut from [[$term getInst] getName]"
+    break
+  }
+}
+
 write_db $::env(BAD_DB)

@@ -1,0 +1,447 @@
+==========================
+Luanda-CPR production test
+==========================
+
+Luanda-CPR is tested through full scan, a memory BIST and an IEEE Std 1149.1
+test access port (TAP). Scan covers the standard-cell logic of the block and
+its four lanes with 32 chains of scan flops. The BIST runs March C- at speed
+on the 12 SRAMs, which are not in the chains. The TAP sets the block into
+scan mode, starts the BIST and returns its result. Every test port is on the
+south edge. The functional ports and registers are described in the
+Luanda-CPR interface document, and the design in the Luanda-CPR
+specification.
+
+
+Test ports
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Use in test
+   * - ``clk_core``
+     - in
+     - 1
+     - Shift clock at 5 ns, and the functional clock in capture and BIST
+   * - ``clk_apb``
+     - in
+     - 1
+     - Shift clock at 5 ns from the same source as ``clk_core``, and the
+       functional clock in capture
+   * - ``rst_core_n``, ``rst_apb_n``
+     - in
+     - 1 each
+     - In test mode, the synchronous reset of their domain, without the
+       synchronizer
+   * - ``tck``
+     - in
+     - 1
+     - TAP clock at 50 MHz, stopped in shift and capture
+   * - ``trst_n``
+     - in
+     - 1
+     - Asynchronous TAP reset, active low
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - 1 each
+     - Sampled on the rising edge of ``tck``
+   * - ``tap_tdo``
+     - out
+     - 1
+     - Changes on the falling edge of ``tck``
+   * - ``scan_en``
+     - in
+     - 1
+     - Selects the scan input of every scan flop
+   * - ``scan_in``
+     - in
+     - 32
+     - Bit c feeds chain c
+   * - ``scan_out``
+     - out
+     - 32
+     - Bit c is driven by the last flop of top segment c
+
+The port budgets are given in the Luanda-CPR interface document. The scan
+ports are timed in shift only, against ``clk_core``.
+
+
+Test modes
+==========
+
+Two signals select the scan modes. ``test_mode`` is a register in the TAP,
+set by the SCAN_MODE instruction, and ``scan_en`` is a port. The BIST runs
+in a mode of its own, which the BIST controller holds from an accepted start
+until done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Entered by
+   * - shift
+     - 1
+     - 1
+     - ``clk_core`` and ``clk_apb`` at 5 ns from one source, ``tck`` stopped
+     - SCAN_MODE, then ``scan_en`` = 1
+   * - capture
+     - 1
+     - 0
+     - ``clk_core`` and ``clk_apb`` pulsed at their functional periods,
+       ``tck`` stopped
+     - SCAN_MODE, with ``scan_en`` = 0
+   * - mbist
+     - 0
+     - 0
+     - ``clk_core`` at speed, ``tck`` running
+     - BIST_START, until done
+   * - func
+     - 0
+     - 0
+     - functional
+     - ``trst_n``, Test-Logic-Reset, or an instruction other than SCAN_MODE
+       and BIST_START
+
+``test_mode`` opens every clock gate, root and local, through its test
+enable. It also makes each reset synchronizer pass its reset port straight
+through, so that ``rst_core_n`` and ``rst_apb_n`` act on the registers
+without the synchronizer's delay and can be driven by a pattern like any
+data input. Nothing
+in the core synchronizes ``test_mode``, so it must stay static through a
+test.
+
+To enter scan mode:
+
+1. Reset the TAP by pulsing ``trst_n`` low for at least one ``tck`` cycle,
+   or by holding ``tap_tms`` at 1 for five ``tck`` cycles. After ``trst_n``
+   rises, hold ``tap_tms`` at 1 for the first two ``tck`` cycles.
+2. Load SCAN_MODE. ``test_mode`` rises at the rising ``tck`` edge that leaves
+   Update-IR.
+3. Move the TAP to Run-Test/Idle and stop ``tck`` there. ``test_mode`` stays
+   set until the TAP passes through Update-IR or Test-Logic-Reset, or
+   ``trst_n`` falls.
+4. Switch ``clk_core`` and ``clk_apb`` to the shift clock, and set
+   ``scan_en`` to 1.
+
+To leave, load another instruction or pulse ``trst_n``. The state of the
+block after shift or capture is not defined, so you must then reset the core
+and APB domains before functional use.
+
+
+Scan chains
+===========
+
+Chain structure
+---------------
+
+The flow stitches the chains in placement order after global placement. The
+top has 32 segments and each lane has 8. Chain c runs from ``scan_in[c]``
+through segment s = c mod 8 of lane k = c / 8 and then through top segment c
+to ``scan_out[c]``, so chains 0 to 7 pass through ``u_lane0`` and chains 24
+to 31 through ``u_lane3``. The RTL wires each lane's scan inputs to the
+block's ports, and the stitch keeps that wiring. The elements of chain c, in
+shift order, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Cell
+     - Clock
+   * - Scan flops of segment s of lane k
+     - SDFH
+     - ``clk_core`` behind the lane's root gate
+   * - Lockup latch at the end of the lane segment, ahead of the lane's
+       ``scan_out[s]``
+     - DLLx1
+     - ``clk_core`` behind the lane's root gate
+   * - Scan flops of top segment c
+     - SDFH
+     - ``clk_apb`` or ``clk_core``
+   * - Lockup latch where the segment changes from ``clk_apb`` to
+       ``clk_core``, in at most one segment
+     - DLLx1
+     - clock of the flop ahead of it
+
+Each level orders its scan flops along a serpentine path of 5 um bands
+(columns in the lane, rows in the top) and cuts the path into runs of equal
+length, so the segments of one level differ by at most one flop. The top
+orders its ``clk_apb`` flops ahead of its ``clk_core`` flops, and for this
+reason at most one top segment changes domain and every top segment ends on
+a ``clk_core`` flop. The four lanes are one
+hardened design, so lane segment s has the same flops in every lane.
+
+Every flop on ``clk_core`` and ``clk_apb`` is a scan flop, except these:
+
+* the reset synchronizers, which have an asynchronous reset, for which ASAP7
+  has no scan flop
+* the first stage of every two-flop synchronizer, whose output must feed
+  only the second stage
+
+The TAP's flops are clocked by ``tck``, which is stopped in shift, and stay
+out of the chains because they hold ``test_mode``.
+
+Lockup latches
+--------------
+
+A lockup latch (DLLx1) is transparent while its clock is low. It is clocked
+by the flop ahead of it and placed beside that flop. It holds the flop's
+output through the high phase and passes it on in the low phase, so the next
+flop, on another clock branch or in the other domain, captures the value
+from the cycle before even when its clock arrives up to half a period late.
+Lockup latches stand wherever a chain crosses a partition port and wherever
+a top segment changes domain. A latch is not a shift stage and does not
+invert.
+
+A latch changes its output after the falling edge, 2.5 ns into the 5 ns
+shift cycle, which would use up the whole 2.5 ns that the ``scan_out`` budget
+leaves inside the block. No latch drives a port for this reason. Each lane
+segment ends on a latch that feeds the first flop of a top segment, and every
+chain ends on the last flop of its top segment, so ``scan_out[c]`` changes
+after the rising edge of ``clk_core`` like any other register output.
+
+Polarity
+--------
+
+The ASAP7 scan flops (SDFH) have only an inverted output (QN), and each
+drives the next element of its chain from QN. A bit is therefore inverted at
+every scan flop that it passes. The lockup latches do not invert. The value that leaves ``scan_out[c]`` is the value that entered
+``scan_in[c]``, inverted once for each scan flop in the chain, so a chain
+with an odd number of scan flops inverts. A flop's state is the complement
+of what it drives on QN, and synthesis can store a register bit in either
+polarity. Take the mapping between a flop's state and its register bit from
+the stitched netlist, not from the RTL.
+
+Chain description
+-----------------
+
+The stitch step (``flow/stitch.tcl``) writes the chains of each level to
+``build/cpr_lane/scan_chains.tsv`` and ``build/cpr_top/scan_chains.tsv``.
+The first line is ``# generated by flow/stitch.tcl``. The second is a header
+line, and every further line describes one element. Fields are separated by
+tabs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``chain``
+     - Segment number, 0 to 7 in the lane (from ``scan_in[s]`` to
+       ``scan_out[s]``) and 0 to 31 in the top
+   * - ``position``
+     - Order of the element from the ``scan_in`` port, counted from 0
+   * - ``kind``
+     - ``flop``, ``lockup`` or ``lane``, as below
+   * - ``instance``
+     - Instance name
+   * - ``cell``
+     - Library cell, or the lane segment number for a ``lane`` row
+   * - ``clock``
+     - ``clk_core`` or ``clk_apb``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Element
+     - Shift stages
+   * - ``flop``
+     - Scan flop (SDFH), with data entering at SI and leaving at QN, so it
+       inverts
+     - 1
+   * - ``lockup``
+     - Lockup latch (DLLx1), transparent while its clock is low, not
+       inverting
+     - 0
+   * - ``lane``
+     - Top only, in the first row of each chain. The chain runs from
+       ``scan_in[s]`` to ``scan_out[s]`` of the lane named in ``instance``,
+       with s in the ``cell`` column.
+     - the flops of lane segment s
+
+Shift length
+------------
+
+Chain c has a shift length of
+
+::
+
+   L_c = F_lane(s) + F_top(c)
+
+where F_lane(s) is the number of ``flop`` rows of chain s in the lane's file,
+and F_top(c) the number of ``flop`` rows of chain c in the top's file. A bit
+applied at ``scan_in[c]`` before the first
+rising edge leaves ``scan_out[c]`` after edge L_c. The specification's
+balance target applies to L_c, and the lengths are read from the two files
+after each stitch.
+
+Shift and capture
+-----------------
+
+1. Enter scan mode as described above, with ``scan_en`` at 1.
+2. Shift with ``clk_core`` and ``clk_apb`` at 5 ns, rising together. Apply
+   each bit on ``scan_in[c]`` ahead of a rising edge and strobe
+   ``scan_out[c]`` before the next one. Shift for the longest L_c and pad
+   the shorter chains at their start.
+3. Set ``scan_en`` to 0 and apply the capture pulses at the functional
+   rates (1.125 GHz for ``clk_core``, 100 MHz for ``clk_apb``). Pulse one
+   clock per capture, or mask the flops that receive a crossing between the
+   two, because in capture the paths between ``clk_core`` and ``clk_apb``
+   are timed only as asynchronous crossings, with no hold check.
+4. Set ``scan_en`` to 1 and shift the response out while the next pattern
+   shifts in.
+
+While ``scan_en`` is 1 the scan flops ignore their synchronous resets, so
+the values of ``rst_core_n`` and ``rst_apb_n`` during shift do not disturb
+the chains.
+
+
+Test access port
+================
+
+The TAP follows IEEE Std 1149.1 with a 4-bit instruction register. It has no
+boundary-scan register. ``tap_tms`` and ``tap_tdi`` are sampled on the rising
+edge of ``tck``, and ``tap_tdo`` changes on the falling edge. Every register
+shifts least significant bit first, so the first bit of an instruction on
+``tap_tdi`` is IR[0]. ``tap_tdo`` carries data only in Shift-IR and
+Shift-DR, and its value elsewhere must not be checked. Capture-IR loads
+0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - IR[3:0]
+     - Data register
+     - Length
+     - Action
+   * - IDCODE
+     - 0001
+     - identification
+     - 32
+     - Selected after Test-Logic-Reset and ``trst_n``. Capture-DR loads
+       0x1C9A0001.
+   * - BIST_START
+     - 0100
+     - bypass
+     - 1
+     - Update-IR sets the BIST select and raises the start request.
+   * - BIST_RESULT
+     - 0101
+     - BIST result
+     - 14
+     - Capture-DR loads the result. The BIST select stays set if it was set.
+   * - SCAN_MODE
+     - 0110
+     - bypass
+     - 1
+     - Update-IR sets ``test_mode``.
+   * - BYPASS
+     - 1111 and every unused code
+     - bypass
+     - 1
+     - Capture-DR loads 0.
+
+The instruction register, ``test_mode`` and the BIST select change at the
+rising ``tck`` edge that leaves Update-IR. An instruction other than
+SCAN_MODE clears ``test_mode``, and one other than BIST_START or BIST_RESULT
+clears the BIST select. Test-Logic-Reset and ``trst_n`` clear both. The TAP
+controller, the instruction register, ``test_mode``, the BIST select and the
+start request are asynchronous-reset flops on ``trst_n``, so the TAP resets
+without ``tck``. The start request falls at the next Capture-IR and in
+Test-Logic-Reset.
+
+The IDCODE holds version 0x1 in bits [31:28], part number 0xC9A0 in bits
+[27:12], manufacturer 0x000 in bits [11:1] and the fixed 1 in bit 0.
+
+
+Memory BIST
+===========
+
+``mbist_ctrl`` runs in the ``clk_core`` domain and tests the 12 SRAMs in
+parallel with March C- and a solid background (the elements are listed in
+the specification's Memory BIST). It broadcasts address, operation and data
+bit through pipeline registers to the collar in each ``sram_64x256``
+wrapper. Each collar compares the read word in 16-bit groups and sets a
+sticky fail bit, so the result names the failing macro. While BIST runs it
+owns every SRAM port and holds every clock gate open, so it runs whether or
+not any subcarrier is on.
+
+Running BIST
+------------
+
+``clk_core`` must run at its functional period, and ``rst_core_n`` must be
+high. A start while the core is in reset is refused and leaves done at 0.
+
+1. Reset the TAP with ``trst_n`` or through Test-Logic-Reset.
+2. Load BIST_START. At the edge that leaves Update-IR the BIST select is set
+   and the start request rises. The core takes its rising edge through a
+   two-flop synchronizer and starts.
+3. Load BIST_RESULT. Its Capture-IR drops the start request, and the BIST
+   select stays set.
+4. Capture and shift the 14-bit result until done reads 1.
+5. Load another instruction to return to func.
+
+The macros pass when done and started are 1 and every fail bit is 0. With
+``clk_core`` at 1.125 GHz a run lasts about 0.58 us, which is 29 cycles of a
+50 MHz ``tck``, and done reaches the result register two ``tck`` edges
+later. Poll for done rather than wait a fixed time, because the run is
+counted in ``clk_core`` cycles.
+
+While BIST runs, the symbol inputs are dropped and every output valid bit is
+low. Traffic resumes with the symbols that enter after done is set. Note
+that the BIST select must stay set until done. Loading any instruction other
+than BIST_START or BIST_RESULT, Test-Logic-Reset and ``trst_n`` all stop the
+run, after which done stays 0 and started stays 1. Loading BIST_START again
+restarts the run from its first element and clears the result. A core reset
+stops the run and clears the result.
+
+BIST result
+-----------
+
+The result register holds ``{done, started, fail[11:0]}``, and bit 0 leaves
+on ``tap_tdo`` first. The fail bits cross to ``tck`` behind done and read as
+0 while done is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [3:0]
+     - ``fail[3:0]``
+     - Coarse bank A macro of subcarrier 0 to 3 failed
+       (``u_coarse.u_bank_a_0`` to ``u_bank_a_3``)
+   * - [7:4]
+     - ``fail[7:4]``
+     - Coarse bank B macro of subcarrier 0 to 3 failed
+       (``u_coarse.u_bank_b_0`` to ``u_bank_b_3``)
+   * - [11:8]
+     - ``fail[11:8]``
+     - Fine line SRAM of lane 0 to 3 failed
+       (``u_lane0.u_fine_delay.u_sram`` to ``u_lane3``)
+   * - [12]
+     - ``started``
+     - A start was accepted since the last core reset
+   * - [13]
+     - ``done``
+     - The last March element of that run has been compared
+
+BIST simulation
+---------------
+
+``scripts/bist_sim.sh`` drives the BIST through the TAP from reset with
+every subcarrier off, once clean and once with a stuck bit in each of the
+12 SRAM models in turn, and checks the result of each run. It runs on the
+RTL, or on the netlists given as arguments. On the RTL all 13 runs read the
+expected result, with done set at the second poll, 1.36 us after BIST_START
+was loaded. The run on the final netlist, which is an exit criterion, has
+not been made yet.
