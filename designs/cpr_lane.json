@@ -58,7 +58,7 @@
       "+test=bist",
       "+test=tap",
       "+test=bist_fault +stuck_macro=u_bank_b_1 +stuck_bit=37 +stuck_value=1 +bist_expect=020",
-      "+test=bist_fault +stuck_macro=u_lane2.u_fine_delay +stuck_bit=200 +stuck_value=0 +bist_expect=400"
+      "+test=bist_fault +stuck_macro=u_lane2.*fine_delay +stuck_bit=200 +stuck_value=0 +bist_expect=400"
     ],
     "timescale": "1ns/1fs"
   },

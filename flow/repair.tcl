@@ -29,6 +29,29 @@ foreach port [get_ports -filter "direction == input"] {
     -buffer_name input_${label}_buffer -net_name input_${label}_net
 }
 
+# Place each port buffer at its port
+# A port buffer is left beside the logic that it serves, and a long wire to a port on the far
+# side of the macros then breaks the slew limit. A buffer that alone connects to a port and
+# lies more than 50 um from it is moved next to it.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($buffer_x - $x) + abs($buffer_y - $y) > 50 * $dbu} {
+    $buffer setLocation $x $y
+    incr moved
+  }
+}
+puts "repair: $moved port buffers moved to their ports"
+
 # Electrical repair
 # Case analysis hides the scan enable and the registered test and BIST controls, whose
 # thousands of loads would stay on one driver. They are released for repair_design, and the
@@ -37,8 +60,9 @@ foreach object [concat [get_ports -quiet {scan_en test_mode bist_mode}] \
     [get_pins -quiet {test_mode_reg/QN bist_mode_reg/QN bist_mode_q_reg/QN}]] {
   unset_case_analysis $object
 }
+# Wires longer than 170 um get repeaters, the shortest length that adds no delay (RSZ-0065).
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 170
 read_constraints
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
@@ -53,6 +77,10 @@ report_slack repair_design
 # SLVT is freed here, so that the resizer swaps it in only where a path fails.
 unset_dont_use [get_lib_cells */$slvt_cells]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+
+# Repair the slew again, because setup repair removes repeaters on long wires that fail.
+estimate_parasitics -placement
+repair_design -max_wire_length 170
 detailed_placement
 check_placement
 global_connect

@@ -36,8 +36,10 @@ module fakeram7_64x256 (
   end
 
   // find the plusarg text inside the instance path
+  // A '*' in the text stands for any characters, so that a key such as
+  // u_lane2.*fine_delay also finds a macro whose netlist renamed its parents.
   function path_has(input [1023:0] path, input [1023:0] key);
-    integer path_len, key_len, start, index;
+    integer path_len, key_len, start, index, part_start, part_len, found;
     reg match;
     begin
       path_len = 0;
@@ -46,13 +48,28 @@ module fakeram7_64x256 (
         if (path[8*index +: 8] != 8'd0) path_len = index + 1;
         if (key[8*index +: 8] != 8'd0) key_len = index + 1;
       end
-      path_has = 1'b0;
-      for (start = 0; start + key_len <= path_len; start = start + 1) begin
-        match = (key_len > 0);
-        for (index = 0; index < key_len; index = index + 1)
-          if (path[8*(start + index) +: 8] != key[8*index +: 8])
-            match = 1'b0;
-        if (match) path_has = 1'b1;
+
+      // Strings are stored last character first, so the key is walked from its top
+      // byte (the first character) down, one '*'-separated part at a time.
+      path_has = (key_len > 0);
+      found = path_len;
+      part_start = key_len - 1;
+      while (path_has && part_start >= 0) begin
+        part_len = 0;
+        while (part_start - part_len >= 0 && key[8*(part_start - part_len) +: 8] != "*")
+          part_len = part_len + 1;
+        if (part_len > 0) begin
+          match = 1'b0;
+          for (start = found - 1; start - part_len + 1 >= 0 && !match; start = start - 1) begin
+            match = 1'b1;
+            for (index = 0; index < part_len; index = index + 1)
+              if (path[8*(start - index) +: 8] != key[8*(part_start - index) +: 8])
+                match = 1'b0;
+            if (match) found = start - part_len + 1;
+          end
+          if (!match) path_has = 1'b0;
+        end
+        part_start = part_start - part_len - 1;
       end
     end
   endfunction

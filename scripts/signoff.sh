@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Sign-off of both levels and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff_checks
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# run one check and count it
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name"
+  local start
+  start=$(date +%s)
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -3 "$out/$name.log"
+    echo "signoff: $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -25 "$out/$name.log"
+    echo "signoff: $name FAILED in $(( $(date +%s) - start )) s, log $out/$name.log"
+  fi
+}
+
+# every check of both levels, the lane first
+step lane-signoff signoff run signoff/cpr_lane.toml
+step top-signoff signoff run signoff/cpr_top.toml
+
+# scan, reset and BIST on the final netlists
+step shift-sim scripts/shift_sim.sh cpr_lane cpr_top
+step chain-balance python3 scripts/chain_balance.py
+step reset-x scripts/reset_x.sh build/cpr_top/final.v build/cpr_lane/final.v
+step bist-sim scripts/bist_sim.sh build/cpr_top/final.v build/cpr_lane/final.v
+
+# flat timing, targets and standby power on the routed levels
+step flat-timing scripts/flat_timing.sh
+step targets scripts/targets.sh
+step standby-power scripts/standby_power.sh
+
+echo "signoff: failed checks: ${failures[*]:-none}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
