@@ -39,9 +39,17 @@ step reset-x scripts/reset_x.sh build/cpr_top/final.v build/cpr_lane/final.v
 step bist-sim scripts/bist_sim.sh build/cpr_top/final.v build/cpr_lane/final.v
 
 # flat timing, targets and standby power on the routed levels
-step flat-timing scripts/flat_timing.sh
-step targets scripts/targets.sh
-step standby-power scripts/standby_power.sh
+step flat-timing make -s flat-timing
+step targets make -s targets
+step standby-power make -s standby-power
+
+# each own check on its bad input
+step shift-sim-bad scripts/shift_sim.sh --bad
+step reset-x-bad scripts/reset_x.sh --bad
+step bist-sim-bad scripts/bist_sim.sh --bad
+step flat-timing-bad make -s flat-timing-bad
+step targets-bad make -s targets-bad
+step standby-power-bad make -s standby-power-bad
 
 echo "signoff: failed checks: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
