@@ -19,7 +19,7 @@ export THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES
 
 .PHONY: FORCE help clean ci ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
 	lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair \
-	lane-cts lane-abstract lane-image check-floorplan-top \
+	lane-cts lane-image check-floorplan-top \
 	top-synth top-scan top-floorplan top-pdn top-taps top-place top-stitch top-repair top-image top-ir
 
 help:
@@ -139,7 +139,7 @@ $(BUILD)/cpr_lane/cts.odb: $(BUILD)/cpr_lane/cts.hash | $(BUILD)/cpr_lane/repair
 lane-cts: $(BUILD)/cpr_lane/cts.odb
 
 LANE_ABSTRACT := $(BUILD)/cpr_lane/abstract/cpr_lane.lef \
-	$(BUILD)/cpr_lane/abstract/cpr_lane_slow.lib $(BUILD)/cpr_lane/abstract/cpr_lane_fast.lib
+	$(foreach corner,slow typical fast,$(BUILD)/cpr_lane/abstract/cpr_lane_$(corner).lib)
 
 $(eval $(call level_rules,cpr_lane,lane,,,))
 $(eval $(call level_rules,cpr_top,top,$(BUILD)/cpr_lane/abstract.hash,$(LANE_ABSTRACT),flow/bumps.tcl))
@@ -156,24 +156,6 @@ $(BUILD)/cpr_top/ir.log: $(BUILD)/cpr_top/ir.hash | $(BUILD)/cpr_top/repair.odb
 	@grep -e "^ir" $@ | sed 's/^/cpr_top /'
 
 top-ir: $(BUILD)/cpr_top/ir.log
-
-# Lane abstract for the top, from the clock tree database
-# Each timing view is written in a session with its corner alone, because with both
-# loaded the fast view gets the slow clock to output and hides hold misses at the top.
-$(BUILD)/cpr_lane/abstract.hash: $(BUILD)/cpr_lane/cts.hash FORCE
-	$(call stamp,$(BUILD)/cpr_lane/cts.hash flow/setup.tcl flow/abstract.tcl constraints/cpr_lane.sdc,$(THREADS))
-
-$(LANE_ABSTRACT) &: $(BUILD)/cpr_lane/abstract.hash | $(BUILD)/cpr_lane/cts.odb
-	@mkdir -p $(BUILD)/cpr_lane/abstract
-	@for corner in slow fast; do \
-	  echo "cpr_lane abstract: $$corner view, log $(BUILD)/cpr_lane/abstract_$$corner.log"; \
-	  LEVEL=cpr_lane BUILD_DIR=$(BUILD)/cpr_lane ABSTRACT_CORNER=$$corner \
-	    $(OPENROAD) flow/abstract.tcl > $(BUILD)/cpr_lane/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/cpr_lane/abstract_$$corner.log; echo "cpr_lane abstract: FAILED"; exit 1; }; \
-	done
-	@ls -l $(LANE_ABSTRACT)
-
-lane-abstract: $(LANE_ABSTRACT)
 
 # CI flow: the lane through placement and repair, held to its constraints and supplies
 ci-flow: $(BUILD)/cpr_lane/repair.odb
@@ -253,6 +235,33 @@ ci-flow-bad: $(BUILD)/cpr_lane/repair.odb
 	else \
 	  echo "ci-flow-bad: passed, every planted fault was reported"; \
 	fi
+
+# Routing, fill, GDS and the lane's views
+include flow/backend.mk
+
+# Own target checks on the final views of both levels
+.PHONY: targets targets-bad flat-timing flat-timing-bad standby-power standby-power-bad signoff
+FLAT_INPUTS = $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v \
+	"$(BUILD)/cpr_top/final_{corner}.spef" "$(BUILD)/cpr_lane/final_{corner}.spef"
+POWER_INPUTS = $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v \
+	$(BUILD)/cpr_top/final_typical.spef $(BUILD)/cpr_lane/final_typical.spef
+
+targets:
+	scripts/targets.sh $(BUILD)/cpr_lane/final.odb $(BUILD)/cpr_top/final.odb
+targets-bad:
+	scripts/targets.sh --bad $(BUILD)/cpr_lane/final.odb $(BUILD)/cpr_top/final.odb
+flat-timing:
+	THREADS=4 JOBS=4 scripts/flat_timing.sh $(FLAT_INPUTS)
+flat-timing-bad:
+	THREADS=4 JOBS=4 scripts/flat_timing.sh --bad $(FLAT_INPUTS)
+standby-power:
+	THREADS=4 scripts/standby_power.sh $(POWER_INPUTS)
+standby-power-bad:
+	THREADS=4 scripts/standby_power.sh --bad $(POWER_INPUTS)
+
+# Both levels to GDS, then sign-off and the project's own checks
+signoff: lane-gds lane-abstract top-gds
+	scripts/signoff.sh
 
 # Continuous integration
 ci:

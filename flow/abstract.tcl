@@ -1,16 +1,15 @@
 # Lane abstract
 
 source flow/setup.tcl
-read_db $out/cts.odb
+read_db $out/final.odb
 set corner $::env(ABSTRACT_CORNER)
 
-# Constraints of the built tree
+# Constraints and the routed wires
 # The SDC leaves out the driving cell for a timing view (timing_model_view).
 set ::clock_tree_built 1
 set ::timing_model_view 1
 read_constraints
-set_wire_parasitics
-estimate_parasitics -placement
+read_spef $out/final_$corner.spef
 report_clock_latency -include_internal_latency -digits 1
 
 # layout view and power, once

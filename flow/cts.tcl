@@ -83,6 +83,8 @@ report_clock_min_period
 # Setup is repaired to a margin of 10 ps, which the hold buffers then partly use up.
 # A hold margin of 5 ps covers the flat timing loss of a block inside the top.
 unset_dont_use [get_lib_cells */$slvt_cells]
+# Keep the clock gates in LVT, the flavour that the gate-level models cover.
+bar_cells {ICG*}
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement

@@ -15,7 +15,8 @@ suppress_message STA 1212
 # the fast view gets the slow clock to output.
 set corner_processes {slow SS fast FF}
 if {[info exists ::env(ABSTRACT_CORNER)]} {
-  set corner_processes [list $::env(ABSTRACT_CORNER) [dict get $corner_processes $::env(ABSTRACT_CORNER)]]
+  set corner $::env(ABSTRACT_CORNER)
+  set corner_processes [list $corner [dict get {slow SS typical TT fast FF} $corner]]
 }
 define_corners {*}[dict keys $corner_processes]
 foreach {corner process} $corner_processes {
