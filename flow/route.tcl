@@ -55,6 +55,19 @@ bar_cells {ICG*}
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
 repair_timing -hold -hold_margin 15 -allow_setup_violations
+
+# Repair hold in BIST mode as well
+# The collars' address and data reach the SRAMs only with bist_mode held on, so the
+# functional constraints leave those paths untimed. Shift and capture leave bist_mode
+# free and see the same paths.
+set flow_mode $::env(FLOW_MODE)
+set ::env(FLOW_MODE) mbist
+read_constraints
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+set ::env(FLOW_MODE) $flow_mode
+read_constraints
+estimate_parasitics -global_routing
 global_route -start_incremental
 detailed_placement
 check_placement
