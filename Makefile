@@ -19,7 +19,7 @@ export THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES
 
 .PHONY: FORCE help clean ci ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
 	lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair \
-	lane-cts lane-image check-floorplan-top \
+	lane-cts top-cts lane-image check-floorplan-top \
 	top-synth top-scan top-floorplan top-pdn top-taps top-place top-stitch top-repair top-image top-ir
 
 help:
@@ -137,6 +137,16 @@ $(BUILD)/cpr_lane/cts.odb: $(BUILD)/cpr_lane/cts.hash | $(BUILD)/cpr_lane/repair
 	@grep -e "^cts:" -e "^timing" -e "^Design area" $(BUILD)/cpr_lane/cts.log | sed 's/^/cpr_lane cts: /'
 
 lane-cts: $(BUILD)/cpr_lane/cts.odb
+
+# Top clock tree, balanced to the lanes' insertion delay from their views
+$(BUILD)/cpr_top/cts.hash: $(BUILD)/cpr_top/repair.hash FORCE
+	$(call stamp,$(BUILD)/cpr_top/repair.hash flow/setup.tcl flow/cts_top.tcl constraints/cpr_top.sdc,$(THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
+
+$(BUILD)/cpr_top/cts.odb: $(BUILD)/cpr_top/cts.hash | $(BUILD)/cpr_top/repair.odb
+	$(call run_openroad,cpr_top,cts,flow/cts_top.tcl)
+	@grep -e "^cts:.*skew" -e "^cts:.*setup WNS" -e "^Design area" $(BUILD)/cpr_top/cts.log | sed 's/^/cpr_top cts: /'
+
+top-cts: $(BUILD)/cpr_top/cts.odb
 
 LANE_ABSTRACT := $(BUILD)/cpr_lane/abstract/cpr_lane.lef \
 	$(foreach corner,slow typical fast,$(BUILD)/cpr_lane/abstract/cpr_lane_$(corner).lib)

@@ -67,8 +67,17 @@ run used.
      - not run
      - not routed
      - 62,213 (65%)
+   * - lane-3
+     - 432760e, ce82fb5
+     - GDS and sign-off (SIGNOFF PASS)
+     - +14.3 (sign-off, SS)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 5,052 (50.5%)
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
-`top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_ and
-`top-1 <top-1.rst>`_ and `top-2 <top-2.rst>`_. The testbench and mutant runs are recorded in
-`bench-1 <bench-1.rst>`_.
+`top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
+`top-2 <top-2.rst>`_ and `lane-3 <lane-3.rst>`_. The testbench and mutant runs
+are recorded in `bench-1 <bench-1.rst>`_.

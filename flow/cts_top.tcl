@@ -1,0 +1,506 @@
+# Block clock tree
+
+source flow/setup.tcl
+read_db $out/repair.odb
+read_constraints
+set_wire_parasitics
+set_flow_routing_layers
+bar_cells [concat $barred_cells $slvt_cells]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start_time [clock seconds]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# Lane clock latency from its timing view (ps, rising edge)
+# The view gives the earliest and the latest register behind clk_core as the clock pin's
+# min_clock_tree_path and max_clock_tree_path.
+proc lane_internal {corner} {
+  set file [open build/cpr_lane/abstract/cpr_lane_$corner.lib]
+  set text [read $file]
+  close $file
+  set first [string first {pin("clk_core")} $text]
+  if {$first < 0} {
+    error "cts: no clk_core pin in cpr_lane_$corner.lib"
+  }
+  set last [string first {pin(} $text [expr {$first + 1}]]
+  set pin_text [string range $text $first $last]
+  set found {}
+  foreach type {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)[^v]*values\("([-0-9.eE]+)"\)} $type]
+    if {![regexp $pattern $pin_text -> value]} {
+      error "cts: no ${type}_clock_tree_path on clk_core in cpr_lane_$corner.lib"
+    }
+    dict set found $type $value
+  }
+  return $found
+}
+
+set lane_latency [dict create slow [lane_internal slow] fast [lane_internal fast]]
+dict for {corner values} $lane_latency {
+  puts [format "cts: lane clock latency at %s from its view: %.1f to %.1f ps" \
+    $corner [dict get $values min] [dict get $values max]]
+}
+
+# Tree figures
+# Skew is the spread of the registers' clock arrivals in each clock. A lane's registers
+# arrive at its pin's arrival plus the view's latency, and the flat spread of clk_core
+# counts them with the top's registers.
+proc report_tree {stage} {
+  foreach corner {slow fast} {
+    foreach clock {clk_core clk_apb tck} {
+      lassign [::clock_arrival::measure $clock] name pins means
+      if {![dict size $means]} {
+        error "cts: $clock reaches no register with a propagated clock"
+      }
+      set times {}
+      dict for {pin corners} $pins {
+        lappend times [expr {[dict get $corners $corner] * 1e12}]
+      }
+      set early [tcl::mathfunc::min {*}$times]
+      set late [tcl::mathfunc::max {*}$times]
+      set mean [expr {[dict get $means $corner] * 1e12}]
+      puts [format "cts: %s %s %s skew %.1f ps (%d registers from %.1f to %.1f ps, mean %.1f ps)" \
+        $stage $corner $clock [expr {$late - $early}] [llength $times] $early $late $mean]
+      if {$clock ne "clk_core"} continue
+
+      # lanes against the top's registers
+      set internal [dict get $::lane_latency $corner]
+      set internal_mid [expr {([dict get $internal min] + [dict get $internal max]) / 2.0}]
+      set flat_early $early
+      set flat_late $late
+      foreach lane [lsort [get_cells -filter "ref_name == cpr_lane"]] {
+        set lane_name [get_full_name $lane]
+        set vertex [lindex [[sta::find_pin $lane_name/clk_core] vertices] 0]
+        set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+        if {![dict exists $arrivals clk_core $corner]} {
+          error "cts: no clk_core arrival at $lane_name/clk_core"
+        }
+        set pin_arrival [expr {[dict get $arrivals clk_core $corner] * 1e12}]
+        set lane_mid [expr {$pin_arrival + $internal_mid}]
+        puts [format "cts: %s %s %s/clk_core %.1f ps, registers at %.1f ps (%.1f to %.1f), %+.1f ps from the top's mean" \
+          $stage $corner $lane_name $pin_arrival $lane_mid \
+          [expr {$pin_arrival + [dict get $internal min]}] [expr {$pin_arrival + [dict get $internal max]}] \
+          [expr {$lane_mid - $mean}]]
+        set flat_early [expr {min($flat_early, $pin_arrival + [dict get $internal min])}]
+        set flat_late [expr {max($flat_late, $pin_arrival + [dict get $internal max])}]
+      }
+      puts [format "cts: %s %s clk_core flat skew %.1f ps (top and lane registers from %.1f to %.1f ps)" \
+        $stage $corner [expr {$flat_late - $flat_early}] $flat_early $flat_late]
+    }
+  }
+  set setup_wns [sta::worst_slack -max -scene slow]
+  set setup_tns [sta::total_negative_slack -max -scene slow]
+  set hold_wns [sta::worst_slack -min -scene fast]
+  set hold_tns [sta::total_negative_slack -min -scene fast]
+  puts [format "cts: %s setup WNS %.1f TNS %.1f ps (slow), hold WNS %.1f TNS %.1f ps (fast)" \
+    $stage $setup_wns $setup_tns $hold_wns $hold_tns]
+}
+
+# Root gates and their enable flops at the clock root
+# Placement pulls each root gate toward its lane or the coarse line, and its enable flop
+# toward the control logic. Each gate must see the clock ahead of the tree, so both are
+# moved beside the clk_core port, and the gate's output carries the clock from there.
+set root_box [[$block findBTerm clk_core] getBBox]
+set root_x [$root_box xCenter]
+set root_y [$root_box yCenter]
+set core_box [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set root_reach 10.0
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[string match {u_clock_control.u_gate_*.u_icg} [$inst getName]]} {
+    lappend root_gates $inst
+  }
+}
+set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
+if {[llength $root_gates] != 5} {
+  error "cts: expected five root clock gates, found [llength $root_gates]"
+}
+set root_cells {}
+set slot 0
+foreach gate $root_gates {
+  # find the enable flop behind buffers and inverters
+  set net [[$gate findITerm ENA] getNet]
+  set flop ""
+  for {set depth 0} {$depth < 4 && $flop eq ""} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "cts: no driver on the enable of [$gate getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      set flop $driver
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "cts: the enable of [$gate getName] comes from $master [$driver getName]"
+    }
+  }
+  if {$flop eq ""} {
+    error "cts: no enable flop within four cells of [$gate getName]"
+  }
+
+  # check that a lane gate drives its lane's clock pin alone
+  if {[regexp {u_gate_lane([0-3])} [$gate getName] -> index]} {
+    set loads {}
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$term isOutputSignal]} {
+        lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      }
+    }
+    if {$loads ne [list u_lane$index/clk_core]} {
+      error "cts: [$gate getName] should drive u_lane$index/clk_core alone, not $loads"
+    }
+  }
+
+  # move the pair next to the port, one pair to a row
+  set y [expr {[$core_box yMin] + (2 * $slot + 1) * $row_height}]
+  foreach {inst x} [list $gate $root_x $flop [expr {$root_x + 3 * $dbu}]] {
+    lassign [$inst getLocation] old_x old_y
+    set distance [microns [expr {abs($old_x - $root_x) + abs($old_y - $root_y)}]]
+    if {$distance > $root_reach} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "cts: %s placed at (%.1f, %.1f) um, %.1f um from clk_core" \
+      [$inst getName] [microns $old_x] [microns $old_y] $distance]
+    lappend root_cells $inst
+  }
+  incr slot
+}
+
+# Split the root
+# The root gates stay on the port's net, ahead of the tree. Every other load moves behind
+# one buffer at the port, where the tree of the ungated registers and the local gates
+# starts. The enable flops go with the other registers, because on the port's net they
+# would be clocked about 400 ps before the rest of the domain. On the tree, each enable
+# still has the period less the tree's latency, about 470 ps, to reach its gate.
+set root_net [[$block findBTerm clk_core] getNet]
+set tree_net [odb::dbNet_create $block clk_core_tree]
+$tree_net setSigType CLOCK
+set moved_loads 0
+foreach term [$root_net getITerms] {
+  if {[$term isOutputSignal] || [lsearch -exact $root_gates [$term getInst]] >= 0} continue
+  $term disconnect
+  $term connect $tree_net
+  incr moved_loads
+}
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_root_buffer]
+[$root_buffer findITerm A] connect $root_net
+[$root_buffer findITerm Y] connect $tree_net
+$root_buffer setLocation [expr {$root_x + 6 * $dbu}] [expr {[$core_box yMin] + $row_height}]
+$root_buffer setPlacementStatus PLACED
+puts "cts: $moved_loads loads of clk_core moved behind clock_root_buffer"
+detailed_placement
+foreach inst [concat $root_cells [list $root_buffer]] {
+  lassign [$inst getLocation] x y
+  puts [format "cts: %s now at (%.1f, %.1f) um" [$inst getName] [microns $x] [microns $y]]
+}
+
+# Repair the nets that the moves lengthened
+# test_mode and bist_mode reach every clock gate and every lane, and their case analysis
+# hides them from repair_design, so it is released for the repair and set again with the
+# constraints.
+estimate_parasitics -placement
+unset_case_analysis [get_pins {test_mode_reg/QN bist_mode_reg/QN}]
+repair_design
+read_constraints
+detailed_placement
+
+# Take the SRAM clock pins off the coarse line's clock
+# The tree builder would put the SRAMs on a macro tree of their own and clock them far
+# from the registers. They are hung on the coarse line's register tree below instead.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  set term [$inst findITerm clk]
+  if {[[$term getNet] getName] ne "coarse_clk"} {
+    error "cts: [$inst getName] is not clocked by the coarse line's gate"
+  }
+  lappend sram_pins $term
+  $term disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# Build the tree
+# The tree builder works from the clocks' sources. For its run, clk_core starts at the root
+# buffer and the coarse line's tree at its gate, so the port's net, which feeds the root
+# gates directly, gets no tree. The SDC is read again once the tree is built.
+set period [get_property [get_clocks clk_core] period]
+create_clock -name clk_core -period $period [get_pins clock_root_buffer/Y]
+create_clock -name coarse_tree -period $period [get_pins u_clock_control.u_gate_coarse.u_icg/GCLK]
+
+# The builder moves the driver of every net it builds to the middle of that net's loads,
+# so the root gates and the root buffer are held in place while it runs.
+set root_drivers [concat $root_gates [list $root_buffer]]
+foreach inst $root_drivers {
+  $inst setPlacementStatus FIRM
+}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -apply_ndr none
+foreach inst $root_drivers {
+  $inst setPlacementStatus PLACED
+}
+delete_clock [get_clocks coarse_tree]
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival at a pin (s, slow corner, rising edge)
+proc slow_arrival {term} {
+  sta::worst_slack_cmd max
+  set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times clk_core slow]} {
+    error "cts: no clk_core arrival at $name"
+  }
+  return [dict get $times clk_core slow]
+}
+
+# Load pins of a net
+proc net_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+# Buffer a long clock wire
+# The first buffer stands beside the driver, which is a weak clock gate, the last beside
+# the one load, and the others evenly between, at most 80 um apart, on the way north or
+# south, then east or west. insert_buffer puts each new buffer just ahead of the load, so
+# the chain is built from the driver's end.
+proc buffer_clock_wire {driver_term prefix} {
+  set loads [net_loads [$driver_term getNet]]
+  if {[llength $loads] != 1} {
+    error "cts: [[$driver_term getNet] getName] should have one load, not [llength $loads]"
+  }
+  set load_term [lindex $loads 0]
+  lassign [$driver_term getAvgXY] found driver_x driver_y
+  lassign [$load_term getAvgXY] found load_x load_y
+  set rise [expr {$load_y - $driver_y}]
+  set run [expr {$load_x - $driver_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set count [expr {int(ceil([microns $length] / 80.0)) + 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * ($index - 1) / double($count - 1)}]
+    if {$along <= abs($rise)} {
+      set x $driver_x
+      set y [expr {$driver_y + ($rise < 0 ? -$along : $along)}]
+    } else {
+      set x [expr {$driver_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+      set y $load_y
+    }
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [[$load_term getNet] getName]] \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index
+  }
+  puts [format "cts: %s buffered with %d buffers over %.1f um" $prefix $count [microns $length]]
+  return $load_term
+}
+
+# Delay a clock pin to a target
+# Buffers are added just ahead of the pin until its arrival is within 15 ps, about half a
+# buffer's delay, of the target.
+proc delay_to_target {term target prefix} {
+  lassign [$term getAvgXY] found x y
+  set added 0
+  while 1 {
+    estimate_parasitics -placement
+    set arrival [slow_arrival $term]
+    if {$target - $arrival < 15e-12 || $added >= 12} break
+    incr added
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$term getNet] getName]] \
+      -location [list [expr {[microns $x] - 2.0}] [microns $y]] \
+      -buffer_name ${prefix}_delay_$added -net_name ${prefix}_delay_net_$added
+  }
+  return [list $arrival $added]
+}
+
+# Mean register arrival at the slow corner (s)
+proc register_mean {} {
+  return [dict get [lindex [::clock_arrival::measure clk_core] 2] slow]
+}
+
+# Carry the coarse gate's clock to its tree
+# The builder starts the tree at the middle of the coarse line, about 140 um from the gate.
+set coarse_gate [lindex $root_gates [lsearch -regexp [lmap gate $root_gates {$gate getName}] coarse]]
+estimate_parasitics -placement
+set coarse_top [buffer_clock_wire [$coarse_gate findITerm GCLK] coarse_clock]
+
+# Balance the coarse line against the free registers
+# The coarse line's registers come through the gate and its wire, and the others through
+# the root buffer. The earlier of the two trees is delayed at its top.
+estimate_parasitics -placement
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+set sums {coarse 0.0 free 0.0}
+set counts {coarse 0 free 0}
+dict for {pin corners} $latencies {
+  # walk up the tree to a gate or the port
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set group free
+  for {set depth 0} {$depth < 30 && ![llength [$net getBTerms]]} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getName] eq [$coarse_gate getName]} {
+      set group coarse
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  dict set sums $group [expr {[dict get $sums $group] + [dict get $corners slow]}]
+  dict incr counts $group
+}
+set coarse_mean [expr {[dict get $sums coarse] / [dict get $counts coarse]}]
+set free_mean [expr {[dict get $sums free] / [dict get $counts free]}]
+set free_top [lindex [net_loads $tree_net] 0]
+if {$coarse_mean > $free_mean} {
+  set early_top $free_top
+  set prefix free_tree
+} else {
+  set early_top $coarse_top
+  set prefix coarse_tree
+}
+set shift [expr {abs($coarse_mean - $free_mean)}]
+lassign [delay_to_target $early_top [expr {[slow_arrival $early_top] + $shift}] $prefix] arrival added
+puts [format "cts: coarse registers at %.1f ps, free registers at %.1f ps, %d delay buffers on %s" \
+  [expr {$coarse_mean * 1e12}] [expr {$free_mean * 1e12}] $added [[$early_top getInst] getName]]
+
+# Hang each SRAM on the coarse line's tree
+# Its clock pin goes on the buffer, near the macro, whose arrival is about 50 ps ahead of
+# the mean register arrival. The early clock gives the read data more of the cycle and the
+# write inputs more hold margin.
+estimate_parasitics -placement
+set mean [register_mean]
+set sram_target [expr {$mean - 50e-12}]
+set buffers {}
+set nets [list [$coarse_top getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach sink [net_loads $net] {
+    set inst [$sink getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    lappend nets [$output getNet]
+    lappend buffers [list $inst [slow_arrival $output]]
+  }
+}
+foreach term $sram_pins {
+  lassign [$term getAvgXY] found sram_x sram_y
+  set best ""
+  set best_score 1e30
+  foreach candidate $buffers {
+    lassign $candidate inst arrival
+    lassign [$inst getLocation] x y
+    set distance [microns [expr {abs($x - $sram_x) + abs($y - $sram_y)}]]
+    # each 10 ps off the target counts as 20 um of wire
+    set score [expr {$distance + 2.0 * abs($arrival - $sram_target) / 1e-12}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no coarse line clock buffer for [[$term getInst] getName]"
+  }
+  lassign $best inst arrival
+  $term connect [[$inst findITerm Y] getNet]
+  puts [format "cts: %s/clk on %s, %.1f ps against a register mean of %.1f ps" \
+    [[$term getInst] getName] [$inst getName] [expr {$arrival * 1e12}] [expr {$mean * 1e12}]]
+}
+
+# Lane branches
+# Each lane gate drives one clock pin, 60 to 230 um away, which the tree builder leaves
+# alone. Its wire is buffered, and the pin's arrival plus the lane's own latency (the
+# middle of its view's range) is then brought to the mean of the top's registers.
+set internal [dict get $lane_latency slow]
+set internal_mid [expr {([dict get $internal min] + [dict get $internal max]) / 2.0 * 1e-12}]
+set lane_target [expr {$mean - $internal_mid}]
+estimate_parasitics -placement
+set lane_pins {}
+set lane_late 0.0
+foreach gate $root_gates {
+  if {![regexp {u_gate_(lane[0-3])} [$gate getName] -> lane]} continue
+  set pin_term [buffer_clock_wire [$gate findITerm GCLK] ${lane}_clock]
+  if {[[$pin_term getInst] getMaster] ne [[ord::get_db] findMaster cpr_lane]} {
+    error "cts: [$gate getName] should drive a lane clock pin"
+  }
+  dict set lane_pins $lane $pin_term
+  estimate_parasitics -placement
+  set lane_late [expr {max($lane_late, [slow_arrival $pin_term] - $lane_target)}]
+}
+
+# delay both trees when the farthest lane cannot reach the target
+# Lane 3's pin is 230 um from the gate, and its chain alone can take longer than the
+# target allows.
+if {$lane_late > 15e-12} {
+  foreach {top prefix} [list $free_top free_tree_late $coarse_top coarse_tree_late] {
+    lassign [delay_to_target $top [expr {[slow_arrival $top] + $lane_late}] $prefix] arrival added
+    puts [format "cts: %d delay buffers on %s for the lanes" $added [[$top getInst] getName]]
+  }
+  set mean [register_mean]
+  set lane_target [expr {$mean - $internal_mid}]
+}
+
+# add delay at each nearer lane's pin
+dict for {lane pin_term} $lane_pins {
+  lassign [delay_to_target $pin_term $lane_target ${lane}_clock] arrival added
+  puts [format "cts: %s clock pin at %.1f ps with %d delay buffers, target %.1f ps" \
+    $lane [expr {$arrival * 1e12}] $added [expr {$lane_target * 1e12}]]
+}
+detailed_placement
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints
+set_wire_parasitics
+estimate_parasitics -placement
+report_slack cts
+report_tree built
+report_clock_skew -setup -include_internal_latency -digits 1
+report_clock_latency -include_internal_latency -digits 1
+
+# Repair after the tree
+# Setup is repaired to a margin of 10 ps, which the hold buffers then partly use up.
+# A hold margin of 5 ps covers the flat timing loss inside the lanes' views.
+unset_dont_use [get_lib_cells */$slvt_cells]
+# Keep the clock gates in LVT, the flavour that the gate-level models cover.
+bar_cells {ICG*}
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+check_placement
+global_connect
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_slack cts_repair
+report_tree repaired
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out/cts_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  -digits 1 > $out/cts_hold_paths.txt
+puts "cts: done in [expr {[clock seconds] - $start_time}] s"
+
+write_db $out/cts.odb
