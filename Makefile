@@ -19,7 +19,7 @@ export THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES
 
 .PHONY: FORCE help clean ci ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
 	lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair \
-	lane-cts top-cts lane-image check-floorplan-top \
+	lane-cts top-cts top-cts-bad lane-image check-floorplan-top \
 	top-synth top-scan top-floorplan top-pdn top-taps top-place top-stitch top-repair top-image top-ir
 
 help:
@@ -147,6 +147,19 @@ $(BUILD)/cpr_top/cts.odb: $(BUILD)/cpr_top/cts.hash | $(BUILD)/cpr_top/repair.od
 	@grep -e "^cts:.*skew" -e "^cts:.*setup WNS" -e "^Design area" $(BUILD)/cpr_top/cts.log | sed 's/^/cpr_top cts: /'
 
 top-cts: $(BUILD)/cpr_top/cts.odb
+
+# The tree stage must refuse two lanes on one root gate.
+top-cts-bad: $(BUILD)/cpr_top/repair.odb
+	@mkdir -p $(BUILD)/cases/cts_top
+	@LEVEL=cpr_top BUILD_DIR=$(BUILD)/cpr_top BAD_DB=$(BUILD)/cases/cts_top/repair.odb \
+	  $(OPENROAD) tests/cases/cts_top_shared_gate.tcl > $(BUILD)/cases/cts_top_damage.log 2>&1 \
+	  || { tail -20 $(BUILD)/cases/cts_top_damage.log; exit 1; }
+	@LEVEL=cpr_top BUILD_DIR=$(BUILD)/cases/cts_top $(OPENROAD) flow/cts_top.tcl \
+	  > $(BUILD)/cases/cts_top.log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "top-cts-bad: FAILED, the damaged top was accepted"; exit 1; \
+	elif ! grep -F -f tests/cases/cts_top_shared_gate.expect $(BUILD)/cases/cts_top.log; then \
+	  echo "top-cts-bad: FAILED, the stage stopped for another reason"; exit 1; \
+	else echo "top-cts-bad: passed"; fi
 
 LANE_ABSTRACT := $(BUILD)/cpr_lane/abstract/cpr_lane.lef \
 	$(foreach corner,slow typical fast,$(BUILD)/cpr_lane/abstract/cpr_lane_$(corner).lib)

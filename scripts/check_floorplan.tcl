@@ -103,7 +103,8 @@ verdict keepouts [expr {[llength $intrusions] == 0}] \
   "[llength $intrusions] intrusions [join [lrange $intrusions 0 4] {; }]"
 
 # Pin sides
-# Each port lies on the die edge that the data flow gives it.
+# Each signal port lies on the die edge that the data flow gives it. Supply pins are the
+# straps over the core, which the level above joins from its own straps, and have no side.
 proc port_side {term} {
   set box [[lindex [$term getBPins] 0] getBBox]
   set die $::die
@@ -124,6 +125,7 @@ set unplaced {}
 foreach term [$block getBTerms] {
   set name [$term getName]
   set pins [$term getBPins]
+  if {[$term getSigType] in {POWER GROUND}} continue
   if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
     lappend unplaced $name
     continue

@@ -9,6 +9,18 @@ synth = "build/cpr_top/synth.v"
 odb = "build/cpr_top/final.odb"
 gds = "build/cpr_top/final.gds"
 
+# Scan ports outside shift
+# The specification gives the scan ports 50% of the period, and the locked limits
+# state it for shift. The lanes' scan inputs are wired to the ports, so the ports
+# are timed in every mode and get the same share in the others.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
