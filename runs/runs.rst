@@ -76,8 +76,17 @@ run used.
      - 0
      - 0
      - 5,052 (50.5%)
+   * - top-3
+     - 9c7e84b
+     - clock tree and repair; routing stopped in its hold repair
+     - -60.4 (-102.6 with global-route wires)
+     - -713.8
+     - +4.8
+     - 0
+     - not routed
+     - 62,782 (66%)
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
-`top-2 <top-2.rst>`_ and `lane-3 <lane-3.rst>`_. The testbench and mutant runs
+`top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_ and `top-3 <top-3.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

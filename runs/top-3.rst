@@ -1,0 +1,72 @@
+===============================
+top-3: scan and the top's tree
+===============================
+
+The top was rebuilt on the routed lane's views, with its 32 scan segments
+stitched after placement and its own clock tree.
+
+Scan
+----
+
+The first stitch put a top segment ahead of each lane, as the plan had it.
+Sign-off's equivalence check then failed on the lanes' inputs::
+
+   fail macros: 32 of 2844 macro inputs differ from the synthesised netlist:
+        u_lane3/scan_in[0], u_lane3/scan_in[1], ...
+
+The RTL ties the lanes' scan inputs, and a chain that reaches them through a
+lockup latch rewires them. Chain c now enters lane c/8 straight from
+``scan_in[c]``, as the RTL wires it, and continues from the lane's lockup
+latch into top segment c, whose last flop drives ``scan_out[c]``. Review row
+S7 records the change. The TAP's 38 flops on TCK stay out of the chains. The
+top's 8,200 scan flops form 32 segments of 256 and 257 flops with one lockup
+latch where a segment changes from ``clk_apb`` to ``clk_core``, and the 32
+chains are 523 to 525 flops long. The shift simulation passed all 32 chains on
+the stitched netlist.
+
+Repair
+------
+
+The scan inputs to the far lanes are 300 to 400 um long, and setup repair
+removed their repeaters, leaving 995 ps of slew at ``u_lane3/scan_in`` and
+-91.9 ps of setup. The lane's pins carry no slew limit in its views, so the
+top's SDC now sets the cells' 320 ps on every pin, repair moves each port
+buffer next to its port, and ``repair_design`` runs again after setup repair
+with a 170 um wire limit. The placed top then read -13.1 ps.
+
+Clock tree
+----------
+
+``flow/cts_top.tcl`` moves the five root gates and their enable flops to the
+clock port, splits the root behind one buffer, buffers each lane's and the
+coarse line's branch, and brings each lane's pin to the top's register mean
+less the middle of its view's latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - After repair
+   * - Setup WNS, TNS (SS)
+     - -101.6 ps, -4,526 ps
+     - -60.4 ps, -714 ps
+   * - Hold WNS (FF)
+     - -56.6 ps
+     - +4.8 ps
+   * - clk_core skew, top registers (SS, FF)
+     - 88.8 ps, 75.0 ps
+     - 88.8 ps, 75.0 ps
+   * - clk_core skew with the lanes' registers (SS, FF)
+     - 91.9 ps, 75.0 ps
+     - 91.9 ps, 75.0 ps
+   * - clk_apb and tck skew (SS)
+     - 7.8 ps, 7.5 ps
+     - 7.8 ps, 7.5 ps
+
+The worst setup paths run from the CIC's integrators to its first comb, where
+about 50 ps of skew lies between the free and the gated registers, and from
+``scan_in`` into the far lanes in functional mode. Global routing had no
+overflow and read -102.6 ps before its repair. The run stopped in the routing
+stage's hold repair, which did not finish within this session's time, so the
+top has no detailed route, GDS or sign-off run yet.

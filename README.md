@@ -15,70 +15,78 @@ an IEEE 1149.1 TAP.
 The block as placed in run top-2: pilot path in the west, coarse SRAM pairs
 in the middle of each lane's band, the four lanes on the east side.
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed; the lane also has its clock tree. Scan stitching, the top's clock
-tree, routing, GDS and the hand-off views are not done yet, so `signoff run`
-has not been run whole on either level. What is open is listed in
-`signoff/pending` and below.
+**Status: not signed off.** The lane (`cpr_lane`) gives SIGNOFF PASS in all
+four modes on its routed GDS (run lane-3). The top (`cpr_top`) has its scan
+chains and clock tree, and its routing is not finished, so sign-off has not
+been run whole on it and the block is not signed off. What is open is listed
+in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures come from commit 3ff0f7b (runs lane-2 and top-2 in `runs/`), whose
-RTL and scripts rebuild them with `make top-repair top-ir`, unless a row
-names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with
-5% OCV and the specification's uncertainty; before a clock tree, clocks are
-ideal.
+Lane figures come from sign-off's run on commit ce82fb5 (run lane-3,
+`runs/signoff.csv`); top figures from the clock-tree stage at commit 9c7e84b;
+the others from the run named in the row. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and the specification's uncertainty, and hold at
+the fast corner. Figures of the top rest on the lane's timing views and on
+the typical-only SRAM model, so they are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput | at least 576 Gb/s | 576.001 Gb/s | bench workload | met |
-| Pilot path latency | at most 256 cycles | 178 cycles, 243 at the largest alignment | bench align | met |
-| Cells, lane | 23,000 estimate (ceiling 69,000) | 25,527 | lane-1 | reported |
-| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 | top-2 | over the estimate, under the ceiling |
-| Cells, block | about 110,000 | 146,403 (4 x 25,527 + 44,295) | lane-1, top-2 | over the estimate |
-| FIR_TAPS | 16 to 24 | 16 | | the lowest accepted value |
-| Placed setup WNS, lane | -44 ps or better | +0.1 ps (-32.8 ps with global-route wires) | lane-1 | met |
-| Setup and hold after the lane's clock tree | 0 | +6.2 ps, +2.1 ps | lane-2 | met |
-| Placed setup WNS, top | -44 ps or better | +0.2 ps | top-2 | met |
-| Lane utilization | 54% (routed) | 50% after the clock tree | lane-2 | open |
+| Pilot path latency | at most 256 cycles | 243 cycles at the largest alignment | bench align | met |
+| Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,178 placed | lane-3 | reported |
+| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized | top clock tree | over the estimate, under the ceiling |
+| Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +14.3 ps, hold +6.4 ps | lane-3 | met |
+| Top setup and hold after its tree | 0 | -60.4 ps setup, +4.8 ps hold (placement estimate) | top clock tree | open |
+| Lane utilization | 54% | 50.5% | lane-3, `scripts/targets.sh` | missed |
 | Block outline | 2:1 | 440.64 x 220.32 um | top-2 | met |
-| Channels between lanes | at most 12 um | 4.32 um | top-2 | met |
-| Skew per domain | at most 100 ps | 142.8 ps in the lane tree's own report | lane-2 | open |
-| SLVT share | at most 25% of cells | 2.5% (lane, placed) | lane-1 | met so far |
-| Static IR drop, top | 2.0% at the workload's power | 6.80% VDD, 6.96% VSS (estimate, inputs toggling at 0.5) | top-2 | missed |
-| Hold buffers | under 8% of cell area | 978 buffers in the lane, share not measured | lane-2 | open |
-| Standby power ratio | at most 18% | not measured | | open |
-| Scan chains | 32, each within 3% of the mean | not stitched | | open |
-| Mutants | 85% of 30, 70% of 20 in control | top 26/30 and 17/20, lane 30/30 and 19/20 | bench-1 | met |
-| Coverage | 90% of lines and branches | passes at both levels | bench-1 | met |
+| Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | `scripts/targets.sh` | met |
+| Skew per domain | at most 100 ps | lane 50.5 ps; top clk_core 91.9 ps flat with the lanes' views, clk_apb 7.8 ps, tck 7.5 ps | lane-3, top clock tree | met so far, flat timing on parasitics open |
+| Hold buffers | under 8% of cell area | lane 3.68%, top 2.59%, block 3.30% | `scripts/targets.sh` | met so far |
+| SLVT share | at most 25% of cells | lane 4.50%, top 3.96%, block 4.33% | `scripts/targets.sh` | met so far |
+| Static IR drop, lane | 0.4% at the workload's power | 0.374% | lane-3 | met |
+| Static IR drop, top | 2.0% at the workload's power | 6.80% VDD, 6.96% VSS (estimate at a 0.5 toggle rate, lane at 98 mW; sign-off gives the lane 20.5 mW) | top-2 | open |
+| Standby power ratio | at most 18% | 40% (placed top with ideal clocks) | `scripts/standby_power.sh` | missed |
+| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | `scripts/chain_balance.py` | met |
+| Shift simulation | every chain | lane final netlist 8 of 8; block stitched netlist 32 of 32 | `scripts/shift_sim.sh` | block final netlist open |
+| Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-3, bench-1 | met |
+| Coverage | 90% of lines and branches | lane 100%, top 98.7% lines and 95.9% branches | CI | met |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`)
-and the review table (`doc/design_review.rst`); the full-size RTL of both
-levels; the reference model and the self-checking testbench with ten runs;
-mutants and coverage at both levels; the four-state reset simulation and the
-BIST fault simulation on RTL; constraints for all four modes at both levels,
-which pass sign-off's early checks (`sdc`, `constrained`, `exceptions`); the
-lane's flow through its clock tree and abstract; the top's floorplan, grid,
-bump map, placement and repair.
+Closed: the specification, interface, test description and review table in
+`doc/`; the full-size RTL of both levels; the reference model and the
+self-checking testbench; mutants and coverage at both levels, coverage also
+in CI; constraints for all four modes at both levels; scan stitching in
+placement order with lockup latches, its shift simulation and balance check;
+the lane from RTL to GDS with its LEF and its slow, typical and fast Liberty
+written from the routed, extracted lane, with SIGNOFF PASS; the top's
+floorplan, grid, bump map, placement, stitching, repair and clock tree.
 
 Open:
-- The IR estimate of the top is over 2.0%. Its worst drop is inside the
-  lanes, whose power rests on a toggle rate of 0.5 at every input; with scan,
-  reset and configuration inputs quiet it is still 4.7% to 4.9%.
-- Scan stitching, lockup latches and chain-end flops; the top's clock tree;
-  routing, GDS and hand-off views of both levels; every sign-off check that
-  needs them (listed in `signoff/pending`).
-- The lane's clock skew reads 142.8 ps in the tree's own report.
+- The top's routing, fill, GDS and whole sign-off run. Its setup after the
+  clock tree is -60.4 ps (CIC integrator to comb, and the scan inputs into
+  the far lanes in functional mode), which the routing stage's repair and an
+  ECO stage must close.
+- Flat timing across the hierarchy, the shift, reset and BIST simulations on
+  the block's final netlist, and the standby power ratio on it. The scripts
+  (`scripts/flat_timing.sh`, `scripts/shift_sim.sh`, `scripts/reset_x.sh`,
+  `scripts/bist_sim.sh`, `scripts/standby_power.sh`) run, and each fails on
+  its bad input.
+- The standby power ratio reads 40% against 18% on the placed top. In
+  standby the pilot path keeps running, and its CIC integrators toggle on
+  every core cycle.
+- The lane's utilization is 50.5% against 54%: the die was sized for 20%
+  growth from the scan netlist, and it grew 8%.
+- The IR estimate of the top predates the lane's sign-off power figure.
 - Mutant survivors that no test catches yet: at the top, an address
   sequencing error in `mbist_ctrl` (three mutants, which a stuck bit cannot
   show), an always-open comb clock gate in the CIC, one borrow bit in the CIC
   comb, one tap of a lane's valid line (fine delay 90) and the
   interpolator's reset-open gate enable; in the lane, a stuck `bist_ce`.
 - The top's early sign-off in CI runs without the lane's views, because CI
-  builds no lane clock tree, so paths into the lanes are judged only on a
-  whole run.
+  builds no routed lane, so paths into the lanes are judged only on a whole
+  run.
 
 ## Using the repository
 
@@ -88,22 +96,35 @@ ImageMagick, with the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`.
 
 The test command is `scripts/ci.sh` (called by `.ci/run`). It runs the
-function checks of both levels, the reset and BIST simulations with their
-failing cases, the lane flow through repair with the flow check and its
-failing case, the floorplan check and the
+function checks of both levels (with coverage and mutants), the reset and
+BIST simulations with their failing cases, the lane flow through repair with
+the flow check and its failing case, the floorplan and scan check and the
 early sign-off of both levels, and ends with a line `N passed, N failed`. It
-takes about 8 minutes on 4 threads.
+takes about 13 minutes on 8 threads.
 
-Flow targets, each restarting from the previous stage's database:
+Flow targets, each restarting from the stage whose inputs changed:
 
-    make lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-repair
-    make lane-cts lane-abstract
-    make top-synth top-scan top-floorplan top-pdn top-taps top-place top-repair top-ir
+    make lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair
+    make lane-cts lane-route lane-final lane-gds lane-abstract
+    make top-synth top-scan top-floorplan top-pdn top-taps top-place top-stitch top-repair
+    make top-cts top-route top-final top-gds top-ir
     make lane-image top-image && scripts/small_picture.sh
     make ci-flow ci-flow-bad check-floorplan check-floorplan-top check-floorplan-bad
+    make check-gds-bad top-cts-bad
 
-Own simulations: `scripts/reset_x.sh`, `scripts/bist_sim.sh` (each with
-`--bad` for its failing case and an optional netlist argument).
+`make signoff` builds both levels to GDS and runs `scripts/signoff.sh`:
+`signoff run` on `signoff/cpr_lane.toml` and `signoff/cpr_top.toml`, then the
+project's own checks, each also on its bad input:
+
+| Check | Script | Make target |
+|---|---|---|
+| Scan shift through every chain | `scripts/shift_sim.sh` | |
+| Chain balance | `scripts/chain_balance.py` | |
+| Four-state reset | `scripts/reset_x.sh` | |
+| BIST through the TAP, one stuck bit per SRAM | `scripts/bist_sim.sh` | |
+| Flat timing, every mode at SS and FF, skew per domain | `scripts/flat_timing.sh` | `flat-timing` |
+| Utilization, channels, hold-buffer area, SLVT share | `scripts/targets.sh` | `targets` |
+| Standby power ratio | `scripts/standby_power.sh` | `standby-power` |
 
 | Folder | Contents |
 |---|---|
@@ -114,5 +135,5 @@ Own simulations: `scripts/reset_x.sh`, `scripts/bist_sim.sh` (each with
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage |
 | `designs/`, `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, production test, scan checks, design review |
 | `runs/` | run table, run records and layout pictures |
