@@ -78,13 +78,13 @@ run used.
      - 5,052 (50.5%)
    * - top-3
      - 9c7e84b
-     - clock tree and repair; routing stopped in its hold repair
-     - -60.4 (-102.6 with global-route wires)
-     - -713.8
-     - +4.8
+     - routed and streamed, no sign-off run
+     - -159.3 (extracted; -60.4 after the tree)
+     - -383.3
+     - -14.2
      - 0
-     - not routed
-     - 62,782 (66%)
+     - 0
+     - 62,987 (66.1%)
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,

@@ -64,9 +64,25 @@ less the middle of its view's latency.
      - 7.8 ps, 7.5 ps
      - 7.8 ps, 7.5 ps
 
-The worst setup paths run from the CIC's integrators to its first comb, where
-about 50 ps of skew lies between the free and the gated registers, and from
-``scan_in`` into the far lanes in functional mode. Global routing had no
-overflow and read -102.6 ps before its repair. The run stopped in the routing
-stage's hold repair, which did not finish within this session's time, so the
-top has no detailed route, GDS or sign-off run yet.
+The worst setup paths after the tree run from the CIC's integrators to its
+first comb, where about 50 ps of skew lies between the free and the gated
+registers, and from ``scan_in`` into the far lanes in functional mode.
+
+Routing
+-------
+
+Global routing had no overflow and read -102.6 ps before its repair. Hold
+repair with global-route wires took about 30 minutes at one thread and added
+3,612 buffers with the functional constraints and 325 with the BIST mode's.
+It left setup at -246.6 ps on a few endpoints. Detailed routing finished with
+no violations, and the final stage reads, with extracted wires::
+
+   timing final: setup WNS -159.3 TNS -383.3 (slow), hold WNS -14.2 TNS -51.1 (fast)
+   final: 57289 cells, cell area 8085.3 um2, taps 203.2 um2, macros 54902.0 um2,
+          core 95658.8 um2, utilization 66.1%, 143099 fill cells
+
+The worst setup path is ``scan_in[24]`` into ``u_lane3/scan_in`` in the
+functional mode, where the hold buffers stand, and the worst hold path is
+``sym_in_data[511]`` into ``u_coarse.in_data[511]_reg`` against the input's
+minimum delay of 0. The GDS merged with 664,662 vias and the lanes' own GDS.
+No sign-off run has been made on the top yet, and no ECO stage exists.

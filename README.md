@@ -16,16 +16,17 @@ The block as placed in run top-2: pilot path in the west, coarse SRAM pairs
 in the middle of each lane's band, the four lanes on the east side.
 
 **Status: not signed off.** The lane (`cpr_lane`) gives SIGNOFF PASS in all
-four modes on its routed GDS (run lane-3). The top (`cpr_top`) has its scan
-chains and clock tree, and its routing is not finished, so sign-off has not
-been run whole on it and the block is not signed off. What is open is listed
+four modes on its routed GDS (run lane-3). The top (`cpr_top`) is routed
+with no violations and streamed with the lanes' GDS (run top-3), but it
+misses setup by 159.3 ps and hold by 14.2 ps after extraction, and sign-off
+has not been run whole on it, so the block is not signed off. What is open is listed
 in `signoff/pending` and below.
 
 ## Targets and results
 
 Lane figures come from sign-off's run on commit ce82fb5 (run lane-3,
-`runs/signoff.csv`); top figures from the clock-tree stage at commit 9c7e84b;
-the others from the run named in the row. Timing is at the slow corner (SS,
+`runs/signoff.csv`); top figures from the flow's own stages at commit 9c7e84b
+(run top-3); the others from the run named in the row. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV and the specification's uncertainty, and hold at
 the fast corner. Figures of the top rest on the lane's timing views and on
 the typical-only SRAM model, so they are estimates.
@@ -37,7 +38,7 @@ the typical-only SRAM model, so they are estimates.
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,178 placed | lane-3 | reported |
 | Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized | top clock tree | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +14.3 ps, hold +6.4 ps | lane-3 | met |
-| Top setup and hold after its tree | 0 | -60.4 ps setup, +4.8 ps hold (placement estimate) | top clock tree | open |
+| Top setup and hold, routed and extracted | 0 | -159.3 ps setup (TNS -383.3 ps), -14.2 ps hold | top-3 | missed |
 | Lane utilization | 54% | 50.5% | lane-3, `scripts/targets.sh` | missed |
 | Block outline | 2:1 | 440.64 x 220.32 um | top-2 | met |
 | Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | `scripts/targets.sh` | met |
@@ -48,7 +49,9 @@ the typical-only SRAM model, so they are estimates.
 | Static IR drop, top | 2.0% at the workload's power | 6.80% VDD, 6.96% VSS (estimate at a 0.5 toggle rate, lane at 98 mW; sign-off gives the lane 20.5 mW) | top-2 | open |
 | Standby power ratio | at most 18% | 40% (placed top with ideal clocks) | `scripts/standby_power.sh` | missed |
 | Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | `scripts/chain_balance.py` | met |
-| Shift simulation | every chain | lane final netlist 8 of 8; block stitched netlist 32 of 32 | `scripts/shift_sim.sh` | block final netlist open |
+| Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32 | `scripts/shift_sim.sh`, top-3 | met |
+| BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 12 of 13 runs; the `u_bank_b_0` run timed out | `scripts/bist_sim.sh`, top-3 | open |
+| Four-state reset on the final netlists | no control output unknown | `scan_out` unknown after reset | `scripts/reset_x.sh`, top-3 | missed |
 | Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-3, bench-1 | met |
 | Coverage | 90% of lines and branches | lane 100%, top 98.7% lines and 95.9% branches | CI | met |
 
@@ -64,15 +67,19 @@ written from the routed, extracted lane, with SIGNOFF PASS; the top's
 floorplan, grid, bump map, placement, stitching, repair and clock tree.
 
 Open:
-- The top's routing, fill, GDS and whole sign-off run. Its setup after the
-  clock tree is -60.4 ps (CIC integrator to comb, and the scan inputs into
-  the far lanes in functional mode), which the routing stage's repair and an
-  ECO stage must close.
-- Flat timing across the hierarchy, the shift, reset and BIST simulations on
-  the block's final netlist, and the standby power ratio on it. The scripts
-  (`scripts/flat_timing.sh`, `scripts/shift_sim.sh`, `scripts/reset_x.sh`,
-  `scripts/bist_sim.sh`, `scripts/standby_power.sh`) run, and each fails on
-  its bad input.
+- The top's timing and its whole sign-off run. The routed top misses setup
+  by 159.3 ps on `scan_in[24]` into `u_lane3/scan_in` in the functional
+  mode, where hold repair put its buffers, and hold by 14.2 ps on a symbol
+  input against its minimum input delay of 0. No ECO stage exists yet. The
+  lanes' RTL does not read `scan_in`, which bounds what the functional mode
+  must time on that path.
+- Flat timing across the hierarchy and the standby power ratio on the
+  block's final netlist, and one BIST run on it that timed out. The scripts
+  (`scripts/flat_timing.sh`, `scripts/standby_power.sh`, `scripts/bist_sim.sh`)
+  run, and each fails on its bad input.
+- The four-state reset simulation fails on the block's final netlists:
+  `scan_out` is unknown after reset, because each chain now ends on a
+  functional scan flop without a reset, where the RTL ties the port to 0.
 - The standby power ratio reads 40% against 18% on the placed top. In
   standby the pilot path keeps running, and its CIC integrators toggle on
   every core cycle.
