@@ -50,7 +50,7 @@ the typical-only SRAM model, so they are estimates.
 | Standby power ratio | at most 18% | 40% (placed top with ideal clocks) | `scripts/standby_power.sh` | missed |
 | Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | `scripts/chain_balance.py` | met |
 | Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32 | `scripts/shift_sim.sh`, top-3 | met |
-| BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 12 of 13 runs; the `u_bank_b_0` run timed out | `scripts/bist_sim.sh`, top-3 | open |
+| BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs (a first attempt beside two other simulations had one run over the 60 s limit) | `scripts/bist_sim.sh`, top-3 | met |
 | Four-state reset on the final netlists | no control output unknown | `scan_out` unknown after reset | `scripts/reset_x.sh`, top-3 | missed |
 | Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-3, bench-1 | met |
 | Coverage | 90% of lines and branches | lane 100%, top 98.7% lines and 95.9% branches | CI | met |
@@ -74,9 +74,8 @@ Open:
   lanes' RTL does not read `scan_in`, which bounds what the functional mode
   must time on that path.
 - Flat timing across the hierarchy and the standby power ratio on the
-  block's final netlist, and one BIST run on it that timed out. The scripts
-  (`scripts/flat_timing.sh`, `scripts/standby_power.sh`, `scripts/bist_sim.sh`)
-  run, and each fails on its bad input.
+  block's final netlist. The scripts (`scripts/flat_timing.sh`,
+  `scripts/standby_power.sh`) run, and each fails on its bad input.
 - The four-state reset simulation fails on the block's final netlists:
   `scan_out` is unknown after reset, because each chain now ends on a
   functional scan flop without a reset, where the RTL ties the port to 0.
