@@ -7,14 +7,14 @@ set block [ord::get_db_block]
 # Core size
 # The height is set by the SRAM (46.8 um) with about 0.9 um above and below it, which is
 # 180 rows of 0.27 um (48.6 um). The width comes from 54% utilization of the final area.
-# Cells grow by about 20% from the scan netlist to the routed block (clock tree, port and
-# hold buffers, timing repair and taps), so
-#   core area = (1.20 x scan cell area + SRAM area) / 0.54
-# With the first netlist (3,171 um2 of cells, 1,556 um2 of SRAM) that is 9,928 um2, or
-# 204.3 um at 48.6 um. The width is rounded up to 0.432 um, a whole number of sites
-# (0.054 um) and of M5 tracks (0.048 um).
+# Cells grew by 8% from the scan netlist to the routed lane in run lane-3 (clock tree,
+# port and hold buffers, timing repair and taps), which left 50.5% on a core sized for 20%.
+# With 10% allowed,
+#   core area = (1.10 x scan cell area + SRAM area) / 0.54
+# and the routed lane should come out near 53%. The width is rounded up to 0.432 um, a
+# whole number of sites (0.054 um) and of M5 tracks (0.048 um).
 set target_utilization 0.54
-set growth 1.20
+set growth 1.10
 set row_count 180
 set row_height 0.27
 set margin 1.08
