@@ -149,3 +149,10 @@ set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {s
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Outside shift, scan_in is not timed for setup. With scan_en at 0 it reaches no register,
+# since every load of each scan_in port is a scan data pin (item scan_inputs of
+# scripts/check_floorplan.tcl). Hold stays timed, since shift shares the paths.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}

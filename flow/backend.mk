@@ -4,7 +4,7 @@ PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CORNERS := slow typical fast
 
-.PHONY: lane-route lane-final lane-gds lane-abstract top-route top-final top-gds check-gds-bad
+.PHONY: lane-route lane-eco top-eco lane-final lane-gds lane-abstract top-route top-final top-gds check-gds-bad
 
 # Stream inputs of every level: the technology LEF first, then the cells and the SRAM
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -39,10 +39,17 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash | $(BUILD)/$(1)/cts.odb
 	$$(call run_openroad,$(1),route,flow/route.tcl)
 	@grep -e "^route:" -e "^timing" $(BUILD)/$(1)/route.log | sed 's/^/$(1) /'
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/route.hash FORCE
-	$$(call stamp,$(BUILD)/$(1)/route.hash flow/setup.tcl flow/final.tcl constraints/$(1).sdc,$(THREADS) $(FLOW_MODE))
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.hash FORCE
+	$$(call stamp,$(BUILD)/$(1)/route.hash flow/setup.tcl flow/eco.tcl constraints/$(1).sdc,$(THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash | $(BUILD)/$(1)/route.odb
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash | $(BUILD)/$(1)/route.odb
+	$$(call run_openroad,$(1),eco,flow/eco.tcl)
+	@grep -e "^eco:" -e "^timing" $(BUILD)/$(1)/eco.log | sed 's/^/$(1) /'
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.hash FORCE
+	$$(call stamp,$(BUILD)/$(1)/eco.hash flow/setup.tcl flow/final.tcl constraints/$(1).sdc,$(THREADS) $(FLOW_MODE))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash | $(BUILD)/$(1)/eco.odb
 	$$(call run_openroad,$(1),final,flow/final.tcl)
 	@grep -e "^final:" -e "^timing" $(BUILD)/$(1)/final.log | sed 's/^/$(1) /'
 
@@ -53,6 +60,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash | $(BUILD)/$(1)/final.odb $(5)
 	$$(call run_gds,$(1),$(4))
 
 $(2)-route: $(BUILD)/$(1)/route.odb
+$(2)-eco: $(BUILD)/$(1)/eco.odb
 $(2)-final: $(BUILD)/$(1)/final.odb
 $(2)-gds: $(BUILD)/$(1)/final.gds
 endef

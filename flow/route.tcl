@@ -52,8 +52,13 @@ puts "route: repairing with global-route wires"
 unset_dont_use [get_lib_cells */$slvt_cells]
 # Keep the clock gates in LVT, the flavour that the gate-level models cover.
 bar_cells {ICG*}
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 170
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+
+# Buffer again the long wires that setup repair unbuffered
+# In run top-3 it took the repeaters off a scan input to the far lane, whose 300 um wire
+# then read 877 ps of slew after extraction.
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 170
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 
 # Repair hold in BIST mode as well

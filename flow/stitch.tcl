@@ -173,6 +173,10 @@ proc drive_port {name net} {
 # flop drives scan_out[c], so every chain ends on a rising-edge flop.
 set rows {}
 set lockups 0
+if {$level eq "cpr_top"} {
+  set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+  set test_mode_net [[[$block findInst u_lane0] findITerm test_mode] getNet]
+}
 for {set segment 0} {$segment < $segment_count} {incr segment} {
   set position 0
   if {$level eq "cpr_lane"} {
@@ -217,7 +221,18 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
     incr lockups
     drive_port "scan_out\[$segment\]" $output
   } else {
-    drive_port "scan_out\[$segment\]" $source
+    # Gate the chain's end with test_mode. The last flop has no reset, and the port must
+    # read 0 outside test, as the RTL ties it, also while trst_n holds the TAP in reset.
+    set name scan_out_gate_${segment}
+    set gate [odb::dbInst_create $block $and_master $name]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect $test_mode_net
+    lassign [[lindex $previous 0] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_y]
+    [$gate findITerm Y] connect $output
+    drive_port "scan_out\[$segment\]" $output
   }
 }
 

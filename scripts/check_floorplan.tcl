@@ -305,7 +305,7 @@ proc next_element {net {depth 0}} {
     if {[regexp {^scan_in\[([0-9]+)\]$} $pin -> segment] && [[$inst getMaster] isBlock]} {
       return [list $inst $segment]
     }
-    if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+    if {$pin eq "A" && [regexp {^(BUF|INV|HB|AND2)} $master]} {
       lappend buffers $inst
     }
   }
@@ -386,6 +386,45 @@ if {$stitched == 0} {
   verdict chains [expr {[llength $chain_problems] == 0 && $total == $scan_flops}] \
     "[llength $lengths] of $expected_chains chains, $total of $scan_flops flops [join [lrange $chain_problems 0 4] {; }]"
 }
+
+# Scan inputs
+# Every load of scan_in[c], through buffers, must be a scan data pin (SI, or a lane's own
+# scan_in). With scan_en at 0 no such pin reaches a register, which is the proof behind the
+# constraints' setup false path from scan_in outside shift.
+proc scan_input_loads {net depth} {
+  set wrong {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin [[$term getMTerm] getName]
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI" && [string match SDFH* $master]} continue
+    if {[regexp {^scan_in\[[0-9]+\]$} $pin] && [[$inst getMaster] isBlock]} continue
+    if {$pin eq "A" && [regexp {^(BUF|HB)} $master] && $depth < 16} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend wrong {*}[scan_input_loads $output [expr {$depth + 1}]]
+        continue
+      }
+    }
+    lappend wrong "[$inst getName]/$pin"
+  }
+  return $wrong
+}
+
+set input_problems {}
+set traced 0
+foreach term [$block getBTerms] {
+  if {![string match {scan_in\[*} [$term getName]]} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  incr traced
+  foreach load [scan_input_loads $net 0] {
+    lappend input_problems "[$term getName] reaches $load"
+  }
+}
+verdict scan_inputs [expr {$traced == $expected_chains && [llength $input_problems] == 0}] \
+  "$traced of $expected_chains scan inputs traced [join [lrange $input_problems 0 4] {; }]"
 
 puts "check_floorplan: done, $failures items failed"
 if {$failures} {

@@ -40,4 +40,16 @@ foreach term [$net getITerms] {
   }
 }
 
+# feed a functional data pin from scan_in[5]
+set scan_net [[$block findBTerm {scan_in[5]}] getNet]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set data [$inst findITerm D]
+    $data disconnect
+    $data connect $scan_net
+    puts "bad_floorplan: scan_in\[5\] drives [$inst getName]/D"
+    break
+  }
+}
+
 write_db $::env(BAD_DB)
