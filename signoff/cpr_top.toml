@@ -63,3 +63,58 @@ name = "cpr_lane"
 lef = "$lane_views/cpr_lane.lef"
 gds = "build/cpr_lane/final.gds"
 lib = { slow = "$lane_views/cpr_lane_slow.lib", typical = "$lane_views/cpr_lane_typical.lib", fast = "$lane_views/cpr_lane_fast.lib" }
+
+# Reserved register bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[7]", "apb_pwdata[11]", "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers are word-aligned, so the byte offset is ignored, and no register has a field in these write-data bits"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[11]", "apb_prdata[15]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has a field in these read-data bits, and the identification word has 0 in them, so they always read 0"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.state*", "u_tap.ir*", "test_mode_reg", "bist_start_reg", "bist_select_reg"]
+reason = "IEEE 1149.1 resets the TAP controller, its instruction register, test_mode and the BIST select asynchronously by TRST, and the tester releases it with TMS high, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_apb_n", "trst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed, so each reset port drives its registers directly and the tester controls it like any other input"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n", "trst_n"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg", "acknowledge_reg", "bist_start_reg", "bist_select_reg", "bist_started_reg", "bist_done_reg"]
+reason = "levels of the configuration handshake and of the BIST control, each into a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["commit_reg", "shadow_*"]
+reason = "the configuration is held in clk_apb registers while request is high, and the core loads it on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status*"]
+reason = "the status is held in clk_core while acknowledge is high, and the register bus captures it once it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_result*"]
+reason = "the fail bits are held once done is set, and the TAP captures them only behind the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "scan data is not timed for setup outside shift, and with scan_en at 0 its only loads, the lanes' scan data pins, reach no register"
