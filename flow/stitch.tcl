@@ -175,7 +175,7 @@ set rows {}
 set lockups 0
 if {$level eq "cpr_top"} {
   set and_master [$db findMaster AND2x2_ASAP7_75t_L]
-  set test_mode_net [[[$block findInst u_lane0] findITerm test_mode] getNet]
+  set scan_en_net [[$block findBTerm scan_en] getNet]
 }
 for {set segment 0} {$segment < $segment_count} {incr segment} {
   set position 0
@@ -221,12 +221,12 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
     incr lockups
     drive_port "scan_out\[$segment\]" $output
   } else {
-    # Gate the chain's end with test_mode. The last flop has no reset, and the port must
-    # read 0 outside test, as the RTL ties it, also while trst_n holds the TAP in reset.
+    # Gate the chain's end with scan_en. The last flop has no reset, and the port must read
+    # 0 outside shift, as the RTL ties it. Outside shift the port then has no timing path.
     set name scan_out_gate_${segment}
     set gate [odb::dbInst_create $block $and_master $name]
     [$gate findITerm A] connect $source
-    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm B] connect $scan_en_net
     lassign [[lindex $previous 0] getLocation] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
