@@ -4,6 +4,7 @@ source flow/setup.tcl
 read_db $out/route.odb
 set ::clock_tree_built 1
 read_constraints
+set_wire_parasitics
 set_flow_routing_layers
 set block [ord::get_db_block]
 
