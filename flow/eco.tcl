@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
 # repaired in each mode in turn, each mode's constraints with the extracted wires. The hold
 # margin of 10 ps covers the difference between this estimate and sign-off's, and the 5 ps
 # that a lane loses in flat timing.
+# Keep the routing stage's global-route capacity, since the guides are rebuilt here
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M5 0.15
 global_route -start_incremental
 unset_dont_use [get_lib_cells */$slvt_cells]
 bar_cells {ICG*}
@@ -88,22 +92,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Reroute the nets of the changed instances
+# Route again
+# A detailed route over the old wires stopped on nets that the ECO had not touched (pins
+# not reached by their new guides). Every signal wire is therefore taken up, the guides
+# are kept, and the whole level is routed again from them.
+global_connect
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 set rerouted 0
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
 puts "eco: $rerouted wires removed for rerouting"
-global_connect
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 detailed_route -output_drc $out/eco_drc.rpt
 set drc_count [drt::detailed_route_num_drvs]
 puts "eco: detailed routing left $drc_count violations"
