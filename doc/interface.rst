@@ -160,7 +160,9 @@ the outside and counted from the mean clock arrival at the port registers.
 
 The shift clock is ``clk_core`` and ``clk_apb`` at 5 ns from one source. The
 scan ports are added when the chains are stitched after placement, so the RTL
-leaves ``scan_in`` and ``scan_en`` unread and ties ``scan_out`` to 0.
+leaves ``scan_in`` and ``scan_en`` unread and ties ``scan_out`` to 0. In the
+netlist each ``scan_out`` bit is the last flop of its chain gated by
+``scan_en``, so the port still reads 0 whenever ``scan_en`` is low.
 
 Symbol layout
 -------------

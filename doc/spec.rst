@@ -947,7 +947,8 @@ Full scan uses 32 chains of SDFH flops, stitched in placement order after
 global placement. Each lane has 8 segments and the top has 32. Chain c runs
 from ``scan_in[c]`` through segment c mod 8 of lane c / 8, the lane's lockup
 latch at its ``scan_out``, and top segment c, whose last flop drives
-``scan_out[c]``. The lane's scan inputs are wired to the block's ports in the
+``scan_out[c]`` through an AND gate with ``scan_en``, so that the port reads 0
+outside shift. The lane's scan inputs are wired to the block's ports in the
 RTL, so the stitched netlist keeps every lane input as the RTL has it. Every
 chain ends on a rising-edge flop, so no latch drives a port, whose budget is
 50% of the shift period. A lockup latch also stands wherever a top segment

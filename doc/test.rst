@@ -63,10 +63,13 @@ Test ports
    * - ``scan_out``
      - out
      - 32
-     - Bit c is driven by the last flop of top segment c
+     - Bit c is the last flop of top segment c while ``scan_en`` is high,
+       and 0 while it is low
 
 The port budgets are given in the Luanda-CPR interface document. The scan
-ports are timed in shift only, against ``clk_core``.
+ports are timed against ``clk_core``. Outside shift, ``scan_out`` is held at 0
+and ``scan_in`` is timed for hold only, because its loads are scan data pins
+that no register selects while ``scan_en`` is low.
 
 
 Test modes
@@ -204,7 +207,10 @@ shift cycle, which would use up the whole 2.5 ns that the ``scan_out`` budget
 leaves inside the block. No latch drives a port for this reason. Each lane
 segment ends on a latch that feeds the first flop of a top segment, and every
 chain ends on the last flop of its top segment, so ``scan_out[c]`` changes
-after the rising edge of ``clk_core`` like any other register output.
+after the rising edge of ``clk_core`` like any other register output. That
+flop has no reset, so an AND gate with ``scan_en`` stands between it and the
+port. ``scan_out`` therefore reads 0 outside shift, as the RTL ties it, and
+the first captured bit appears once ``scan_en`` is raised for the unload.
 
 Polarity
 --------

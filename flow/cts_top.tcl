@@ -410,8 +410,10 @@ foreach term $sram_pins {
     lassign $candidate inst arrival
     lassign [$inst getLocation] x y
     set distance [microns [expr {abs($x - $sram_x) + abs($y - $sram_y)}]]
-    # each 10 ps off the target counts as 20 um of wire
-    set score [expr {$distance + 2.0 * abs($arrival - $sram_target) / 1e-12}]
+    # Each 10 ps off the target counts as 5 um of wire. Run top-3 weighed them as 20 um,
+    # and a macro 60 um from its buffer read 101 ps of clock slew against sign-off's 60.
+    if {$distance > 40.0} continue
+    set score [expr {2.0 * $distance + abs($arrival - $sram_target) / 1e-12}]
     if {$score < $best_score} {
       set best_score $score
       set best $candidate
@@ -465,6 +467,176 @@ dict for {lane pin_term} $lane_pins {
   puts [format "cts: %s clock pin at %.1f ps with %d delay buffers, target %.1f ps" \
     $lane [expr {$arrival * 1e12}] $added [expr {$lane_target * 1e12}]]
 }
+detailed_placement
+
+# Clock source above a register pin: its nearest clock gate, or the port
+proc tree_key {term} {
+  set net [$term getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  error "cts: no clock source above [[$term getInst] getName]"
+}
+
+# Clock buffers below a source, each with its output's arrival
+proc tree_buffers {key} {
+  if {$key eq "port"} {
+    set nets [list [[$::block findBTerm clk_core] getNet]]
+  } else {
+    set nets [list [[[$::block findInst $key] findITerm GCLK] getNet]]
+  }
+  set buffers {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach sink [net_loads $net] {
+      set inst [$sink getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} continue
+      lappend nets [$output getNet]
+      lappend buffers [list $inst [slow_arrival $output]]
+    }
+  }
+  return $buffers
+}
+
+# Registers that an input port reaches through combinational cells
+proc port_registers {net depth} {
+  set registers {}
+  foreach term [net_loads $net] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+    } elseif {$depth < 8} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[port_registers [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Bring the port registers near their mean arrival
+# Sign-off holds the registers on clk_core's port paths within 5% of the period (44 ps) of
+# their mean arrival at every corner. The input registers lie along the west edge, at the far
+# ends of their trees. Each one more than 20 ps from the mean moves to a clock buffer of its
+# own tree, within 30 um, whose arrival is nearest the mean. A buffer takes at most 12 loads,
+# since more would slow the registers already on it, and the pass is repeated three times.
+set port_clock_pins {}
+foreach term [$block getBTerms] {
+  if {![regexp {^(sym_in_|pilot_)} [$term getName]] || [$term getNet] eq "NULL"} continue
+  foreach inst [port_registers [$term getNet] 0] {
+    dict set port_clock_pins [$inst getName] [$inst findITerm CLK]
+  }
+}
+proc port_spread {pins} {
+  set arrivals [lmap term [dict values $pins] {slow_arrival $term}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  return [list $mean $low $high]
+}
+estimate_parasitics -placement
+lassign [port_spread $port_clock_pins] port_mean low high
+puts [format "cts: %d port registers at %.1f to %.1f ps, mean %.1f ps" [dict size $port_clock_pins] \
+  [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$port_mean * 1e12}]]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set tree_cache [dict create]
+  set moved 0
+  dict for {name term} $port_clock_pins {
+    set arrival [slow_arrival $term]
+    if {abs($arrival - $port_mean) <= 20e-12} continue
+    set key [tree_key $term]
+    if {![dict exists $tree_cache $key]} {
+      dict set tree_cache $key [tree_buffers $key]
+    }
+    lassign [$term getAvgXY] found register_x register_y
+    set best ""
+    set best_score 1e30
+    foreach candidate [dict get $tree_cache $key] {
+      lassign $candidate inst buffer_arrival
+      if {[llength [net_loads [[$inst findITerm Y] getNet]]] >= 12} continue
+      lassign [$inst getLocation] x y
+      set distance [microns [expr {abs($x - $register_x) + abs($y - $register_y)}]]
+      if {$distance > 30.0} continue
+      # each 1 ps off the mean counts as 0.3 um of wire
+      set score [expr {3.0 * $distance + abs($buffer_arrival + 5e-12 - $port_mean) / 1e-12}]
+      if {$score < $best_score} {
+        set best_score $score
+        set best $candidate
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best inst buffer_arrival
+    if {abs($buffer_arrival + 5e-12 - $port_mean) + 5e-12 >= abs($arrival - $port_mean)} continue
+    $term connect [[$inst findITerm Y] getNet]
+    incr moved
+  }
+  estimate_parasitics -placement
+  lassign [port_spread $port_clock_pins] port_mean low high
+  puts [format "cts: pass %d, %d port registers moved, now at %.1f to %.1f ps, mean %.1f ps" $pass \
+    $moved [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$port_mean * 1e12}]]
+  if {$moved == 0} break
+}
+
+# Split slow clock leaves
+# Sign-off allows 60 ps of clock slew at the typical corner, which was about 70% of the
+# slow corner's in run top-3. A net whose slowest clock pin reads over 75 ps here gets a
+# second buffer, at their middle, for the half of its sinks farther from its driver.
+proc clock_pin_slews {} {
+  sta::worst_slack_cmd max
+  set slews [dict create]
+  foreach inst [$::block getInsts] {
+    foreach pin {CLK clk} {
+      set term [$inst findITerm $pin]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+      set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+      if {$sta_pin eq "NULL" || $sta_pin eq ""} continue
+      dict lappend slews [[$term getNet] getName] [list $term [get_property $sta_pin slew_max]]
+    }
+  }
+  return $slews
+}
+set split 0
+dict for {net_name sinks} [clock_pin_slews] {
+  set worst [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+  if {$worst <= 75.0 || [llength $sinks] < 2} continue
+  set net [$block findNet $net_name]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set keyed {}
+  foreach sink $sinks {
+    set term [lindex $sink 0]
+    lassign [$term getAvgXY] found x y
+    lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $term $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $keyed] 0 [expr {[llength $keyed] / 2 - 1}]]
+  set load_pins [lmap entry $far {
+    set term [lindex $entry 1]
+    sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }]
+  set middle_x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / double([llength $far])}]
+  set middle_y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / double([llength $far])}]
+  incr split
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets $net_name] -load_pins $load_pins \
+    -location [list [microns $middle_x] [microns $middle_y]] \
+    -buffer_name clock_split_$split -net_name clock_split_net_$split
+  puts [format "cts: %s split, %.1f ps at its slowest clock pin" $net_name $worst]
+}
+puts "cts: $split clock nets split"
 detailed_placement
 
 # Port budgets from the built tree
