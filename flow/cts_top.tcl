@@ -554,6 +554,93 @@ estimate_parasitics -placement
 lassign [port_spread $port_clock_pins] port_mean low high
 puts [format "cts: %d port registers at %.1f to %.1f ps, mean %.1f ps" [dict size $port_clock_pins] \
   [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$port_mean * 1e12}]]
+
+# Whole leaves first
+# The registers of one leaf share its arrival, and the leaves of the input registers drift
+# by up to 60 ps from one end of the coarse line to the other. A late leaf takes its clock
+# from a buffer further up its tree, and an early one gets a delay buffer ahead of it. Each
+# change is measured, and undone unless it brings the leaf 5 ps nearer the mean.
+proc leaf_groups {pins} {
+  set groups [dict create]
+  dict for {name term} $pins {
+    set driver [[[$term getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    dict lappend groups [$driver getName] $term
+  }
+  return $groups
+}
+proc group_mean {terms} {
+  set arrivals [lmap term $terms {slow_arrival $term}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set leaf_moves 0
+set leaf_delays 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed 0
+  estimate_parasitics -placement
+  lassign [port_spread $port_clock_pins] port_mean low high
+  dict for {leaf terms} [leaf_groups $port_clock_pins] {
+    set leaf_mean [group_mean $terms]
+    set buffer [$block findInst $leaf]
+    set input [$buffer findITerm A]
+    set parent_net [$input getNet]
+    set before [expr {abs($leaf_mean - $port_mean)}]
+    if {$leaf_mean > $port_mean + 25e-12} {
+      # take the clock from the ancestor whose arrival is nearest the need
+      set need [expr {$leaf_mean - $port_mean}]
+      set parent_arrival [slow_arrival $input]
+      set best ""
+      set net $parent_net
+      for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        if {[llength [$net getBTerms]] || [$net getFirstOutput] eq "NULL"} break
+        set gain [expr {$parent_arrival - [slow_arrival [$driver findITerm A]]}]
+        if {$best eq "" || abs($gain - $need) < abs([lindex $best 1] - $need)} {
+          set best [list $net $gain]
+        }
+      }
+      if {$best eq ""} continue
+      $input connect [lindex $best 0]
+      estimate_parasitics -placement
+      if {abs([group_mean $terms] - $port_mean) >= $before - 5e-12} {
+        $input connect $parent_net
+      } else {
+        incr leaf_moves
+        incr changed
+      }
+    } elseif {$leaf_mean < $port_mean - 25e-12} {
+      # delay an early leaf by one buffer
+      lassign [$buffer getLocation] x y
+      set name port_leaf_delay_[expr {$leaf_delays + 1}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$parent_net getName]] \
+        -load_pins [list [sta::find_pin "$leaf/A"]] \
+        -location [list [expr {[microns $x] - 2.0}] [microns $y]] \
+        -buffer_name $name -net_name ${name}_net
+      estimate_parasitics -placement
+      if {abs([group_mean $terms] - $port_mean) >= $before - 5e-12} {
+        # undo by hand, since insert_buffer renames what it adds
+        set delay_net [$input getNet]
+        set delay_buffer [[$delay_net getFirstOutput] getInst]
+        $input connect $parent_net
+        odb::dbInst_destroy $delay_buffer
+        odb::dbNet_destroy $delay_net
+      } else {
+        incr leaf_delays
+        incr changed
+      }
+    }
+  }
+  estimate_parasitics -placement
+  lassign [port_spread $port_clock_pins] port_mean low high
+  puts [format "cts: leaf pass %d, %d changes, port registers at %.1f to %.1f ps, mean %.1f ps" \
+    $pass $changed [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$port_mean * 1e12}]]
+  if {$changed == 0} break
+}
+puts "cts: $leaf_moves port leaves moved up their tree, $leaf_delays delayed"
+
+# Then single registers
 for {set pass 1} {$pass <= 3} {incr pass} {
   set tree_cache [dict create]
   set moved 0

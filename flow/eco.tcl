@@ -31,8 +31,9 @@ foreach inst [$block getInsts] {
 # Repair every mode
 # Slew and long wires first, with the functional constraints. Setup and hold are then
 # repaired in each mode in turn, each mode's constraints with the extracted wires. The hold
-# margin of 10 ps covers the difference between this estimate and sign-off's, and the 5 ps
-# that a lane loses in flat timing.
+# margin of 8 ps covers the 4 to 6 ps that a lane loses in flat timing. A level that meets
+# both margins keeps its routing, because the full reroute below moved one lane input path
+# by 6.5 ps.
 # Keep the routing stage's global-route capacity, since the guides are rebuilt here
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
@@ -48,7 +49,7 @@ foreach mode {func capture mbist shift} {
   read_parasitics
   report_slack eco_${mode}_before
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 8
   report_slack eco_${mode}_after
 }
 set ::env(FLOW_MODE) $flow_mode
