@@ -693,16 +693,18 @@ proc clock_pin_slews {} {
       if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
       set sta_pin [sta::find_pin "[$inst getName]/$pin"]
       if {$sta_pin eq "NULL" || $sta_pin eq ""} continue
-      dict lappend slews [[$term getNet] getName] [list $term [get_property $sta_pin slew_max]]
+      set net [$term getNet]
+      if {[llength [$net getBTerms]] || [$net getFirstOutput] eq "NULL"} continue
+      dict lappend slews $net [list $term [get_property $sta_pin slew_max]]
     }
   }
   return $slews
 }
 set split 0
-dict for {net_name sinks} [clock_pin_slews] {
+dict for {net sinks} [clock_pin_slews] {
   set worst [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
   if {$worst <= 75.0 || [llength $sinks] < 2} continue
-  set net [$block findNet $net_name]
+  set net_name [$net getName]
   lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
   set keyed {}
   foreach sink $sinks {
@@ -718,7 +720,7 @@ dict for {net_name sinks} [clock_pin_slews] {
   set middle_x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / double([llength $far])}]
   set middle_y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / double([llength $far])}]
   incr split
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets $net_name] -load_pins $load_pins \
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [sta::find_net $net_name] -load_pins $load_pins \
     -location [list [microns $middle_x] [microns $middle_y]] \
     -buffer_name clock_split_$split -net_name clock_split_net_$split
   puts [format "cts: %s split, %.1f ps at its slowest clock pin" $net_name $worst]
