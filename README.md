@@ -111,9 +111,9 @@ takes about 13 minutes on 8 threads.
 Flow targets, each restarting from the stage whose inputs changed:
 
     make lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair
-    make lane-cts lane-route lane-final lane-gds lane-abstract
+    make lane-cts lane-route lane-eco lane-final lane-gds lane-abstract
     make top-synth top-scan top-floorplan top-pdn top-taps top-place top-stitch top-repair
-    make top-cts top-route top-final top-gds top-ir
+    make top-cts top-route top-eco top-final top-gds top-ir
     make lane-image top-image && scripts/small_picture.sh
     make ci-flow ci-flow-bad check-floorplan check-floorplan-top check-floorplan-bad
     make check-gds-bad top-cts-bad
