@@ -36,6 +36,10 @@ proc repair_modes {round} {
   }
   set flow_mode $::env(FLOW_MODE)
   read_constraints
+  # Estimate from placement first, so that the resizer does not build its wires from the
+  # session's global routes, which stopped it on a net of the first round (RSZ-0074). The
+  # extracted values then replace the estimate on every routed net.
+  estimate_parasitics -placement
   read_parasitics
   report_slack eco_${round}_start
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 170
@@ -136,8 +140,23 @@ route_detailed 1
 # The full reroute moves paths by a few picoseconds, so the level is extracted again and
 # repaired once more. The guides now match the wires, so only the changed nets are rerouted.
 extract
-global_route -start_incremental
-set changed [repair_modes 2]
+set misses 0
+set flow_mode $::env(FLOW_MODE)
+foreach mode {func capture mbist shift} {
+  set ::env(FLOW_MODE) $mode
+  read_constraints
+  read_parasitics
+  if {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 2.0} {
+    incr misses
+  }
+}
+set ::env(FLOW_MODE) $flow_mode
+puts "eco: round 2, $misses modes below 0 ps of setup or 2 ps of hold after the reroute"
+set changed {}
+if {$misses} {
+  global_route -start_incremental
+  set changed [repair_modes 2]
+}
 if {[llength $changed]} {
   legalize $changed
   set nets {}
@@ -152,7 +171,7 @@ if {[llength $changed]} {
   global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
   puts "eco: round 2, [remove_wires [lsort -unique $nets]] wires removed for rerouting"
   route_detailed 2
-} else {
+} elseif {$misses} {
   global_route -end_incremental
 }
 write_db $out/eco.odb
