@@ -86,3 +86,55 @@ functional mode, where the hold buffers stand, and the worst hold path is
 ``sym_in_data[511]`` into ``u_coarse.in_data[511]_reg`` against the input's
 minimum delay of 0. The GDS merged with 664,662 vias and the lanes' own GDS.
 No sign-off run has been made on the top yet, and no ECO stage exists.
+
+Sign-off without DRC
+--------------------
+
+``signoff run signoff/cpr_top.toml`` was then run on this top with every
+check but drc and lvs (a second run covered crossings and structure once the
+entries below were in). Equivalence with the RTL and the synthesised netlist,
+placement, macros, grid, routing, antenna, power, ir, corners, sdc,
+constrained and exceptions passed, and so did the bench. The top's own IR
+check passed, which settles the estimate of run top-2. The rest failed::
+
+   OPEN  structure   fail constant_output: apb_prdata[11], apb_prdata[15], ...
+                     fail unread_input: apb_paddr[0], apb_paddr[1], apb_pwdata[11], ...
+   OPEN  crossings   fail unlisted/func: 260 crossings with no [[crossing]] entry
+   OPEN  electrical  fail slew/func/SS: 19 pins over; worst u_lane3/scan_in[0] 0.8797 ns
+   OPEN  slack       fail setup/func/SS: -0.14079 ns, scan_in[24] to u_lane3/scan_in[0]
+                     fail hold/func/FF: -0.02451 ns, sym_in_data[511] to u_coarse.in_data[511]_reg/D
+                     fail hold/shift/SS: -0.19416 ns, request_reg/QN to
+                          u_core_config.u_request_sync.sync_meta_reg_reg/D; 139 endpoints
+   OPEN  clocks      fail port_skew/func/SS/clk_core: 0.068775 ns (at most 0.044444),
+                          u_coarse.in_data[501]_reg/CLK; 23 of 593 port registers over
+                     fail slew/func/TT: 88.557 ps (at most 60),
+                          u_estimator_lo.u_cordic.angle[13]_reg/CLK; 15 of 8277 pins over
+
+The fixes that followed:
+
+- The reserved register bits are listed under ``[[allow]]`` and the
+  crossings under ``[[crossing]]`` in ``signoff/cpr_top.toml``: two-flop
+  synchronizers for the handshake and BIST levels, the held configuration,
+  status and BIST result qualified by them, the resets, the TAP's
+  asynchronous TRST, and the reset bypass in capture.
+- The scan input to lane 3 ran 300 um without a repeater, because setup
+  repair in the routing stage had taken them off. ``flow/route.tcl`` now
+  runs ``repair_design`` again after setup repair. ``scan_in`` is no longer
+  timed for setup outside shift: its only loads are scan data pins, which
+  the floorplan check's new ``scan_inputs`` item proves and which no register
+  selects while ``scan_en`` is low.
+- The shift-mode hold misses are functional crossings timed synchronously in
+  shift, where ``clk_apb`` and ``clk_core`` share one source. The flow had
+  repaired hold only with the functional and BIST constraints. The new ECO
+  stage (``flow/eco.tcl``) repairs every mode on the extracted wires.
+- ``flow/cts_top.tcl`` now brings the input registers near their mean
+  arrival, whole leaves first, splits clock nets whose slowest clock pin reads
+  over 75 ps at the slow corner, and hangs each SRAM within 40 um of its
+  buffer.
+- Each chain's last flop now drives ``scan_out`` through an AND gate with
+  ``scan_en``, which also settles the four-state reset simulation.
+
+The standby power ratio was measured on this top's final netlists for the
+first time and read 13.5% (``scripts/standby_power.sh``). The 40% of run
+top-2 came from the placed top, whose unbuffered clock nets gave the pilot
+path's flops about 150 uW each.
