@@ -132,7 +132,8 @@ The fixes that followed:
   over 75 ps at the slow corner, and hangs each SRAM within 40 um of its
   buffer.
 - Each chain's last flop now drives ``scan_out`` through an AND gate with
-  ``scan_en``, which also settles the four-state reset simulation.
+  ``scan_en``, so that the port reads 0 outside shift, as the RTL ties it.
+  The four-state reset simulation had found ``scan_out`` unknown after reset.
 
 The standby power ratio was measured on this top's final netlists for the
 first time and read 13.5% (``scripts/standby_power.sh``). The 40% of run
