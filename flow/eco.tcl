@@ -103,6 +103,8 @@ proc remove_wires {nets} {
   return $removed
 }
 
+# The database is written straight after the router, because extraction drops the
+# router's patches, which sign-off then finds as minimum-area misses.
 proc route_detailed {round} {
   detailed_route -output_drc $::out/eco_drc.rpt
   set drc_count [drt::detailed_route_num_drvs]
@@ -111,6 +113,7 @@ proc route_detailed {round} {
     write_db $::out/eco_failed.odb
     error "eco: $drc_count routing violations, see $::out/eco_drc.rpt"
   }
+  write_db $::out/eco.odb
 }
 
 # First round
@@ -125,9 +128,10 @@ set_global_routing_layer_adjustment M4-M5 0.15
 global_route -start_incremental
 set changed [repair_modes 1]
 if {[llength $changed] == 0} {
+  # copy the routed database, since the extraction above dropped its patches in memory
   global_route -end_incremental
   puts "eco: nothing to repair, routing kept"
-  write_db $out/eco.odb
+  file copy -force $out/route.odb $out/eco.odb
   return
 }
 legalize $changed
@@ -137,8 +141,9 @@ puts "eco: round 1, [remove_wires [$block getNets]] wires removed for rerouting"
 route_detailed 1
 
 # Second round
-# The full reroute moves paths by a few picoseconds, so the level is extracted again and
-# repaired once more. The guides now match the wires, so only the changed nets are rerouted.
+# The full reroute moves paths by a few picoseconds, so the level is extracted again. A
+# mode left below 0 ps of setup or 2 ps of hold is repaired once more, and the level is
+# routed again in full, since the extraction has dropped the patches of every wire.
 extract
 set misses 0
 set flow_mode $::env(FLOW_MODE)
@@ -152,26 +157,12 @@ foreach mode {func capture mbist shift} {
 }
 set ::env(FLOW_MODE) $flow_mode
 puts "eco: round 2, $misses modes below 0 ps of setup or 2 ps of hold after the reroute"
-set changed {}
 if {$misses} {
   global_route -start_incremental
   set changed [repair_modes 2]
-}
-if {[llength $changed]} {
   legalize $changed
-  set nets {}
-  foreach inst $changed {
-    foreach term [$inst getITerms] {
-      if {[$term getNet] ne "NULL"} {
-        lappend nets [$term getNet]
-      }
-    }
-  }
   global_connect
   global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-  puts "eco: round 2, [remove_wires [lsort -unique $nets]] wires removed for rerouting"
+  puts "eco: round 2, [remove_wires [$block getNets]] wires removed for rerouting"
   route_detailed 2
-} elseif {$misses} {
-  global_route -end_incremental
 }
-write_db $out/eco.odb
