@@ -150,9 +150,11 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
-# Outside shift, scan_in is not timed for setup. With scan_en at 0 it reaches no register,
-# since every load of each scan_in port is a scan data pin (item scan_inputs of
-# scripts/check_floorplan.tcl). Hold stays timed, since shift shares the paths.
+# Outside shift, scan data is not timed for setup. With scan_en at 0 no scan flop selects
+# its SI pin, since every SE pin is on scan_en (item scan_enables of
+# scripts/check_floorplan.tcl), and every load of each scan_in port is a scan data pin
+# (item scan_inputs). Hold stays timed, since shift shares the paths.
 if {$mode ne "shift"} {
   set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_pins -quiet */SI]
 }

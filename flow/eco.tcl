@@ -116,7 +116,7 @@ proc route_detailed {round} {
   write_db $::out/eco.odb
 }
 
-# First round
+# Repair, then route again
 # The global router starts from nothing in this session, so its new guides cover every net.
 # A detailed route over the old wires then stopped on nets that the ECO had not touched
 # (pins that the new guides did not reach), so the whole level is routed again from the
@@ -140,29 +140,16 @@ global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 puts "eco: round 1, [remove_wires [$block getNets]] wires removed for rerouting"
 route_detailed 1
 
-# Second round
-# The full reroute moves paths by a few picoseconds, so the level is extracted again. A
-# mode left below 0 ps of setup or 2 ps of hold is repaired once more, and the level is
-# routed again in full, since the extraction has dropped the patches of every wire.
+# Check after the reroute
+# The full reroute moves paths by a few picoseconds, so the level is extracted again and
+# each mode's slack is reported for the final stage and sign-off to judge. A second repair
+# in this session stopped on the global router (GRT-0703), so none is made here.
 extract
-set misses 0
 set flow_mode $::env(FLOW_MODE)
 foreach mode {func capture mbist shift} {
   set ::env(FLOW_MODE) $mode
   read_constraints
   read_parasitics
-  if {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 2.0} {
-    incr misses
-  }
+  report_slack eco_rerouted_$mode
 }
 set ::env(FLOW_MODE) $flow_mode
-puts "eco: round 2, $misses modes below 0 ps of setup or 2 ps of hold after the reroute"
-if {$misses} {
-  global_route -start_incremental
-  set changed [repair_modes 2]
-  legalize $changed
-  global_connect
-  global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-  puts "eco: round 2, [remove_wires [$block getNets]] wires removed for rerouting"
-  route_detailed 2
-}

@@ -426,6 +426,47 @@ foreach term [$block getBTerms] {
 verdict scan_inputs [expr {$traced == $expected_chains && [llength $input_problems] == 0}] \
   "$traced of $expected_chains scan inputs traced [join [lrange $input_problems 0 4] {; }]"
 
+# Scan enables
+# Every scan flop's SE pin must hang on scan_en through buffers alone, so that no SI pin is
+# selected outside shift.
+proc from_scan_en {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_en"} {
+      return 1
+    }
+  }
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $depth < 64} {
+      set input [[$inst findITerm A] getNet]
+      return [expr {$input ne "NULL" && [from_scan_en $input [expr {$depth + 1}]]}]
+    }
+  }
+  return 0
+}
+
+set enable_problems {}
+set enable_nets [dict create]
+set enables 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr enables
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} {
+    lappend enable_problems "[$inst getName]/SE unconnected"
+    continue
+  }
+  if {![dict exists $enable_nets [$net getName]]} {
+    dict set enable_nets [$net getName] [from_scan_en $net 0]
+  }
+  if {![dict get $enable_nets [$net getName]]} {
+    lappend enable_problems "[$inst getName]/SE on [$net getName]"
+  }
+}
+verdict scan_enables [expr {$enables > 0 && [llength $enable_problems] == 0}] \
+  "$enables scan flops, [llength $enable_problems] not on scan_en [join [lrange $enable_problems 0 4] {; }]"
+
 puts "check_floorplan: done, $failures items failed"
 if {$failures} {
   exit 1

@@ -52,4 +52,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# take one scan flop's enable off scan_en
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set enable [$inst findITerm SE]
+    $enable disconnect
+    $enable connect [[$inst findITerm QN] getNet]
+    puts "bad_floorplan: [$inst getName]/SE on its own QN"
+    break
+  }
+}
+
 write_db $::env(BAD_DB)
