@@ -67,9 +67,12 @@ Test ports
        and 0 while it is low
 
 The port budgets are given in the Luanda-CPR interface document. The scan
-ports are timed against ``clk_core``. Outside shift, ``scan_out`` is held at 0
-and ``scan_in`` is timed for hold only, because its loads are scan data pins
-that no register selects while ``scan_en`` is low.
+ports are timed against ``clk_core``. Outside shift, ``scan_out`` is held at 0,
+and the scan data paths (from ``scan_in`` and into every SI pin) are timed for
+hold only, because no scan flop selects its SI pin while ``scan_en`` is low.
+The floorplan check proves both halves of that: every SE pin hangs on
+``scan_en`` through buffers (item ``scan_enables``), and every load of a
+``scan_in`` port is a scan data pin (item ``scan_inputs``).
 
 
 Test modes
