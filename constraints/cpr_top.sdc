@@ -154,7 +154,13 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # its SI pin, since every SE pin is on scan_en (item scan_enables of
 # scripts/check_floorplan.tcl), and every load of each scan_in port is a scan data pin
 # (item scan_inputs). Hold stays timed, since shift shares the paths.
+# The synthesised netlist has no scan flops yet, so the SI pins are looked up first.
+set scan_data_pins [get_pins -quiet */SI]
 if {$mode ne "shift"} {
+  # scan inputs, untimed for setup outside shift
   set_false_path -setup -from [get_ports {scan_in[*]}]
-  set_false_path -setup -to [get_pins -quiet */SI]
+  if {[llength $scan_data_pins]} {
+    # scan data pins, untimed for setup outside shift
+    set_false_path -setup -to $scan_data_pins
+  }
 }
