@@ -85,8 +85,35 @@ run used.
      - 0
      - 0
      - 62,987 (66.1%)
-
+   * - lane-4
+     - b450902
+     - GDS and sign-off (FAIL: slack, ir)
+     - -0.03 (sign-off, SS)
+     - 0
+     - +10.9 (sign-off, FF)
+     - 0
+     - 0
+     - 5,077 (53.6%)
+   * - lane-5
+     - 5ec1ee0
+     - GDS and sign-off (SIGNOFF PASS)
+     - +5.5 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0
+     - 5,078 (53.6%)
+   * - top-4
+     - 2a96cdd
+     - routing (hold repair) at the time of recording
+     - -50.2 after the tree; -59.6 at global route
+     - -298.4 after the tree
+     - -18.4 at global route, before repair
+     - 0
+     - not routed
+     - 60,321 (63%) after the tree
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
-`top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_ and `top-3 <top-3.rst>`_. The testbench and mutant runs
+`top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
+`lane-5 <lane-5.rst>`_ and `top-4 <top-4.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

@@ -12,47 +12,51 @@ an IEEE 1149.1 TAP.
 
 ![cpr_top placed](runs/cpr_top_placed.png)
 
-The block as placed in run top-2: pilot path in the west, coarse SRAM pairs
+The block as placed in run top-4: pilot path in the west, coarse SRAM pairs
 in the middle of each lane's band, the four lanes on the east side.
 
 **Status: not signed off.** The lane (`cpr_lane`) gives SIGNOFF PASS in all
-four modes on its routed GDS (run lane-3). The top (`cpr_top`) is routed
-with no violations and streamed with the lanes' GDS (run top-3), but it
-misses setup by 159.3 ps and hold by 14.2 ps after extraction, and sign-off
-has not been run whole on it, so the block is not signed off. What is open is listed
-in `signoff/pending` and below.
+four modes at 53.6% utilization (run lane-5). The top (`cpr_top`) of run
+top-4 carries the changes that sign-off of the routed top of run top-3 called
+for, but at this commit it is still in its routing stage, and no sign-off
+run has judged it, so the block is not signed off. What is open is listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
-Lane figures come from sign-off's run on commit ce82fb5 (run lane-3,
-`runs/signoff.csv`); top figures from the flow's own stages at commit 9c7e84b
-(run top-3); the others from the run named in the row. Timing is at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV and the specification's uncertainty, and hold at
-the fast corner. Figures of the top rest on the lane's timing views and on
-the typical-only SRAM model, so they are estimates.
+Lane figures come from sign-off's run on commit 5ec1ee0 (run lane-5,
+`runs/signoff.csv`); top figures from the flow's stages of run top-4 (commit 2a96cdd) and
+sign-off's run without drc and lvs on the routed top of run top-3 (commit
+9c7e84b); the others from the run
+named in the row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV and the specification's uncertainty, and hold at the fast corner.
+Figures of the top rest on the lane's timing views and on the typical-only
+SRAM model, so they are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput | at least 576 Gb/s | 576.001 Gb/s | bench workload | met |
 | Pilot path latency | at most 256 cycles | 243 cycles at the largest alignment | bench align | met |
-| Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,178 placed | lane-3 | reported |
-| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized | top clock tree | over the estimate, under the ceiling |
-| Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +14.3 ps, hold +6.4 ps | lane-3 | met |
-| Top setup and hold, routed and extracted | 0 | -159.3 ps setup (TNS -383.3 ps), -14.2 ps hold | top-3 | missed |
-| Lane utilization | 54% | 50.5% | lane-3, `scripts/targets.sh` | missed |
-| Block outline | 2:1 | 440.64 x 220.32 um | top-2 | met |
-| Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | `scripts/targets.sh` | met |
-| Skew per domain | at most 100 ps | lane 50.5 ps; top clk_core 91.9 ps flat with the lanes' views, clk_apb 7.8 ps, tck 7.5 ps | lane-3, top clock tree | met so far, flat timing on parasitics open |
-| Hold buffers | under 8% of cell area | lane 3.68%, top 2.59%, block 3.30% | `scripts/targets.sh` | met so far |
-| SLVT share | at most 25% of cells | lane 4.50%, top 3.96%, block 4.33% | `scripts/targets.sh` | met so far |
-| Static IR drop, lane | 0.4% at the workload's power | 0.374% | lane-3 | met |
-| Static IR drop, top | 2.0% at the workload's power | 6.80% VDD, 6.96% VSS (estimate at a 0.5 toggle rate, lane at 98 mW; sign-off gives the lane 20.5 mW) | top-2 | open |
-| Standby power ratio | at most 18% | 40% (placed top with ideal clocks) | `scripts/standby_power.sh` | missed |
-| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | `scripts/chain_balance.py` | met |
-| Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32 | `scripts/shift_sim.sh`, top-3 | met |
-| BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs (a first attempt beside two other simulations had one run over the 60 s limit) | `scripts/bist_sim.sh`, top-3 | met |
-| Four-state reset on the final netlists | no control output unknown | `scan_out` unknown after reset | `scripts/reset_x.sh`, top-3 | missed |
-| Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-3, bench-1 | met |
+| Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,185 placed | lane-5 | reported |
+| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized | top-4 | over the estimate, under the ceiling |
+| Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +5.5 ps, hold +8.1 ps | lane-5 | met |
+| Top sign-off, all modes | SIGNOFF PASS | not run on run top-4; on run top-3, 15 checks passed and structure, crossings, electrical, slack and clocks failed | top-3, top-4 | open |
+| Top setup and hold | 0 | run top-3 at sign-off: -140.8 ps setup, -24.5 ps hold (FF), -194.2 ps hold in shift; run top-4 after the tree: -50.2 ps, +4.8 ps | top-3, top-4 | open |
+| Lane utilization | 54% | 53.6% (core 194.832 x 48.6 um) | lane-5 | met |
+| Block outline | 2:1 | 440.64 x 220.32 um | top-4 | met |
+| Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | top-3, `scripts/targets.sh` | met |
+| Skew per domain | at most 100 ps | lane 46.5 ps; top clk_core 105.8 ps flat at SS (85.2 ps at FF) with the lanes' views and placement parasitics, clk_apb 8.7 ps, tck 6.2 ps | lane-5, top-4 clock tree | open (flat timing on routed parasitics not run) |
+| Port registers near their mean | within 44.4 ps (5% of the period) | lane 34.9 ps; top input registers within 17.8 ps after the tree | lane-5, top-4 clock tree | met at the lane, open at the top |
+| Hold buffers | under 8% of cell area | lane 3.68%, top 2.59%, block 3.30% | top-3, `scripts/targets.sh` | met on run top-3 |
+| SLVT share | at most 25% of cells | lane 4.50%, top 3.96%, block 4.33% | top-3, `scripts/targets.sh` | met on run top-3 |
+| Static IR drop, top | 2.0% at the workload's power | sign-off's ir check passed | top-3 | met on run top-3 |
+| Standby power ratio | at most 18% | 13.5% (final netlists, typical corner) | top-3, `scripts/standby_power.sh` | met on run top-3 |
+| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | top-3 and top-4 stitch, `scripts/chain_balance.py` | met |
+| Shift simulation | every chain | lane final netlist 8 of 8 (lane-5), block final netlist 32 of 32 (top-3) | `scripts/shift_sim.sh` | met on run top-3 |
+| BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | top-3, `scripts/bist_sim.sh` | met on run top-3 |
+| Four-state reset | no control output unknown | passes on the stitched top of run top-4 with the final lane of run lane-5; `scan_out` was unknown on the final netlists of run top-3 | `scripts/reset_x.sh` | open on a final top netlist |
+| Static IR drop, lane | 0.4% at the workload's power | 0.385% | lane-5 | met |
+| Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-5, bench-1 | met |
 | Coverage | 90% of lines and branches | lane 100%, top 98.7% lines and 95.9% branches | CI | met |
 
 ## What is closed and what is open
@@ -62,29 +66,23 @@ Closed: the specification, interface, test description and review table in
 self-checking testbench; mutants and coverage at both levels, coverage also
 in CI; constraints for all four modes at both levels; scan stitching in
 placement order with lockup latches, its shift simulation and balance check;
-the lane from RTL to GDS with its LEF and its slow, typical and fast Liberty
-written from the routed, extracted lane, with SIGNOFF PASS; the top's
-floorplan, grid, bump map, placement, stitching, repair and clock tree.
+the lane from RTL to GDS at 53.6% utilization, with its ECO stage, its LEF
+and its slow, typical and fast Liberty written from the routed, extracted
+lane, and SIGNOFF PASS; the top's floorplan, grid, bump map, placement,
+stitching, repair, clock tree, routing, ECO and GDS.
 
 Open:
-- The top's timing and its whole sign-off run. The routed top misses setup
-  by 159.3 ps on `scan_in[24]` into `u_lane3/scan_in` in the functional
-  mode, where hold repair put its buffers, and hold by 14.2 ps on a symbol
-  input against its minimum input delay of 0. No ECO stage exists yet. The
-  lanes' RTL does not read `scan_in`, which bounds what the functional mode
-  must time on that path.
-- Flat timing across the hierarchy and the standby power ratio on the
-  block's final netlist. The scripts (`scripts/flat_timing.sh`,
-  `scripts/standby_power.sh`) run, and each fails on its bad input.
-- The four-state reset simulation fails on the block's final netlists:
-  `scan_out` is unknown after reset, because each chain now ends on a
-  functional scan flop without a reset, where the RTL ties the port to 0.
-- The standby power ratio reads 40% against 18% on the placed top. In
-  standby the pilot path keeps running, and its CIC integrators toggle on
-  every core cycle.
-- The lane's utilization is 50.5% against 54%: the die was sized for 20%
-  growth from the scan netlist, and it grew 8%.
-- The IR estimate of the top predates the lane's sign-off power figure.
+- The top's routing, ECO, final views and GDS in run top-4, and its whole
+  sign-off run. At this commit the routing stage's hold repair had found
+  3,499 endpoints (worst -31.2 ps at an input register of the coarse line)
+  and had not finished its first pass after 90 minutes.
+- The flat `clk_core` skew read 105.8 ps at the slow corner after the top's
+  tree, over the specification's 100 ps, with placement parasitics; flat
+  timing on routed parasitics has not run.
+- The own checks on a final top netlist of run top-4: flat timing, the
+  four-state reset, the shift and BIST simulations, the targets and the
+  standby power ratio. Their figures above come from run top-3, whose top
+  predates the changes of run top-4.
 - Mutant survivors that no test catches yet: at the top, an address
   sequencing error in `mbist_ctrl` (three mutants, which a stuck bit cannot
   show), an always-open comb clock gate in the CIC, one borrow bit in the CIC
@@ -93,6 +91,11 @@ Open:
 - The top's early sign-off in CI runs without the lane's views, because CI
   builds no routed lane, so paths into the lanes are judged only on a whole
   run.
+- The ECO stage routes the whole level again after its repair, because a
+  detailed route over the kept wires stopped on untouched nets. The reroute
+  moves paths by a few picoseconds, and a second repair in the same session
+  stopped on the global router, so the stage reports each mode after the
+  reroute and leaves the judgement to the final stage and sign-off.
 
 ## Using the repository
 
@@ -107,6 +110,10 @@ BIST simulations with their failing cases, the lane flow through repair with
 the flow check and its failing case, the floorplan and scan check and the
 early sign-off of both levels, and ends with a line `N passed, N failed`. It
 takes about 13 minutes on 8 threads.
+
+The ECO stage (`flow/eco.tcl`, `make lane-eco` or `make top-eco`) runs on the
+routed database: it extracts the wires, repairs slew, setup and hold in all
+four modes, and routes the level again when anything changed.
 
 Flow targets, each restarting from the stage whose inputs changed:
 
