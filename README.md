@@ -40,7 +40,7 @@ SRAM model, so they are estimates.
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,185 placed | lane-5 | reported |
 | Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized | top-4 | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +5.5 ps, hold +8.1 ps | lane-5 | met |
-| Top sign-off, all modes | SIGNOFF PASS | not run on run top-4; on run top-3, 15 checks passed and structure, crossings, electrical, slack and clocks failed | top-3, top-4 | open |
+| Top sign-off, all modes | SIGNOFF PASS | not run on run top-4; on run top-3 (drc and lvs left out), 19 checks passed but for their pending rows, and structure, crossings, electrical, slack and clocks failed | top-3, top-4 | open |
 | Top setup and hold | 0 | run top-3 at sign-off: -140.8 ps setup, -24.5 ps hold (FF), -194.2 ps hold in shift; run top-4 after the tree: -50.2 ps, +4.8 ps | top-3, top-4 | open |
 | Lane utilization | 54% | 53.6% (core 194.832 x 48.6 um) | lane-5 | met |
 | Block outline | 2:1 | 440.64 x 220.32 um | top-4 | met |
