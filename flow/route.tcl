@@ -59,6 +59,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $::env(REPAIR_
 # In run top-3 it took the repeaters off a scan input to the far lane, whose 300 um wire
 # then read 877 ps of slew after extraction.
 repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 170
+
+# Repair hold on placement parasitics
+# With global-route parasitics every hold buffer sends its nets back through the global
+# router, and in run top-4 the first pass over 3,499 endpoints had not ended after 100
+# minutes. Hold is therefore repaired on the placement estimate, and the ECO stage repairs
+# it again on the extracted wires.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 
 # Repair hold in BIST mode as well
@@ -68,7 +75,7 @@ repair_timing -hold -hold_margin 15 -allow_setup_violations
 set flow_mode $::env(FLOW_MODE)
 set ::env(FLOW_MODE) mbist
 read_constraints
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 set ::env(FLOW_MODE) $flow_mode
 read_constraints
