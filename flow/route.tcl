@@ -79,12 +79,15 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 set ::env(FLOW_MODE) $flow_mode
 read_constraints
-estimate_parasitics -global_routing
-global_route -start_incremental
+
+# Legalize and route globally again
+# The global router was not told of the hold buffers added on placement parasitics, and an
+# incremental route then crashed in legalization (addDirtyNet), so the whole level is
+# routed globally again, which takes about four minutes at the top.
 detailed_placement
 check_placement
 utl::redirectStringBegin
-global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt \
+global_route -congestion_report_file $out/route_congestion_repair.rpt \
   -allow_congestion -verbose
 set grt_text [utl::redirectStringEnd]
 puts $grt_text
