@@ -105,9 +105,18 @@ run used.
      - 5,078 (53.6%)
    * - top-4
      - 2a96cdd
-     - routing (hold repair) at the time of recording
+     - routing, stopped in hold repair after 150 minutes
      - -50.2 after the tree; -59.6 at global route
      - -298.4 after the tree
+     - -18.4 at global route, before repair
+     - 0
+     - not routed
+     - 60,321 (63%) after the tree
+   * - top-5
+     - c90d676
+     - routing (second attempt running at the time of recording)
+     - -59.6 at global route
+     - -2,222.7 at global route
      - -18.4 at global route, before repair
      - 0
      - not routed
@@ -115,5 +124,5 @@ run used.
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
-`lane-5 <lane-5.rst>`_ and `top-4 <top-4.rst>`_. The testbench and mutant runs
+`lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_ and `top-5 <top-5.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

@@ -35,9 +35,21 @@ Routing
 Global routing had no overflow and read -59.6 ps of setup and -18.4 ps of
 hold before its repair. Hold repair with global-route wires found 3,499
 endpoints, the worst an input register of the coarse line at -31.2 ps, and
-had not finished its first pass after 90 minutes at one thread, against
+had not finished its first pass after 150 minutes at one thread, against
 about 30 minutes for the 3,223 endpoints of a trial top on the lane of run
-lane-4. The record stops there at this commit.
+lane-4. A stack taken from the running process showed why: each hold buffer
+sent its nets back through the global router to update the parasitics::
+
+   #0 grt::Graph2D::updateCongestionHistory
+   #3 grt::GlobalRouter::updateDirtyRoutes
+   #4 est::EstimateParasitics::updateParasitics
+   #5 rsz::RepairHold::makeHoldDelay
+
+The run was stopped there. The input registers of the coarse line are
+clocked about 57 ps after the mean register arrival from which the input
+budgets count, so each of the 513 symbol inputs needs 40 to 50 ps of hold
+delay. Run top-5 continues from this tree with hold repaired on placement
+parasitics.
 
 A trial on the lane of run lane-4
 ---------------------------------

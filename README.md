@@ -16,10 +16,10 @@ The block as placed in run top-4: pilot path in the west, coarse SRAM pairs
 in the middle of each lane's band, the four lanes on the east side.
 
 **Status: not signed off.** The lane (`cpr_lane`) gives SIGNOFF PASS in all
-four modes at 53.6% utilization (run lane-5). The top (`cpr_top`) of run
-top-4 carries the changes that sign-off of the routed top of run top-3 called
-for, but at this commit it is still in its routing stage, and no sign-off
-run has judged it, so the block is not signed off. What is open is listed in
+four modes at 53.6% utilization (run lane-5). The top (`cpr_top`) of runs
+top-4 and top-5 carries the changes that sign-off of the routed top of run
+top-3 called for, but at this commit it is still in its routing stage, and no
+sign-off run has judged it, so the block is not signed off. What is open is listed in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -72,10 +72,12 @@ lane, and SIGNOFF PASS; the top's floorplan, grid, bump map, placement,
 stitching, repair, clock tree, routing, ECO and GDS.
 
 Open:
-- The top's routing, ECO, final views and GDS in run top-4, and its whole
-  sign-off run. At this commit the routing stage's hold repair had found
-  3,499 endpoints (worst -31.2 ps at an input register of the coarse line)
-  and had not finished its first pass after 90 minutes.
+- The top's routing, ECO, final views and GDS, and its whole sign-off run.
+  In run top-4 the routing stage's hold repair on global-route parasitics
+  found 3,499 endpoints (worst -31.2 ps at an input register of the coarse
+  line, which is clocked about 57 ps after the mean register arrival) and had
+  not finished its first pass after 150 minutes. Run top-5 repairs hold on
+  placement parasitics and was routing at this commit.
 - The flat `clk_core` skew read 105.8 ps at the slow corner after the top's
   tree, over the specification's 100 ps, with placement parasitics; flat
   timing on routed parasitics has not run.
