@@ -178,3 +178,15 @@ gaps, align, bist, tap) or by one of the project's own runs.
        segment c, whose last flop drives ``scan_out[c]``. Every chain still
        ends on a rising-edge flop, and no chain-end flop is needed.
      - equivalence at sign-off; the shift simulation on the final netlist
+   * - S8
+     - Each chain ends on a functional flop without a reset, so the
+       block's ``scan_out`` is unknown after reset, where the RTL ties it
+       to 0, and in capture the 32 chain ends, spread over the top, count
+       as port registers that must sit within 44 ps of their mean arrival.
+     - moderate
+     - An AND gate with ``scan_en`` stands between each chain's last flop
+       and ``scan_out``, so the port reads 0 and has no timing path outside
+       shift. Scan data is untimed for setup outside shift, which the
+       floorplan check's ``scan_enables`` and ``scan_inputs`` items prove.
+     - the four-state reset simulation; the shift simulation; sign-off's
+       clocks and slack checks
