@@ -114,13 +114,13 @@ run used.
      - 60,321 (63%) after the tree
    * - top-5
      - c90d676
-     - routing (second attempt running at the time of recording)
-     - -59.6 at global route
-     - -2,222.7 at global route
-     - -18.4 at global route, before repair
+     - GDS; sign-off run partial (FAIL: electrical, slack, clocks, constrained)
+     - +4.8 (flow, extracted)
      - 0
-     - not routed
-     - 60,321 (63%) after the tree
+     - +2.9 (flow, extracted); -224.4 in shift at sign-off
+     - 0
+     - 0
+     - 60,806 (63.6%)
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,

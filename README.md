@@ -12,22 +12,24 @@ an IEEE 1149.1 TAP.
 
 ![cpr_top placed](runs/cpr_top_placed.png)
 
-The block as placed in run top-4: pilot path in the west, coarse SRAM pairs
+The block as placed in runs top-4 and top-5: pilot path in the west, coarse SRAM pairs
 in the middle of each lane's band, the four lanes on the east side.
 
 **Status: not signed off.** The lane (`cpr_lane`) gives SIGNOFF PASS in all
-four modes at 53.6% utilization (run lane-5). The top (`cpr_top`) of runs
-top-4 and top-5 carries the changes that sign-off of the routed top of run
-top-3 called for, but at this commit it is still in its routing stage, and no
-sign-off run has judged it, so the block is not signed off. What is open is listed in
+four modes at 53.6% utilization (run lane-5). The top (`cpr_top`) of run
+top-5 is routed, repaired by its ECO stage and streamed, with +4.8 ps of setup
+and +2.9 ps of hold in the flow's extracted timing. Its sign-off run, partial
+at this commit, has failed electrical (`scan_out` slew), slack (hold in shift
+on the configuration crossings, and in capture), clocks (clock slew on a
+CORDIC leaf) and constrained (scan paths between the clocks), so the block is
+not signed off. What is open is listed in
 `signoff/pending` and below.
 
 ## Targets and results
 
 Lane figures come from sign-off's run on commit 5ec1ee0 (run lane-5,
-`runs/signoff.csv`); top figures from the flow's stages of run top-4 (commit 2a96cdd) and
-sign-off's run without drc and lvs on the routed top of run top-3 (commit
-9c7e84b); the others from the run
+`runs/signoff.csv`); top figures from the flow's final stage of run top-5 (commit c90d676) and
+the partial sign-off run on it; the others from the run
 named in the row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV and the specification's uncertainty, and hold at the fast corner.
 Figures of the top rest on the lane's timing views and on the typical-only
@@ -38,23 +40,23 @@ SRAM model, so they are estimates.
 | Throughput | at least 576 Gb/s | 576.001 Gb/s | bench workload | met |
 | Pilot path latency | at most 256 cycles | 243 cycles at the largest alignment | bench align | met |
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,185 placed | lane-5 | reported |
-| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized | top-4 | over the estimate, under the ceiling |
+| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized, 57,673 routed | top-5 | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +5.5 ps, hold +8.1 ps | lane-5 | met |
-| Top sign-off, all modes | SIGNOFF PASS | not run on run top-4; on run top-3 (drc and lvs left out), 19 checks passed but for their pending rows, and structure, crossings, electrical, slack and clocks failed | top-3, top-4 | open |
-| Top setup and hold | 0 | run top-3 at sign-off: -140.8 ps setup, -24.5 ps hold (FF), -194.2 ps hold in shift; run top-4 after the tree: -50.2 ps, +4.8 ps | top-3, top-4 | open |
+| Top sign-off, all modes | SIGNOFF PASS | partial run: 19 checks passed, electrical, slack, clocks and constrained failed, drc, routing, antenna, ir, mutants, levels and record unfinished | top-5 | open |
+| Top setup and hold | 0 | flow, extracted: +4.8 ps setup, +2.9 ps hold; sign-off: hold -224.4 ps in shift (SS), -32.7 ps in capture (FF), -0.9 ps in func (FF) | top-5 | open |
 | Lane utilization | 54% | 53.6% (core 194.832 x 48.6 um) | lane-5 | met |
 | Block outline | 2:1 | 440.64 x 220.32 um | top-4 | met |
-| Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | top-3, `scripts/targets.sh` | met |
+| Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | top-5, `scripts/targets.sh` | met |
 | Skew per domain | at most 100 ps | lane 46.5 ps; top clk_core 105.8 ps flat at SS (85.2 ps at FF) with the lanes' views and placement parasitics, clk_apb 8.7 ps, tck 6.2 ps | lane-5, top-4 clock tree | open (flat timing on routed parasitics not run) |
-| Port registers near their mean | within 44.4 ps (5% of the period) | lane 34.9 ps; top input registers within 17.8 ps after the tree | lane-5, top-4 clock tree | met at the lane, open at the top |
-| Hold buffers | under 8% of cell area | lane 3.68%, top 2.59%, block 3.30% | top-3, `scripts/targets.sh` | met on run top-3 |
-| SLVT share | at most 25% of cells | lane 4.50%, top 3.96%, block 4.33% | top-3, `scripts/targets.sh` | met on run top-3 |
+| Port registers near their mean | within 44.4 ps (5% of the period) | lane 34.9 ps; the top passes sign-off's port-skew items in every mode and corner | lane-5, top-5 | met |
+| Hold buffers | under 8% of cell area | lane 3.72%, top 6.26%, block 4.65% | top-5, `scripts/targets.sh` | met |
+| SLVT share | at most 25% of cells | lane 4.87%, top 4.56%, block 4.77% | top-5, `scripts/targets.sh` | met |
 | Static IR drop, top | 2.0% at the workload's power | sign-off's ir check passed | top-3 | met on run top-3 |
 | Standby power ratio | at most 18% | 13.5% (final netlists, typical corner) | top-3, `scripts/standby_power.sh` | met on run top-3 |
-| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | top-3 and top-4 stitch, `scripts/chain_balance.py` | met |
-| Shift simulation | every chain | lane final netlist 8 of 8 (lane-5), block final netlist 32 of 32 (top-3) | `scripts/shift_sim.sh` | met on run top-3 |
+| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | top-5, `scripts/chain_balance.py` | met |
+| Shift simulation | every chain | lane final netlist 8 of 8 (lane-5), block final netlist 32 of 32 (top-5) | `scripts/shift_sim.sh` | met |
 | BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | top-3, `scripts/bist_sim.sh` | met on run top-3 |
-| Four-state reset | no control output unknown | passes on the stitched top of run top-4 with the final lane of run lane-5; `scan_out` was unknown on the final netlists of run top-3 | `scripts/reset_x.sh` | open on a final top netlist |
+| Four-state reset | no control output unknown | 2 of 2 cases on the final netlists | top-5, `scripts/reset_x.sh` | met |
 | Static IR drop, lane | 0.4% at the workload's power | 0.385% | lane-5 | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-5, bench-1 | met |
 | Coverage | 90% of lines and branches | lane 100%, top 98.7% lines and 95.9% branches | CI | met |
@@ -72,19 +74,22 @@ lane, and SIGNOFF PASS; the top's floorplan, grid, bump map, placement,
 stitching, repair, clock tree, routing, ECO and GDS.
 
 Open:
-- The top's routing, ECO, final views and GDS, and its whole sign-off run.
-  In run top-4 the routing stage's hold repair on global-route parasitics
-  found 3,499 endpoints (worst -31.2 ps at an input register of the coarse
-  line, which is clocked about 57 ps after the mean register arrival) and had
-  not finished its first pass after 150 minutes. Run top-5 repairs hold on
-  placement parasitics and was routing at this commit.
+- The top's sign-off (run top-5). `scan_out` slew reaches 400 ps, because
+  the repairs run with `scan_en` held at 0 and never buffer the gated
+  output. The false path into SI pins outside shift also unbinds the scan
+  paths between `clk_apb` and `clk_core`, and must be limited to paths
+  within one clock. Hold in shift on the configuration crossings (-224 ps,
+  105 endpoints) and in capture (-33 ps) is missed at sign-off where the
+  ECO's own reports read +9.7 ps, a difference not yet explained. A CORDIC
+  leaf reads 77 ps of clock slew at the typical corner against 60 ps. The
+  run's drc, routing, antenna, ir, mutants, levels and record checks had not
+  finished at this commit. Details are in `runs/top-5.rst`.
 - The flat `clk_core` skew read 105.8 ps at the slow corner after the top's
-  tree, over the specification's 100 ps, with placement parasitics; flat
-  timing on routed parasitics has not run.
-- The own checks on a final top netlist of run top-4: flat timing, the
-  four-state reset, the shift and BIST simulations, the targets and the
-  standby power ratio. Their figures above come from run top-3, whose top
-  predates the changes of run top-4.
+  tree of run top-4, over the specification's 100 ps, with placement
+  parasitics; flat timing on routed parasitics has not run.
+- Flat timing, the BIST simulation and the standby power ratio have not
+  run on the final netlists of run top-5. The BIST and standby figures above
+  come from run top-3, whose top predates its changes.
 - Mutant survivors that no test catches yet: at the top, an address
   sequencing error in `mbist_ctrl` (three mutants, which a stuck bit cannot
   show), an always-open comb clock gate in the CIC, one borrow bit in the CIC
