@@ -114,7 +114,7 @@ run used.
      - 60,321 (63%) after the tree
    * - top-5
      - c90d676
-     - GDS; sign-off run partial (FAIL: electrical, slack, clocks, constrained)
+     - GDS and sign-off (FAIL: electrical, slack, clocks, constrained; 25 passed)
      - +4.8 (flow, extracted)
      - 0
      - +2.9 (flow, extracted); -224.4 in shift at sign-off

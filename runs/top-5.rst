@@ -44,11 +44,11 @@ simulation and the standby power ratio were not run on it.
 Sign-off
 --------
 
-``signoff run signoff/cpr_top.toml`` was started on this top with every
-check and the top's pending rows taken out. At the time of recording 19
-checks had passed (among them equiv, rtl, gatesim, lvs, crossings,
-structure, power, coverage and bench) and four had failed; drc, routing,
-antenna, ir, mutants, levels and record had not finished::
+``signoff run signoff/cpr_top.toml`` was run on this top with every check
+and the top's pending rows taken out. It gave ``SIGNOFF FAIL cpr_top``: 25
+checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim,
+crossings, structure, power, mutants, coverage, bench and levels; antenna
+was not applicable; four failed::
 
    FAIL  electrical  fail slew/func/SS: 5 pins over; worst scan_out[12] 0.3996 ns (at most 0.32)
    FAIL  slack       fail hold/shift/SS: -0.22436 ns, request_reg/QN to

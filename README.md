@@ -18,18 +18,19 @@ in the middle of each lane's band, the four lanes on the east side.
 **Status: not signed off.** The lane (`cpr_lane`) gives SIGNOFF PASS in all
 four modes at 53.6% utilization (run lane-5). The top (`cpr_top`) of run
 top-5 is routed, repaired by its ECO stage and streamed, with +4.8 ps of setup
-and +2.9 ps of hold in the flow's extracted timing. Its sign-off run, partial
-at this commit, has failed electrical (`scan_out` slew), slack (hold in shift
-on the configuration crossings, and in capture), clocks (clock slew on a
-CORDIC leaf) and constrained (scan paths between the clocks), so the block is
-not signed off. What is open is listed in
+and +2.9 ps of hold in the flow's extracted timing. Its whole sign-off run
+gives SIGNOFF FAIL: 25 checks pass, among them drc, lvs, routing, ir,
+equivalence, gatesim and levels, and four fail: electrical (`scan_out` slew),
+slack (hold in shift on the configuration crossings, and in capture), clocks
+(clock slew on a CORDIC leaf) and constrained (scan paths between the
+clocks). The block is therefore not signed off. What is open is listed in
 `signoff/pending` and below.
 
 ## Targets and results
 
 Lane figures come from sign-off's run on commit 5ec1ee0 (run lane-5,
 `runs/signoff.csv`); top figures from the flow's final stage of run top-5 (commit c90d676) and
-the partial sign-off run on it; the others from the run
+the whole sign-off run on it; the others from the run
 named in the row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV and the specification's uncertainty, and hold at the fast corner.
 Figures of the top rest on the lane's timing views and on the typical-only
@@ -42,7 +43,7 @@ SRAM model, so they are estimates.
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,185 placed | lane-5 | reported |
 | Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized, 57,673 routed | top-5 | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +5.5 ps, hold +8.1 ps | lane-5 | met |
-| Top sign-off, all modes | SIGNOFF PASS | partial run: 19 checks passed, electrical, slack, clocks and constrained failed, drc, routing, antenna, ir, mutants, levels and record unfinished | top-5 | open |
+| Top sign-off, all modes | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; slack, clocks, electrical and constrained failed; antenna not applicable | top-5 | open |
 | Top setup and hold | 0 | flow, extracted: +4.8 ps setup, +2.9 ps hold; sign-off: hold -224.4 ps in shift (SS), -32.7 ps in capture (FF), -0.9 ps in func (FF) | top-5 | open |
 | Lane utilization | 54% | 53.6% (core 194.832 x 48.6 um) | lane-5 | met |
 | Block outline | 2:1 | 440.64 x 220.32 um | top-4 | met |
@@ -51,7 +52,7 @@ SRAM model, so they are estimates.
 | Port registers near their mean | within 44.4 ps (5% of the period) | lane 34.9 ps; the top passes sign-off's port-skew items in every mode and corner | lane-5, top-5 | met |
 | Hold buffers | under 8% of cell area | lane 3.72%, top 6.26%, block 4.65% | top-5, `scripts/targets.sh` | met |
 | SLVT share | at most 25% of cells | lane 4.87%, top 4.56%, block 4.77% | top-5, `scripts/targets.sh` | met |
-| Static IR drop, top | 2.0% at the workload's power | sign-off's ir check passed | top-3 | met on run top-3 |
+| Static IR drop, top | 2.0% at the workload's power | sign-off's ir check passed | top-5 | met |
 | Standby power ratio | at most 18% | 13.5% (final netlists, typical corner) | top-3, `scripts/standby_power.sh` | met on run top-3 |
 | Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | top-5, `scripts/chain_balance.py` | met |
 | Shift simulation | every chain | lane final netlist 8 of 8 (lane-5), block final netlist 32 of 32 (top-5) | `scripts/shift_sim.sh` | met |
@@ -81,9 +82,8 @@ Open:
   within one clock. Hold in shift on the configuration crossings (-224 ps,
   105 endpoints) and in capture (-33 ps) is missed at sign-off where the
   ECO's own reports read +9.7 ps, a difference not yet explained. A CORDIC
-  leaf reads 77 ps of clock slew at the typical corner against 60 ps. The
-  run's drc, routing, antenna, ir, mutants, levels and record checks had not
-  finished at this commit. Details are in `runs/top-5.rst`.
+  leaf reads 77 ps of clock slew at the typical corner against 60 ps. Details
+  are in `runs/top-5.rst`.
 - The flat `clk_core` skew read 105.8 ps at the slow corner after the top's
   tree of run top-4, over the specification's 100 ps, with placement
   parasitics; flat timing on routed parasitics has not run.
