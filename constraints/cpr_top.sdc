@@ -150,17 +150,21 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
-# Outside shift, scan data is not timed for setup. With scan_en at 0 no scan flop selects
-# its SI pin, since every SE pin is on scan_en (item scan_enables of
-# scripts/check_floorplan.tcl), and every load of each scan_in port is a scan data pin
-# (item scan_inputs). Hold stays timed, since shift shares the paths.
+# Outside shift, scan data is not timed for setup between registers of one clock. With
+# scan_en at 0 no scan flop selects its SI pin, since every SE pin is on scan_en (item
+# scan_enables of scripts/check_floorplan.tcl), and every load of each scan_in port is a
+# scan data pin (item scan_inputs). Hold stays timed, since shift shares the paths. Scan
+# data that crosses between clocks keeps the crossing's bound above.
 # The synthesised netlist has no scan flops yet, so the SI pins are looked up first.
-set scan_data_pins [get_pins -quiet */SI]
 if {$mode ne "shift"} {
   # scan inputs, untimed for setup outside shift
   set_false_path -setup -from [get_ports {scan_in[*]}]
-  if {[llength $scan_data_pins]} {
-    # scan data pins, untimed for setup outside shift
-    set_false_path -setup -to $scan_data_pins
+  foreach clock {clk_core clk_apb tck} {
+    set scan_data_pins [get_pins -quiet -of_objects [all_registers -clock $clock -cells] \
+      -filter "name == SI"]
+    if {[llength $scan_data_pins]} {
+      # scan data pins of this clock's registers, untimed for setup from the same clock
+      set_false_path -setup -from [get_clocks $clock] -to $scan_data_pins
+    }
   }
 }
