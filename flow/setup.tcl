@@ -19,13 +19,57 @@ if {[info exists ::env(ABSTRACT_CORNER)]} {
   set corner_processes [list $corner [dict get {slow SS typical TT fast FF} $corner]]
 }
 define_corners {*}[dict keys $corner_processes]
+
+# Clock gates passing the clock under test
+# The kit's ICG cells condition their falling clock arc on "(ENA) + (!ENA * SE)". With SE
+# held at 1 by test_mode, OpenSTA then passes no clock through the gate, and in capture and
+# shift the registers behind it went untimed in the flow while sign-off, which reads the arc
+# without its condition, timed them (run top-5: a 33 ps hold miss in capture that the ECO
+# never saw). The flow reads a run-time copy of each sequential library, written under the
+# build folder, with that condition taken off the combinational_fall arcs.
+proc seq_liberty {path} {
+  set dir [file join [file dirname $::out] liberty]
+  set copy [file join $dir [file rootname [file tail $path]].ungated.lib]
+  if {[file exists $copy] && [file size $copy] > 0} {
+    return $copy
+  }
+  file mkdir $dir
+  set in [open $path]
+  set lines [split [read $in] \n]
+  close $in
+  set timing_type ""
+  set removed 0
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*timing\s*\(} $line]} {
+      set timing_type ""
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+      set timing_type $type
+    } elseif {$timing_type eq "combinational_fall" && \
+        [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
+      set line ""
+      incr removed
+    }
+    lappend result $line
+  }
+  if {$removed == 0} {
+    error "setup: no clock gate condition found in $path"
+  }
+  # write beside the copy and rename, since sessions of both levels may run at once
+  set temporary $copy.[pid]
+  set out_file [open $temporary w]
+  puts -nonewline $out_file [join $result \n]
+  close $out_file
+  file rename -force $temporary $copy
+  return $copy
+}
 foreach {corner process} $corner_processes {
   foreach vt {LVT RVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty -corner $corner [seq_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib]
   }
   # The SRAM has a typical view only, derated in the SDC.
   read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib

@@ -7,13 +7,20 @@ set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 # The kit's RVT FF library differs from the other corners on a few arcs (STA-1111), and
 # those cells are barred in the flow.
 suppress_msg 1111 1212
+# The sequential libraries are the flow's run-time copies, whose clock gates pass the clock
+# with their test enable held at 1 (flow/setup.tcl), written in the build folder.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set seq_dir [file join [file dirname [file dirname $top_netlist]] liberty]
 foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  set seq_file $seq_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.ungated.lib
+  if {![file exists $seq_file]} {
+    error "$tag: no $seq_file; the flow writes it in its first session"
+  }
+  read_liberty $seq_file
 }
 # The SRAM has a typical view only, derated in the SDC.
 read_liberty $lib_dir/fakeram7_64x256.lib
