@@ -40,11 +40,10 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash | $(BUILD)/$(1)/cts.odb
 	@grep -e "^route:" -e "^timing" $(BUILD)/$(1)/route.log | sed 's/^/$(1) /'
 
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.hash FORCE
-	$$(call stamp,$(BUILD)/$(1)/route.hash flow/setup.tcl flow/eco.tcl constraints/$(1).sdc,$(THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
+	$$(call stamp,$(BUILD)/$(1)/route.hash flow/setup.tcl flow/eco.tcl flow/eco.sh constraints/$(1).sdc,$(THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash | $(BUILD)/$(1)/route.odb
-	$$(call run_openroad,$(1),eco,flow/eco.tcl)
-	@grep -e "^eco:" -e "^timing" $(BUILD)/$(1)/eco.log | sed 's/^/$(1) /'
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) OPENROAD="$(OPENROAD)" sh flow/eco.sh
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.hash FORCE
 	$$(call stamp,$(BUILD)/$(1)/eco.hash flow/setup.tcl flow/final.tcl constraints/$(1).sdc,$(THREADS) $(FLOW_MODE))

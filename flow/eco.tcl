@@ -1,155 +1,202 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed level, one session for each step
+#
+# OpenSTA's read_sdc adds to the constraints already read: a false path, a bound or a case
+# value of one mode stays in force when the next mode's file is read. In one session the
+# shift mode then inherited the functional crossings' hold false paths, and capture the
+# functional case value on bist_mode, and the repair saw neither mode's hold misses (run
+# top-5: +9.7 ps in the session, -224 ps in shift at sign-off). Each mode is therefore
+# repaired in a session of its own, on the database that the mode before it wrote.
+#
+# ECO_STEP selects the step:
+#   repair  repair FLOW_MODE; ECO_INPUT is the database to read, ECO_FIRST=1 marks the first
+#           mode, which extracts the routed wires and repairs slew and long wires as well
+#   route   legalize what the repairs changed and route the level again
+#   report  report FLOW_MODE's slack and electrical misses on the rerouted level
 
 source flow/setup.tcl
-read_db $out/route.odb
-set ::clock_tree_built 1
-read_constraints
-set_wire_parasitics
-set_flow_routing_layers
-set block [ord::get_db_block]
-unset_dont_use [get_lib_cells */$slvt_cells]
-bar_cells {ICG*}
+set step $::env(ECO_STEP)
+set mode $::env(FLOW_MODE)
+set spef $out/eco_extracted.spef
+set rerouted_spef $out/eco_rerouted.spef
 
-# Extract the routed wires
-# Every mode is read against these parasitics. A read_sdc sets port loads again, so the
-# SPEF is read once more after each one.
-define_process_corner -ext_model_index 0 X
-proc extract {} {
+# Extraction corner, defined once a design is loaded
+proc extract {file} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::out/eco_extracted.spef
+  write_spef $file
 }
-proc read_parasitics {} {
+proc read_parasitics {file} {
   foreach corner [dict keys $::corner_processes] {
-    read_spef -corner $corner $::out/eco_extracted.spef
+    read_spef -corner $corner $file
   }
 }
-
-# Repair every mode
-# Slew and long wires first, with the functional constraints. Setup and hold are then
-# repaired in each mode in turn, each mode's constraints with the extracted wires. The hold
-# margin of 8 ps covers the 4 to 6 ps that a lane loses in flat timing. The result is the
-# list of new and resized instances.
-proc repair_modes {round} {
-  set before [dict create]
-  foreach inst [$::block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+# Hold at the slow corner, where shift's crossings missed most in run top-5 (ps)
+proc report_slow_hold {stage} {
+  puts [format "timing %s: hold WNS %.1f TNS %.1f (slow)" $stage \
+    [sta::worst_slack -min -scene slow] [sta::total_negative_slack -min -scene slow]]
+}
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  set flow_mode $::env(FLOW_MODE)
-  read_constraints
-  # Estimate from placement first, so that the resizer does not build its wires from the
-  # session's global routes, which stopped it on a net of the first round (RSZ-0074). The
-  # extracted values then replace the estimate on every routed net.
-  estimate_parasitics -placement
-  read_parasitics
-  report_slack eco_${round}_start
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 170
-  foreach mode {func capture mbist shift} {
-    set ::env(FLOW_MODE) $mode
+  return $masters
+}
+
+switch $step {
+  repair {
+    # Repair one mode
+    # Slew and long wires are repaired in the first mode, with test and scan controls
+    # released from case analysis, which would hide their loads and the gated scan
+    # outputs. Setup and hold are then repaired against the extracted wires: routed nets
+    # carry their extracted values, and nets of new cells the placement estimate. The
+    # functional hold margin of 12 ps covers the 4 to 6 ps that a lane loses in flat timing
+    # and the 1.5 ps by which sign-off read a port path worse than this stage in run top-5.
+    read_db $::env(ECO_INPUT)
+    set ::clock_tree_built 1
     read_constraints
-    read_parasitics
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
-    repair_timing -hold -hold_margin 8
-    report_slack eco_${round}_${mode}
-  }
-  set ::env(FLOW_MODE) $flow_mode
-  read_constraints
-  read_parasitics
-  set changed {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
+    set_wire_parasitics
+    set_flow_routing_layers
+    set block [ord::get_db_block]
+    unset_dont_use [get_lib_cells */$slvt_cells]
+    bar_cells {ICG*}
+    set first [expr {[info exists ::env(ECO_FIRST)] && $::env(ECO_FIRST)}]
+    if {$first} {
+      extract $spef
     }
-  }
-  puts "eco: round $round, [llength $changed] instances new or resized"
-  return $changed
-}
-
-# Legalize only what changed
-# Unchanged cells are locked, so that their routed pins stay where the wires end.
-proc legalize {changed} {
-  set names [dict create]
-  foreach inst $changed {
-    dict set names [$inst getName] 1
-  }
-  set statuses [dict create]
-  foreach inst [$::block getInsts] {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    if {![dict exists $names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+    # The resizer's changes reach the global router through a database callback, which
+    # stopped the session on a cell swap (addDirtyNet, signal 11) unless the router had
+    # started. Its guides are not kept: the route step builds its own.
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.3
+    set_global_routing_layer_adjustment M4-M5 0.15
+    global_route -start_incremental
+    set before [instance_masters]
+    estimate_parasitics -placement
+    read_parasitics $spef
+    report_slack eco_${mode}_start
+    report_slow_hold eco_${mode}_start
+    if {$first} {
+      foreach object [concat [get_ports -quiet {scan_en}] \
+          [get_pins -quiet {test_mode_reg/QN bist_mode_reg/QN bist_mode_q_reg/QN}]] {
+        unset_case_analysis $object
+      }
+      repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 170
+      read_constraints
+      estimate_parasitics -placement
+      read_parasitics $spef
     }
-  }
-  detailed_placement
-  check_placement
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $statuses $name] && [dict get $statuses $name] eq "PLACED"} {
-      $inst setPlacementStatus PLACED
+    # A session sees only its own mode's setup, so the test modes fix only their own misses:
+    # in the lane of run lane-5, shift's hold repair to 12 ps put a delay cell on an input
+    # path that the functional mode had left at +6.8 ps for want of setup slack, and func
+    # then missed setup by 67 ps. Hold checks do not depend on the period, so a path shared
+    # with func already has func's hold margin, and the paths of the test modes alone (the
+    # clock crossings in shift, the scan data in capture) get 4 ps.
+    if {$mode eq "func"} {
+      repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+      repair_timing -hold -hold_margin 12
+    } else {
+      repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+      repair_timing -hold -hold_margin 4
     }
-  }
-}
-
-# Take up the wires of some nets, or of every signal net
-proc remove_wires {nets} {
-  set removed 0
-  foreach net $nets {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
+    report_slack eco_${mode}
+    report_slow_hold eco_${mode}
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+      }
     }
+    set file [open $out/eco_changed_$mode.txt w]
+    puts $file [join $changed \n]
+    close $file
+    write_db $out/eco_$mode.odb
+    puts "eco: $mode, [llength $changed] instances new or resized"
   }
-  return $removed
-}
 
-# The database is written straight after the router, because extraction drops the
-# router's patches, which sign-off then finds as minimum-area misses.
-proc route_detailed {round} {
-  detailed_route -output_drc $::out/eco_drc.rpt
-  set drc_count [drt::detailed_route_num_drvs]
-  puts "eco: round $round, detailed routing left $drc_count violations"
-  if {$drc_count > 0} {
-    write_db $::out/eco_failed.odb
-    error "eco: $drc_count routing violations, see $::out/eco_drc.rpt"
+  route {
+    # Legalize what changed and route again
+    # Unchanged cells are locked, so that their routed pins stay where the wires end. A
+    # detailed route over the old wires stopped on nets that the ECO had not touched (pins
+    # that the new guides did not reach), so every signal wire is taken up and the level is
+    # routed again from new guides. The database is written straight after the router,
+    # because extraction drops the router's patches, which sign-off then finds as
+    # minimum-area misses. A level that no mode changed keeps its routing.
+    set changed [dict create]
+    foreach changed_mode {func capture mbist shift} {
+      set file [open $out/eco_changed_$changed_mode.txt]
+      foreach name [split [string trim [read $file]] \n] {
+        if {$name ne ""} {
+          dict set changed $name 1
+        }
+      }
+      close $file
+    }
+    if {[dict size $changed] == 0} {
+      puts "eco: nothing to repair, routing kept"
+      file copy -force $out/route.odb $out/eco.odb
+      read_db $out/eco.odb
+    } else {
+      read_db $::env(ECO_INPUT)
+      set block [ord::get_db_block]
+      set_flow_routing_layers
+      puts "eco: [dict size $changed] instances new or resized in all modes"
+      set statuses [dict create]
+      foreach inst [$block getInsts] {
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      detailed_placement
+      check_placement
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $statuses $name] && [dict get $statuses $name] eq "PLACED"} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+      global_connect
+      set_global_routing_layer_adjustment M2 0.5
+      set_global_routing_layer_adjustment M3 0.3
+      set_global_routing_layer_adjustment M4-M5 0.15
+      global_route -congestion_report_file $out/eco_congestion.rpt
+      set removed 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr removed
+        }
+      }
+      puts "eco: $removed wires removed for rerouting"
+      detailed_route -output_drc $out/eco_drc.rpt
+      set drc_count [drt::detailed_route_num_drvs]
+      puts "eco: detailed routing left $drc_count violations"
+      if {$drc_count > 0} {
+        write_db $out/eco_failed.odb
+        error "eco: $drc_count routing violations, see $out/eco_drc.rpt"
+      }
+      write_db $out/eco.odb
+    }
+    extract $rerouted_spef
   }
-  write_db $::out/eco.odb
-}
 
-# Repair, then route again
-# The global router starts from nothing in this session, so its new guides cover every net.
-# A detailed route over the old wires then stopped on nets that the ECO had not touched
-# (pins that the new guides did not reach), so the whole level is routed again from the
-# guides. A level that meets both margins keeps its routing.
-extract
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M5 0.15
-global_route -start_incremental
-set changed [repair_modes 1]
-if {[llength $changed] == 0} {
-  # copy the routed database, since the extraction above dropped its patches in memory
-  global_route -end_incremental
-  puts "eco: nothing to repair, routing kept"
-  file copy -force $out/route.odb $out/eco.odb
-  return
-}
-legalize $changed
-global_connect
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-puts "eco: round 1, [remove_wires [$block getNets]] wires removed for rerouting"
-route_detailed 1
+  report {
+    # Report one mode on the rerouted level, for the final stage and sign-off to judge
+    read_db $out/eco.odb
+    set ::clock_tree_built 1
+    read_constraints
+    set_wire_parasitics
+    read_parasitics $rerouted_spef
+    report_slack eco_rerouted_$mode
+    report_slow_hold eco_rerouted_$mode
+    report_check_types -max_slew -max_capacitance -violators
+  }
 
-# Check after the reroute
-# The full reroute moves paths by a few picoseconds, so the level is extracted again and
-# each mode's slack is reported for the final stage and sign-off to judge. A second repair
-# in this session stopped on the global router (GRT-0703), so none is made here.
-extract
-set flow_mode $::env(FLOW_MODE)
-foreach mode {func capture mbist shift} {
-  set ::env(FLOW_MODE) $mode
-  read_constraints
-  read_parasitics
-  report_slack eco_rerouted_$mode
+  default {
+    error "eco.tcl: unknown ECO_STEP '$step'"
+  }
 }
-set ::env(FLOW_MODE) $flow_mode
