@@ -153,18 +153,83 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # Outside shift, scan data is not timed for setup between registers of one clock. With
 # scan_en at 0 no scan flop selects its SI pin, since every SE pin is on scan_en (item
 # scan_enables of scripts/check_floorplan.tcl), and every load of each scan_in port is a
-# scan data pin (item scan_inputs). Hold stays timed, since shift shares the paths. Scan
-# data that crosses between clocks keeps the crossing's bound above.
+# scan data pin (item scan_inputs). Hold stays timed, since shift shares the paths.
+# Scan data that changes clock keeps the crossing's bound above and stays timed: an SI pin
+# is left out of the exception where the cell driving it, through buffers, is clocked
+# otherwise than its own register. Registers of clk_apb and tck, and the lockup latch
+# behind them, are looked up by clock; every other register, and the lanes' scan outputs,
+# are on clk_core. The exception names its end pins only: one given with -from a clock was
+# carried in the timing tags of every path of that clock, and OpenSTA sorted its 8,000
+# pins each time a tag was named.
 # The synthesised netlist has no scan flops yet, so the SI pins are looked up first.
+proc scan_driver_cell {pin} {
+  # the cell driving a pin, through buffers
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
+      -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      return [get_full_name $cell]
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return ""
+}
 if {$mode ne "shift"} {
   # scan inputs, untimed for setup outside shift
   set_false_path -setup -from [get_ports {scan_in[*]}]
-  foreach clock {clk_core clk_apb tck} {
-    set scan_data_pins [get_pins -quiet -of_objects [all_registers -clock $clock -cells] \
-      -filter "name == SI"]
-    if {[llength $scan_data_pins]} {
-      # scan data pins of this clock's registers, untimed for setup from the same clock
-      set_false_path -setup -from [get_clocks $clock] -to $scan_data_pins
+  set clock_of [dict create]
+  foreach clock {clk_apb tck} {
+    foreach cell [all_registers -clock $clock -cells] {
+      dict set clock_of [get_full_name $cell] $clock
     }
+  }
+  set crossing_pins [dict create]
+  foreach pin [get_pins -quiet */SI] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set own [expr {[dict exists $clock_of $cell] ? [dict get $clock_of $cell] : "clk_core"}]
+    # clk_core registers are checked from the other clocks' side below
+    if {$own eq "clk_core"} continue
+    set driver [scan_driver_cell $pin]
+    set from [expr {[dict exists $clock_of $driver] ? [dict get $clock_of $driver] : "clk_core"}]
+    if {$driver eq "" || $from ne $own} {
+      dict set crossing_pins [get_full_name $pin] 1
+    }
+  }
+  set outputs [get_pins -quiet -of_objects [get_cells -quiet [dict keys $clock_of]] \
+    -filter "direction == output"]
+  foreach output $outputs {
+    set from [dict get $clock_of [get_full_name [get_cells -of_objects $output]]]
+    set pending [list $output]
+    for {set depth 0} {$depth < 8 && [llength $pending]} {incr depth} {
+      set next {}
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pending] \
+          -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_full_name $cell]
+        if {[get_property $load lib_pin_name] eq "SI"} {
+          set own [expr {[dict exists $clock_of $name] ? [dict get $clock_of $name] : "clk_core"}]
+          if {$own ne $from} {
+            dict set crossing_pins [get_full_name $load] 1
+          }
+        } elseif {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+      set pending $next
+    }
+  }
+  set scan_data_pins {}
+  foreach pin [get_pins -quiet */SI] {
+    if {![dict exists $crossing_pins [get_full_name $pin]]} {
+      lappend scan_data_pins $pin
+    }
+  }
+  if {[llength $scan_data_pins]} {
+    # scan data pins within one clock, untimed for setup outside shift
+    set_false_path -setup -to $scan_data_pins
   }
 }
