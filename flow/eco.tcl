@@ -76,29 +76,45 @@ switch $step {
     read_parasitics $spef
     report_slack eco_${mode}_start
     report_slow_hold eco_${mode}_start
+    # Every change is paid for by the route step, which takes up all signal wires and
+    # routes the level again; in run lane-7 six cells changed under the margins below moved
+    # func from +10.9 ps of setup to -31.3 ps. A mode is therefore repaired only where it
+    # misses: slew or capacitance in the first mode, setup at the slow corner, or
+    # hold at either corner.
+    set electrical 0
     if {$first} {
       foreach object [concat [get_ports -quiet {scan_en}] \
           [get_pins -quiet {test_mode_reg/QN bist_mode_reg/QN bist_mode_q_reg/QN}]] {
         unset_case_analysis $object
       }
-      repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 170
+      # sta::max_fanout_violation_count stops the session (signal 11 in CheckFanouts), and
+      # the flow sets no fanout limit, so slew and capacitance are counted.
+      set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+      puts "eco: $mode, $electrical slew and capacitance misses with the test controls released"
+      if {$electrical > 0} {
+        repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 170
+      }
       read_constraints
       estimate_parasitics -placement
       read_parasitics $spef
     }
+    set setup_miss [expr {[sta::worst_slack -max -scene slow] < 0}]
+    set hold_miss [expr {[sta::worst_slack -min -scene fast] < 0 || [sta::worst_slack -min -scene slow] < 0}]
     # A session sees only its own mode's setup, so the test modes fix only their own misses:
     # in the lane of run lane-5, shift's hold repair to 12 ps put a delay cell on an input
     # path that the functional mode had left at +6.8 ps for want of setup slack, and func
     # then missed setup by 67 ps. Hold checks do not depend on the period, so a path shared
     # with func already has func's hold margin, and the paths of the test modes alone (the
     # clock crossings in shift, the scan data in capture) get 4 ps.
-    if {$mode eq "func"} {
-      repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
-      repair_timing -hold -hold_margin 12
-    } else {
-      repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
-      repair_timing -hold -hold_margin 4
+    set setup_margin [expr {$mode eq "func" ? 5 : 0}]
+    set hold_margin [expr {$mode eq "func" ? 12 : 4}]
+    if {$setup_miss} {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
     }
+    if {$hold_miss} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+    puts "eco: $mode, setup [expr {$setup_miss ? "repaired" : "met, left"}], hold [expr {$hold_miss ? "repaired" : "met, left"}]"
     report_slack eco_${mode}
     report_slow_hold eco_${mode}
     set changed {}
