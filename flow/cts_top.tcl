@@ -205,12 +205,39 @@ foreach inst [concat $root_cells [list $root_buffer]] {
   puts [format "cts: %s now at (%.1f, %.1f) um" [$inst getName] [microns $x] [microns $y]]
 }
 
+# Scan output buffers
+# Each chain ends on an AND gate that holds its scan_out low outside shift, and the port
+# buffers of the repair stage skip it, since scan_en's case value makes its output a
+# constant. Sign-off wants a buffer between each port and the logic, and found the gate
+# driving the port's wire alone at up to 400 ps of slew in run top-5. Each gate gets a
+# buffer at its port.
+set scan_out_buffers 0
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} continue
+  set net [$port getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "cts: [$port getName] has no driver"
+  }
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set box [$port getBBox]
+  set x [expr {min(max([$box xCenter], [$core_box xMin]), [$core_box xMax] - 2 * $dbu)}]
+  set y [expr {min(max([$box yCenter], [$core_box yMin]), [$core_box yMax] - 2 * $row_height)}]
+  set label [regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net [$net getName]] \
+    -location [list [microns $x] [microns $y]] \
+    -buffer_name output_${label}_buffer -net_name output_${label}_net
+  incr scan_out_buffers
+}
+puts "cts: $scan_out_buffers scan outputs buffered at their ports"
+
 # Repair the nets that the moves lengthened
-# test_mode and bist_mode reach every clock gate and every lane, and their case analysis
-# hides them from repair_design, so it is released for the repair and set again with the
-# constraints.
+# test_mode, bist_mode and scan_en reach every clock gate, every lane or every scan flop,
+# and their case analysis hides them from repair_design, so it is released for the repair
+# and set again with the constraints.
 estimate_parasitics -placement
 unset_case_analysis [get_pins {test_mode_reg/QN bist_mode_reg/QN}]
+unset_case_analysis [get_ports scan_en]
 repair_design
 read_constraints
 detailed_placement
@@ -680,10 +707,70 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$moved == 0} break
 }
 
+# Balance clk_apb against clk_core
+# In shift both clocks come from one source and are timed together. In run top-5 clk_apb's
+# registers were clocked 190 to 270 ps before clk_core's at the slow corner, and shift
+# missed hold by up to 224 ps on the configuration crossings (105 endpoints). The top of
+# clk_apb's tree gets delay buffers until its mean register arrival is within 15 ps of
+# clk_core's: the delay of one buffer is measured, the rest of the chain added at once, and
+# the last buffers one at a time.
+proc clock_mean {clock} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return [dict get [lindex [::clock_arrival::measure $clock] 2] slow]
+}
+set apb_net [[$block findBTerm clk_apb] getNet]
+set apb_top ""
+for {set depth 0} {$depth < 10} {incr depth} {
+  set loads [net_loads $apb_net]
+  if {[llength $loads] != 1} break
+  set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} break
+  set apb_top [lindex $loads 0]
+  set apb_net [[$inst findITerm Y] getNet]
+}
+if {$apb_top eq ""} {
+  error "cts: no buffer at the top of clk_apb's tree"
+}
+lassign [$apb_top getAvgXY] found apb_x apb_y
+set apb_delays 0
+proc add_apb_delays {count} {
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::apb_delays
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net [[$::apb_top getNet] getName]] \
+      -location [list [expr {[microns $::apb_x] - 2.0}] [microns $::apb_y]] \
+      -buffer_name apb_tree_delay_$::apb_delays -net_name apb_tree_delay_net_$::apb_delays
+  }
+}
+set core_mean [clock_mean clk_core]
+set apb_start [clock_mean clk_apb]
+puts [format "cts: clk_apb registers at %.1f ps, clk_core registers at %.1f ps" \
+  [expr {$apb_start * 1e12}] [expr {$core_mean * 1e12}]]
+if {$core_mean - $apb_start > 15e-12} {
+  add_apb_delays 1
+  set apb_mean [clock_mean clk_apb]
+  set step [expr {max($apb_mean - $apb_start, 5e-12)}]
+  set more [expr {int(floor(($core_mean - $apb_mean) / $step)) - 1}]
+  if {$more > 0} {
+    add_apb_delays [expr {min($more, 40)}]
+    set apb_mean [clock_mean clk_apb]
+  }
+  while {$core_mean - $apb_mean > 15e-12 && $apb_delays < 48} {
+    add_apb_delays 1
+    set apb_mean [clock_mean clk_apb]
+  }
+  puts [format "cts: %d delay buffers on clk_apb, its registers now at %.1f ps (%.1f ps a buffer)" \
+    $apb_delays [expr {$apb_mean * 1e12}] [expr {$step * 1e12}]]
+}
+
 # Split slow clock leaves
-# Sign-off allows 60 ps of clock slew at the typical corner, which was about 70% of the
-# slow corner's in run top-3. A net whose slowest clock pin reads over 75 ps here gets a
-# second buffer, at their middle, for the half of its sinks farther from its driver.
+# Sign-off allows 60 ps of clock slew at the typical corner, which read about 94% of the
+# slow corner's at the worst pin of run top-5. A net whose slowest clock pin reads over
+# 55 ps here has its sinks parted in two groups, those near the driver and those near the
+# centre of the far ones (two-means, Manhattan distance), and the far group gets a buffer
+# at its centre. In run top-5 the split took the farther half of the sinks by distance,
+# and a register beside the new buffer stayed on the long wire (77 ps at the typical
+# corner). The nets are checked again, twice.
 proc clock_pin_slews {} {
   sta::worst_slack_cmd max
   set slews [dict create]
@@ -700,30 +787,64 @@ proc clock_pin_slews {} {
   }
   return $slews
 }
-set split 0
-dict for {net sinks} [clock_pin_slews] {
-  set worst [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
-  if {$worst <= 75.0 || [llength $sinks] < 2} continue
-  set net_name [$net getName]
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  set keyed {}
-  foreach sink $sinks {
-    set term [lindex $sink 0]
-    lassign [$term getAvgXY] found x y
-    lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $term $x $y]
-  }
-  set far [lrange [lsort -real -decreasing -index 0 $keyed] 0 [expr {[llength $keyed] / 2 - 1}]]
-  set load_pins [lmap entry $far {
-    set term [lindex $entry 1]
-    sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+proc far_group {driver_x driver_y sinks} {
+  set points [lmap sink $sinks {
+    lassign [[lindex $sink 0] getAvgXY] found x y
+    list [lindex $sink 0] $x $y
   }]
-  set middle_x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / double([llength $far])}]
-  set middle_y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / double([llength $far])}]
-  incr split
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [sta::find_net $net_name] -load_pins $load_pins \
-    -location [list [microns $middle_x] [microns $middle_y]] \
-    -buffer_name clock_split_$split -net_name clock_split_net_$split
-  puts [format "cts: %s split, %.1f ps at its slowest clock pin" $net_name $worst]
+  # start the far centre at the sink farthest from the driver
+  set far_x $driver_x
+  set far_y $driver_y
+  set farthest -1
+  foreach point $points {
+    lassign $point term x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set far {}
+  for {set round 0} {$round < 8} {incr round} {
+    set far {}
+    foreach point $points {
+      lassign $point term x y
+      if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+        lappend far $point
+      }
+    }
+    if {![llength $far]} break
+    set far_x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / double([llength $far])}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 2}]] / double([llength $far])}]
+  }
+  return [list $far $far_x $far_y]
+}
+set split 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set split_now 0
+  dict for {net sinks} [clock_pin_slews] {
+    set worst [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    if {$worst <= 55.0} continue
+    set net_name [$net getName]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    lassign [far_group $driver_x $driver_y $sinks] far middle_x middle_y
+    if {![llength $far]} continue
+    set load_pins [lmap point $far {
+      set term [lindex $point 0]
+      sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }]
+    incr split
+    incr split_now
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [sta::find_net $net_name] -load_pins $load_pins \
+      -location [list [microns $middle_x] [microns $middle_y]] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    puts [format "cts: %s split, %.1f ps at its slowest clock pin, %d of %d sinks moved" \
+      $net_name $worst [llength $far] [llength $sinks]]
+  }
+  puts "cts: split pass $pass, $split_now clock nets split"
+  if {$split_now == 0} break
 }
 puts "cts: $split clock nets split"
 detailed_placement
