@@ -44,7 +44,7 @@ $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.hash FORCE
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash | $(BUILD)/$(1)/route.odb
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) OPENROAD="$(OPENROAD)" sh flow/eco.sh
-	@touch $@
+	@touch $$@
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.hash FORCE
 	$$(call stamp,$(BUILD)/$(1)/eco.hash flow/setup.tcl flow/final.tcl constraints/$(1).sdc,$(THREADS) $(FLOW_MODE))
