@@ -121,8 +121,28 @@ run used.
      - 0
      - 0
      - 60,806 (63.6%)
+   * - lane-7
+     - e5a54de
+     - GDS and sign-off (SIGNOFF PASS)
+     - +10.5 (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0
+     - 5,080 (53.7%)
+   * - top-6
+     - d196048
+     - clock tree trial (stopped in its reports); rebuild not finished
+     - -25.5 after the tree's repair (trial)
+     - -179.6 (trial)
+     - +5.0 (trial)
+     - not routed
+     - not routed
+     - not recorded
+
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
-`lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_ and `top-5 <top-5.rst>`_. The testbench and mutant runs
+`lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `lane-7 <lane-7.rst>`_ and
+`top-6 <top-6.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

@@ -15,20 +15,22 @@ an IEEE 1149.1 TAP.
 The block as placed in runs top-4 and top-5: pilot path in the west, coarse SRAM pairs
 in the middle of each lane's band, the four lanes on the east side.
 
-**Status: not signed off.** The lane (`cpr_lane`) gives SIGNOFF PASS in all
-four modes at 53.6% utilization (run lane-5). The top (`cpr_top`) of run
-top-5 is routed, repaired by its ECO stage and streamed, with +4.8 ps of setup
-and +2.9 ps of hold in the flow's extracted timing. Its whole sign-off run
-gives SIGNOFF FAIL: 25 checks pass, among them drc, lvs, routing, ir,
-equivalence, gatesim and levels, and four fail: electrical (`scan_out` slew),
-slack (hold in shift on the configuration crossings, and in capture), clocks
-(clock slew on a CORDIC leaf) and constrained (scan paths between the
-clocks). The block is therefore not signed off. What is open is listed in
-`signoff/pending` and below.
+**Status: not signed off.** The lane (`cpr_lane`), rebuilt from
+synthesis on the present flow, gives SIGNOFF PASS in all four modes at 53.7%
+utilization (run lane-7). The top (`cpr_top`) was last
+signed off in run top-5, which gave SIGNOFF FAIL: 25 checks passed, among
+them drc, lvs, routing, ir, equivalence, gatesim and levels, and four failed:
+electrical (`scan_out` slew), slack (hold in shift on the configuration
+crossings, and in capture), clocks (clock slew on a CORDIC leaf) and
+constrained (scan paths between the clocks). The changes for each of them
+have landed (commits fb19907, c694d74, e5a54de, 29b9732 and d196048; see
+`runs/top-6.rst`), but the top's rebuild with them, run top-6, did not reach
+routing in its session, so none of them has yet been through sign-off. What
+is open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Lane figures come from sign-off's run on commit 5ec1ee0 (run lane-5,
+Lane figures come from sign-off's run on commit cc60e6c (run lane-7,
 `runs/signoff.csv`); top figures from the flow's final stage of run top-5 (commit c90d676) and
 the whole sign-off run on it; the others from the run
 named in the row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
@@ -40,16 +42,16 @@ SRAM model, so they are estimates.
 |---|---|---|---|---|
 | Throughput | at least 576 Gb/s | 576.001 Gb/s | bench workload | met |
 | Pilot path latency | at most 256 cycles | 243 cycles at the largest alignment | bench align | met |
-| Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,185 placed | lane-5 | reported |
+| Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,207 routed | lane-7 | reported |
 | Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized, 57,673 routed | top-5 | over the estimate, under the ceiling |
-| Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +5.5 ps, hold +8.1 ps | lane-5 | met |
+| Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +10.5 ps, hold +4.2 ps | lane-7 | met |
 | Top sign-off, all modes | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; slack, clocks, electrical and constrained failed; antenna not applicable | top-5 | open |
 | Top setup and hold | 0 | flow, extracted: +4.8 ps setup, +2.9 ps hold; sign-off: hold -224.4 ps in shift (SS), -32.7 ps in capture (FF), -0.9 ps in func (FF) | top-5 | open |
-| Lane utilization | 54% | 53.6% (core 194.832 x 48.6 um) | lane-5 | met |
+| Lane utilization | 54% | 53.7% (core 194.832 x 48.6 um) | lane-7 | met |
 | Block outline | 2:1 | 440.64 x 220.32 um | top-4 | met |
 | Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | top-5, `scripts/targets.sh` | met |
-| Skew per domain | at most 100 ps | lane 46.5 ps; top clk_core 105.8 ps flat at SS (85.2 ps at FF) with the lanes' views and placement parasitics, clk_apb 8.7 ps, tck 6.2 ps | lane-5, top-4 clock tree | open (flat timing on routed parasitics not run) |
-| Port registers near their mean | within 44.4 ps (5% of the period) | lane 34.9 ps; the top passes sign-off's port-skew items in every mode and corner | lane-5, top-5 | met |
+| Skew per domain | at most 100 ps | lane 48.4 ps; top clk_core 105.8 ps flat at SS (85.2 ps at FF) after the tree of top-4, 144.0 ps at SS after the trial tree of top-6, with the lanes' views and placement parasitics; clk_apb 8.7 ps, tck 6.2 ps (top-4) | lane-7, top-4 and top-6 clock trees | open |
+| Port registers near their mean | within 44.4 ps (5% of the period) | lane 36.5 ps; the top passes sign-off's port-skew items in every mode and corner | lane-7, top-5 | met |
 | Hold buffers | under 8% of cell area | lane 3.72%, top 6.26%, block 4.65% | top-5, `scripts/targets.sh` | met |
 | SLVT share | at most 25% of cells | lane 4.87%, top 4.56%, block 4.77% | top-5, `scripts/targets.sh` | met |
 | Static IR drop, top | 2.0% at the workload's power | sign-off's ir check passed | top-5 | met |
@@ -58,8 +60,8 @@ SRAM model, so they are estimates.
 | Shift simulation | every chain | lane final netlist 8 of 8 (lane-5), block final netlist 32 of 32 (top-5) | `scripts/shift_sim.sh` | met |
 | BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | top-3, `scripts/bist_sim.sh` | met on run top-3 |
 | Four-state reset | no control output unknown | 2 of 2 cases on the final netlists | top-5, `scripts/reset_x.sh` | met |
-| Static IR drop, lane | 0.4% at the workload's power | 0.385% | lane-5 | met |
-| Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-5, bench-1 | met |
+| Static IR drop, lane | 0.4% at the workload's power | 0.387% | lane-7 | met |
+| Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-7, bench-1 | met |
 | Coverage | 90% of lines and branches | lane 100%, top 98.7% lines and 95.9% branches | CI | met |
 
 ## What is closed and what is open
@@ -69,24 +71,37 @@ Closed: the specification, interface, test description and review table in
 self-checking testbench; mutants and coverage at both levels, coverage also
 in CI; constraints for all four modes at both levels; scan stitching in
 placement order with lockup latches, its shift simulation and balance check;
-the lane from RTL to GDS at 53.6% utilization, with its ECO stage, its LEF
+the lane from RTL to GDS at 53.7% utilization (run lane-7), with its ECO stage, its LEF
 and its slow, typical and fast Liberty written from the routed, extracted
 lane, and SIGNOFF PASS; the top's floorplan, grid, bump map, placement,
-stitching, repair, clock tree, routing, ECO and GDS.
+stitching, repair, clock tree, routing, ECO and GDS (run top-5).
 
 Open:
-- The top's sign-off (run top-5). `scan_out` slew reaches 400 ps, because
-  the repairs run with `scan_en` held at 0 and never buffer the gated
-  output. The false path into SI pins outside shift also unbinds the scan
-  paths between `clk_apb` and `clk_core`, and must be limited to paths
-  within one clock. Hold in shift on the configuration crossings (-224 ps,
-  105 endpoints) and in capture (-33 ps) is missed at sign-off where the
-  ECO's own reports read +9.7 ps, a difference not yet explained. A CORDIC
-  leaf reads 77 ps of clock slew at the typical corner against 60 ps. Details
-  are in `runs/top-5.rst`.
+- The top's sign-off (run top-5). `scan_out` slew reached 400 ps, because
+  the repairs ran with `scan_en` held at 0 and never buffered the gated
+  output; the clock tree stage now buffers each port. The false path into SI
+  pins outside shift unbound the scan paths between `clk_apb` and
+  `clk_core`; it now leaves those two pins timed. Hold in shift on the
+  configuration crossings (-224 ps, 105 endpoints) came from `clk_apb`'s tree
+  arriving 180 ps before `clk_core`'s and from the ECO's single session, in
+  which each mode inherited the constraints of the mode before it; `clk_apb`
+  is now delayed to `clk_core`'s mean and each mode is repaired in a session of
+  its own. The capture hold miss (-33 ps) sat behind a clock gate that the
+  flow, reading the kit's ICG arc condition, left untimed; the flow now reads
+  the arc as sign-off does. A CORDIC leaf read 77 ps of clock slew at the
+  typical corner; slow leaves are now split by two-means. None of this has
+  been through sign-off: run top-6 did not reach routing. Details are in
+  `runs/top-5.rst` and `runs/top-6.rst`.
 - The flat `clk_core` skew read 105.8 ps at the slow corner after the top's
-  tree of run top-4, over the specification's 100 ps, with placement
-  parasitics; flat timing on routed parasitics has not run.
+  tree of run top-4 and 144.0 ps after the trial tree of run top-6, whose
+  split buffers add a buffer's delay to the CORDIC's gated leaves, against the
+  specification's 100 ps; flat timing on routed parasitics has not run.
+- The ECO stage routes the whole level again after any repair, because a
+  detailed route over the kept wires stopped on untouched nets. The reroute
+  moves paths by tens of picoseconds (run lane-7: six cells changed and func
+  went from +10.9 ps to -31.3 ps of setup), so a mode is now repaired only
+  where it misses, and a level that misses must still be judged after the
+  reroute, by the final stage and sign-off.
 - Flat timing, the BIST simulation and the standby power ratio have not
   run on the final netlists of run top-5. The BIST and standby figures above
   come from run top-3, whose top predates its changes.
@@ -98,11 +113,6 @@ Open:
 - The top's early sign-off in CI runs without the lane's views, because CI
   builds no routed lane, so paths into the lanes are judged only on a whole
   run.
-- The ECO stage routes the whole level again after its repair, because a
-  detailed route over the kept wires stopped on untouched nets. The reroute
-  moves paths by a few picoseconds, and a second repair in the same session
-  stopped on the global router, so the stage reports each mode after the
-  reroute and leaves the judgement to the final stage and sign-off.
 
 ## Using the repository
 
@@ -118,9 +128,13 @@ the flow check and its failing case, the floorplan and scan check and the
 early sign-off of both levels, and ends with a line `N passed, N failed`. It
 takes about 13 minutes on 8 threads.
 
-The ECO stage (`flow/eco.tcl`, `make lane-eco` or `make top-eco`) runs on the
-routed database: it extracts the wires, repairs slew, setup and hold in all
-four modes, and routes the level again when anything changed.
+The ECO stage (`flow/eco.sh` driving `flow/eco.tcl`, `make lane-eco` or
+`make top-eco`) runs on the routed database, one OpenROAD session for each
+step, since `read_sdc` adds to the constraints already read: it extracts the
+wires, repairs func, capture, mbist and shift in turn, each only where it
+misses (slew and capacitance with the test controls released, setup at the
+slow corner, hold at either corner), routes the level again when anything
+changed, and reports each mode on the result.
 
 Flow targets, each restarting from the stage whose inputs changed:
 
