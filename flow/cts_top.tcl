@@ -496,6 +496,79 @@ dict for {lane pin_term} $lane_pins {
 }
 detailed_placement
 
+# Late leaves on long wires
+# The tree builder can hang leaf buffers on a parent far away: in run top-6 the leaves of
+# the root gates' enable flops and the BIST result registers, beside the clk_core port,
+# hung on a buffer 103 um north, whose wire reached them at 130 to 190 ps of slew, and
+# their registers arrived 40 to 63 ps after the mean, the latest of the domain after the
+# CORDIC. A repeater for one leaf alone gained 1 to 5 ps, since the others still loaded the
+# long wire. A leaf whose registers arrive over 40 ps after the mean and whose input reads
+# over 60 ps of slew marks its parent net: the loads of that net over 60 ps all move behind
+# one repeater at their centre.
+proc register_clock_pin {term} {
+  return [expr {[[$term getMTerm] getName] eq "CLK" \
+    && ![string match ICG* [[[$term getInst] getMaster] getName]]}]
+}
+proc pin_slew {term} {
+  return [get_property [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"] slew_max]
+}
+proc clk_core_mean {terms} {
+  set arrivals {}
+  foreach term $terms {
+    if {[catch {slow_arrival $term} arrival]} {
+      return ""
+    }
+    lappend arrivals $arrival
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+estimate_parasitics -placement
+set mean [register_mean]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || ![register_clock_pin $term]} continue
+  set driver [[$term getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  dict lappend leaves [[$driver getInst] getName] $term
+}
+set parents [dict create]
+dict for {leaf_name registers} $leaves {
+  set input [[$block findInst $leaf_name] findITerm A]
+  set input_net [$input getNet]
+  if {$input_net eq "NULL" || [$input_net getFirstOutput] eq "NULL"} continue
+  set leaf_mean [clk_core_mean $registers]
+  if {$leaf_mean eq "" || $leaf_mean - $mean <= 40e-12} continue
+  if {[pin_slew $input] <= 60.0} continue
+  dict lappend parents [$input_net getName] $registers
+}
+set repeated 0
+dict for {net_name register_groups} $parents {
+  set registers [concat {*}$register_groups]
+  set before [clk_core_mean $registers]
+  set net [$block findNet $net_name]
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term [net_loads $net] {
+    if {[pin_slew $term] <= 60.0} continue
+    lappend far [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    lassign [$term getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  incr repeated
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [sta::find_net $net_name] -load_pins $far \
+    -location [list [microns [expr {$sum_x / [llength $far]}]] [microns [expr {$sum_y / [llength $far]}]]] \
+    -buffer_name clock_repeater_$repeated -net_name clock_repeater_net_$repeated
+  estimate_parasitics -placement
+  puts [format "cts: %s repeated for %d of its loads, %d late registers from %.1f to %.1f ps (mean %.1f ps)" \
+    $net_name [llength $far] [llength $registers] [expr {$before * 1e12}] \
+    [expr {[clk_core_mean $registers] * 1e12}] [expr {$mean * 1e12}]]
+}
+puts "cts: $repeated clock nets repeated for late leaves"
+detailed_placement
+
 # Clock source above a register pin: its nearest clock gate, or the port
 proc tree_key {term} {
   set net [$term getNet]
@@ -820,6 +893,47 @@ proc far_group {driver_x driver_y sinks} {
   }
   return [list $far $far_x $far_y]
 }
+# Source of a split buffer
+# The split buffer adds its own delay to the registers that it takes: in run top-6 the
+# CORDIC's angle registers, 76 um from their leaf, arrived at 525 to 530 ps behind it,
+# 90 ps after the mean. Where the buffer takes registers only, its input is tried on each
+# clock buffer's net above the leaf in turn, and stays on the one whose registers arrive
+# nearest the mean.
+proc far_mean {terms} {
+  estimate_parasitics -placement
+  return [clk_core_mean $terms]
+}
+proc split_source {buffer terms} {
+  set input [$buffer findITerm A]
+  set best_net [$input getNet]
+  set best [far_mean $terms]
+  if {$best eq ""} {
+    return
+  }
+  set first $best
+  set net $best_net
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [llength [$net getBTerms]]} break
+    $input disconnect
+    $input connect $net
+    set arrival [far_mean $terms]
+    if {abs($arrival - $::split_mean) < abs($best - $::split_mean)} {
+      set best $arrival
+      set best_net $net
+    }
+  }
+  $input disconnect
+  $input connect $best_net
+  set best [far_mean $terms]
+  puts [format "cts: %s on %s, its registers at %.1f ps (%.1f ps on the leaf), mean %.1f ps" \
+    [$buffer getName] [$best_net getName] [expr {$best * 1e12}] [expr {$first * 1e12}] \
+    [expr {$::split_mean * 1e12}]]
+}
+estimate_parasitics -placement
+set split_mean [register_mean]
 set split 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
@@ -842,6 +956,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       -buffer_name clock_split_$split -net_name clock_split_net_$split
     puts [format "cts: %s split, %.1f ps at its slowest clock pin, %d of %d sinks moved" \
       $net_name $worst [llength $far] [llength $sinks]]
+    set far_terms [lmap point $far {lindex $point 0}]
+    set registers_only 1
+    foreach term $far_terms {
+      if {![register_clock_pin $term]} {
+        set registers_only 0
+      }
+    }
+    if {$registers_only} {
+      # insert_buffer numbers the name that it is given, so the buffer is found by its loads
+      split_source [[[[lindex $far_terms 0] getNet] getFirstOutput] getInst] $far_terms
+    }
   }
   puts "cts: split pass $pass, $split_now clock nets split"
   if {$split_now == 0} break
