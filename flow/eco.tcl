@@ -108,8 +108,14 @@ switch $step {
     # clock crossings in shift, the scan data in capture) get 4 ps.
     set setup_margin [expr {$mode eq "func" ? 5 : 0}]
     set hold_margin [expr {$mode eq "func" ? 12 : 4}]
+    # Setup is repaired by sizing, threshold swaps and pin swaps alone. The buffering moves
+    # read the global routes, which the slew repair above leaves stale on the nets it
+    # buffered: in run top-7 the first setup move stopped the session on such a net
+    # (GRT-0703, no route segment at the pin). A routed level's setup misses are a few
+    # picoseconds, and every new buffer is paid for again by the route step.
     if {$setup_miss} {
-      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning
     }
     if {$hold_miss} {
       repair_timing -hold -hold_margin $hold_margin
