@@ -4,7 +4,8 @@ PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CORNERS := slow typical fast
 
-.PHONY: lane-route lane-eco top-eco lane-final lane-gds lane-abstract top-route top-final top-gds check-gds-bad
+.PHONY: lane-route lane-eco top-eco lane-final lane-gds lane-abstract top-route top-final top-gds check-gds-bad \
+	lane-routed-image top-routed-image
 
 # Stream inputs of every level: the technology LEF first, then the cells and the SRAM
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -59,6 +60,13 @@ $(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/final.hash $(3) FORCE
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash | $(BUILD)/$(1)/final.odb $(5)
 	$$(call run_gds,$(1),$(4))
 
+$(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/final.odb flow/image_routed.tcl
+	@echo "$(1) routed image: writing $$@"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_routed.tcl \
+	  > $(BUILD)/$(1)/routed_image.log 2>&1 || { tail -20 $(BUILD)/$(1)/routed_image.log; exit 1; }
+	@test -s $$@
+
+$(2)-routed-image: $(BUILD)/$(1)/routed.png
 $(2)-route: $(BUILD)/$(1)/route.odb
 $(2)-eco: $(BUILD)/$(1)/eco.odb
 $(2)-final: $(BUILD)/$(1)/final.odb

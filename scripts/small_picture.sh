@@ -1,15 +1,34 @@
 #!/usr/bin/env bash
-# Small layout picture for runs/
+# Small layout pictures for runs/
+# usage: scripts/small_picture.sh            placed pictures of both levels (make lane-image top-image)
+#        scripts/small_picture.sh routed     routed pictures of the levels that have one
+#                                            (make lane-routed-image top-routed-image)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# shrink each level's placed picture to 1000 pixels and 64 colours
+stage=${1:-placed}
+case "$stage" in
+  placed|routed) ;;
+  *) echo "small_picture: unknown stage $stage"; exit 2 ;;
+esac
+
+# shrink each level's picture to 1000 pixels and 64 colours
+written=0
 for level in cpr_lane cpr_top; do
-  source_png=build/$level/placed.png
+  source_png=build/$level/$stage.png
   if [ ! -s "$source_png" ]; then
-    echo "small_picture: $source_png is missing (run make ${level#cpr_}-image)"
-    exit 1
+    if [ "$stage" = placed ]; then
+      echo "small_picture: $source_png is missing (run make ${level#cpr_}-image)"
+      exit 1
+    fi
+    echo "small_picture: no $source_png, skipped"
+    continue
   fi
-  convert "$source_png" -resize 1000x -colors 64 "PNG8:runs/${level}_placed.png"
-  echo "small_picture: wrote runs/${level}_placed.png"
+  convert "$source_png" -resize 1000x -colors 64 "PNG8:runs/${level}_${stage}.png"
+  echo "small_picture: wrote runs/${level}_${stage}.png"
+  written=$((written + 1))
 done
+if [ "$written" -eq 0 ]; then
+  echo "small_picture: no picture written"
+  exit 1
+fi
