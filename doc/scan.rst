@@ -100,7 +100,7 @@ error or a time-out counts as a failure of the case.
        netlist
      - chain 5, sequence not found
    * - ``shift_sim_unbalanced_chain``
-     - the first 30 flops of top segment 7 left out of the description
+     - 30 flops of top segment 7, after its lane, left out of the description
      - chain 7 outside 3% of the mean
    * - ``shift_sim_no_test_mode``
      - BYPASS loaded in place of SCAN_MODE
