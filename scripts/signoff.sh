@@ -33,6 +33,10 @@ step lane-signoff signoff run signoff/cpr_lane.toml
 step top-signoff signoff run signoff/cpr_top.toml
 
 # scan, reset and BIST on the final netlists
+# On the final netlists of run top-7 the reset simulation timed out at the scripts'
+# default limit of 60 s a case, which suits their RTL runs in CI, and passed with
+# 900 s (175 s for the whole script, compilation included).
+export SIM_TIMEOUT=${SIM_TIMEOUT:-900}
 step shift-sim scripts/shift_sim.sh cpr_lane cpr_top
 step chain-balance python3 scripts/chain_balance.py
 step reset-x scripts/reset_x.sh build/cpr_top/final.v build/cpr_lane/final.v
