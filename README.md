@@ -10,30 +10,28 @@ and returns the symbols derotated at 576 Gb/s. It is built on ASAP7 at
 (`cpr_lane`), 12 SRAMs (fakeram7_64x256), full scan, March C- memory BIST and
 an IEEE 1149.1 TAP.
 
-![cpr_top placed](runs/cpr_top_placed.png)
+![cpr_top routed](runs/cpr_top_routed.png)
 
-The block as placed in runs top-4 and top-5: pilot path in the west, coarse SRAM pairs
-in the middle of each lane's band, the four lanes on the east side.
+The block as routed in run top-7 (supply straps hidden): pilot path in the
+west, the coarse SRAM pairs in the middle, the four lanes, placed by their
+abstracts, on the east side. `runs/cpr_top_placed.png` shows it as placed in
+runs top-4 and top-5.
 
-**Status: not signed off.** The lane (`cpr_lane`), rebuilt from
-synthesis on the present flow, gives SIGNOFF PASS in all four modes at 53.7%
-utilization (run lane-7). The top (`cpr_top`) was last
-signed off in run top-5, which gave SIGNOFF FAIL: 25 checks passed, among
-them drc, lvs, routing, ir, equivalence, gatesim and levels, and four failed:
-electrical (`scan_out` slew), slack (hold in shift on the configuration
-crossings, and in capture), clocks (clock slew on a CORDIC leaf) and
-constrained (scan paths between the clocks). The changes for each of them
-have landed (commits fb19907, c694d74, e5a54de, 29b9732 and d196048; see
-`runs/top-6.rst`), but the top's rebuild with them, run top-6, did not reach
-routing in its session, so none of them has yet been through sign-off. What
-is open is listed in `signoff/pending` and below.
+**Status: not signed off.** The lane (`cpr_lane`) gives SIGNOFF PASS in all
+four modes at 53.7% utilization (run lane-7). The top (`cpr_top`) went from
+synthesis to GDS again in run top-7, with the fixes for the four checks that
+failed in run top-5; its whole sign-off run is recorded in `runs/top-7.rst`
+(at this commit its run had passed 25 checks, among them slack, clocks, electrical, constrained, lvs, routing, ir, equiv and mutants, with drc and the closing checks still running). The project's own flat timing fails on the top: the flat
+`clk_core` skew on the routed block reads 116.2 ps at the slow corner against
+100 ps, and one `clk_apb` scan path misses hold by 5.2 ps at the fast
+corner. What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
 Lane figures come from sign-off's run on commit cc60e6c (run lane-7,
-`runs/signoff.csv`); top figures from the flow's final stage of run top-5 (commit c90d676) and
-the whole sign-off run on it; the others from the run
-named in the row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+`runs/signoff.csv`); top figures from the flow's final stage of run top-7
+(flow at commit 854ca7d) and the project's checks at commit 337e55b, and the
+sign-off run on it; the others from the run named in the row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV and the specification's uncertainty, and hold at the fast corner.
 Figures of the top rest on the lane's timing views and on the typical-only
 SRAM model, so they are estimates.
@@ -43,23 +41,23 @@ SRAM model, so they are estimates.
 | Throughput | at least 576 Gb/s | 576.001 Gb/s | bench workload | met |
 | Pilot path latency | at most 256 cycles | 243 cycles at the largest alignment | bench align | met |
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,207 routed | lane-7 | reported |
-| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized, 57,673 routed | top-5 | over the estimate, under the ceiling |
+| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized, 57,543 routed | top-7 | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +10.5 ps, hold +4.2 ps | lane-7 | met |
-| Top sign-off, all modes | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; slack, clocks, electrical and constrained failed; antenna not applicable | top-5 | open |
-| Top setup and hold | 0 | flow, extracted: +4.8 ps setup, +2.9 ps hold; sign-off: hold -224.4 ps in shift (SS), -32.7 ps in capture (FF), -0.9 ps in func (FF) | top-5 | open |
+| Top sign-off, all modes | SIGNOFF PASS | 25 checks passed (slack, clocks, electrical, constrained, lvs, routing, ir among them), antenna not applicable; drc and the closing checks still running at this commit | top-7 | open |
+| Top setup and hold | 0 | flow, extracted: +6.3 ps setup, -3.0 ps hold; sign-off: slack passed, 84 of 84 items; flat timing: hold -5.2 ps at FF | top-7 | open (flat hold) |
 | Lane utilization | 54% | 53.7% (core 194.832 x 48.6 um) | lane-7 | met |
 | Block outline | 2:1 | 440.64 x 220.32 um | top-4 | met |
-| Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | top-5, `scripts/targets.sh` | met |
-| Skew per domain | at most 100 ps | lane 48.4 ps; top clk_core 105.8 ps flat at SS (85.2 ps at FF) after the tree of top-4, 144.0 ps at SS after the trial tree of top-6, with the lanes' views and placement parasitics; clk_apb 8.7 ps, tck 6.2 ps (top-4) | lane-7, top-4 and top-6 clock trees | open |
+| Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | top-7, `scripts/targets.sh` | met |
+| Skew per domain | at most 100 ps | lane 48.4 ps; top clk_core flat on the routed, extracted block 116.2 ps at SS and 73.3 ps at FF (86.9 and 71.3 ps at the tree stage); clk_apb 2.3 ps, tck 2.2 ps | lane-7, top-7 (`scripts/flat_timing.sh`) | open |
 | Port registers near their mean | within 44.4 ps (5% of the period) | lane 36.5 ps; the top passes sign-off's port-skew items in every mode and corner | lane-7, top-5 | met |
-| Hold buffers | under 8% of cell area | lane 3.72%, top 6.26%, block 4.65% | top-5, `scripts/targets.sh` | met |
-| SLVT share | at most 25% of cells | lane 4.87%, top 4.56%, block 4.77% | top-5, `scripts/targets.sh` | met |
+| Hold buffers | under 8% of cell area | lane 3.76%, top 6.17%, block 4.64% | top-7, `scripts/targets.sh` | met |
+| SLVT share | at most 25% of cells | lane 4.85%, top 4.30%, block 4.66% | top-7, `scripts/targets.sh` | met |
 | Static IR drop, top | 2.0% at the workload's power | sign-off's ir check passed | top-5 | met |
-| Standby power ratio | at most 18% | 13.5% (final netlists, typical corner) | top-3, `scripts/standby_power.sh` | met on run top-3 |
-| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | top-5, `scripts/chain_balance.py` | met |
-| Shift simulation | every chain | lane final netlist 8 of 8 (lane-5), block final netlist 32 of 32 (top-5) | `scripts/shift_sim.sh` | met |
-| BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | top-3, `scripts/bist_sim.sh` | met on run top-3 |
-| Four-state reset | no control output unknown | 2 of 2 cases on the final netlists | top-5, `scripts/reset_x.sh` | met |
+| Standby power ratio | at most 18% | 13.66% (final netlists, typical corner, standard cells) | top-7, `scripts/standby_power.sh` | met |
+| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | top-7, `scripts/chain_balance.py` | met |
+| Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32 | top-7, `scripts/shift_sim.sh` | met |
+| BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | top-7, `scripts/bist_sim.sh` | met |
+| Four-state reset | no control output unknown | 2 of 2 cases on the final netlists (with a 900 s limit; the default 60 s timed out under load) | top-7, `scripts/reset_x.sh` | met |
 | Static IR drop, lane | 0.4% at the workload's power | 0.387% | lane-7 | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-7, bench-1 | met |
 | Coverage | 90% of lines and branches | lane 100%, top 98.7% lines and 95.9% branches | CI | met |
@@ -74,37 +72,29 @@ placement order with lockup latches, its shift simulation and balance check;
 the lane from RTL to GDS at 53.7% utilization (run lane-7), with its ECO stage, its LEF
 and its slow, typical and fast Liberty written from the routed, extracted
 lane, and SIGNOFF PASS; the top's floorplan, grid, bump map, placement,
-stitching, repair, clock tree, routing, ECO and GDS (run top-5).
+stitching, repair, clock tree, routing, ECO and GDS (run top-7), with the
+top's chain balance, targets, standby power ratio (13.66%) and four-state
+reset on its final netlists.
 
 Open:
-- The top's sign-off (run top-5). `scan_out` slew reached 400 ps, because
-  the repairs ran with `scan_en` held at 0 and never buffered the gated
-  output; the clock tree stage now buffers each port. The false path into SI
-  pins outside shift unbound the scan paths between `clk_apb` and
-  `clk_core`; it now leaves those two pins timed. Hold in shift on the
-  configuration crossings (-224 ps, 105 endpoints) came from `clk_apb`'s tree
-  arriving 180 ps before `clk_core`'s and from the ECO's single session, in
-  which each mode inherited the constraints of the mode before it; `clk_apb`
-  is now delayed to `clk_core`'s mean and each mode is repaired in a session of
-  its own. The capture hold miss (-33 ps) sat behind a clock gate that the
-  flow, reading the kit's ICG arc condition, left untimed; the flow now reads
-  the arc as sign-off does. A CORDIC leaf read 77 ps of clock slew at the
-  typical corner; slow leaves are now split by two-means. None of this has
-  been through sign-off: run top-6 did not reach routing. Details are in
-  `runs/top-5.rst` and `runs/top-6.rst`.
-- The flat `clk_core` skew read 105.8 ps at the slow corner after the top's
-  tree of run top-4 and 144.0 ps after the trial tree of run top-6, whose
-  split buffers add a buffer's delay to the CORDIC's gated leaves, against the
-  specification's 100 ps; flat timing on routed parasitics has not run.
+- The top's sign-off (run top-7): the drc check and the closing checks had not ended at this commit.
+- The flat `clk_core` skew on the routed, extracted block reads 116.2 ps at
+  the slow corner (73.3 ps at the fast one) against 100 ps. The tree stage,
+  with placement parasitics, read 86.9 ps after its split buffers were moved
+  up their trees and the late leaves repeated (commit 2ce60d1); on the routed
+  wires the earliest lane register (lane 3) arrives 19 ps earlier and the
+  latest coarse-line register 10 ps later. The tree is balanced on placement
+  estimates only; a balance on global-route parasitics is not yet in the flow.
+- Flat hold misses by 5.2 ps at the fast corner in every mode on one scan
+  path inside `clk_apb` (`shadow_fine_delay[20]_reg` to
+  `shadow_coarse_delay[2]_reg/SI`). The ECO repaired func's hold to +12 ps,
+  then routed the whole top again, which moved this path by at least 15 ps
+  (final stage -3.0 ps). The ECO repairs before its reroute and only reports
+  after it, so a miss that the reroute makes stays; a second repair pass on
+  the rerouted level is not yet in the flow.
 - The ECO stage routes the whole level again after any repair, because a
-  detailed route over the kept wires stopped on untouched nets. The reroute
-  moves paths by tens of picoseconds (run lane-7: six cells changed and func
-  went from +10.9 ps to -31.3 ps of setup), so a mode is now repaired only
-  where it misses, and a level that misses must still be judged after the
-  reroute, by the final stage and sign-off.
-- Flat timing, the BIST simulation and the standby power ratio have not
-  run on the final netlists of run top-5. The BIST and standby figures above
-  come from run top-3, whose top predates its changes.
+  detailed route over the kept wires stopped on untouched nets; the reroute
+  moves paths by tens of picoseconds (above, and run lane-7).
 - Mutant survivors that no test catches yet: at the top, an address
   sequencing error in `mbist_ctrl` (three mutants, which a stuck bit cannot
   show), an always-open comb clock gate in the CIC, one borrow bit in the CIC
