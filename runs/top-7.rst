@@ -154,7 +154,9 @@ lane of run lane-7, at commit 337e55b:
   so the damaged description could not be written and the run failed (exit
   125). Commit 83b0532 drops positions 1 to 30, 30 flops as before; the run
   then gave 4 of 4 cases failing as expected, chain 7 named by the balance
-  check.
+  check. ``make standby-power-bad`` (root gates held open in standby) read
+  96.99% and failed as expected. ``make targets-bad`` failed its planted
+  inputs as expected.
 - ``scripts/bist_sim.sh`` on the final netlists, driven through the TAP
   (``SIM_TIMEOUT=900``): PASS, 13 of 13 runs: the clean run reports no
   failure, and a stuck bit in each of the 12 SRAM models sets that macro's
@@ -165,10 +167,30 @@ Sign-off
 --------
 
 ``signoff run signoff/cpr_top.toml -j 8 --record`` on this top, at commit
-337e55b (the flow of 854ca7d) with the pending rows of ``cpr_top`` taken out, passed these checks
-in the order they ended: lock, size, placement, design, structure, grid,
-bench, coverage, crossings, macros, equiv, gatesim, power, parasitics,
-electrical (25 of 25 items), slack (84 of 84), corners, lvs, rtl, ir,
-routing, exceptions, clocks (44 of 44), constrained (33 of 33), sdc and
-mutants; rebuilt, frozen and antenna were not applicable. The drc check and
-the closing checks had not ended when this record was written.
+337e55b (the flow of 854ca7d) with the pending rows of ``cpr_top`` taken
+out, gave::
+
+   SIGNOFF PASS cpr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Electrical (25 of 25 items), slack (84 of 84), clocks (44 of 44) and
+constrained (33 of 33), which failed in run top-5, pass; drc, lvs, routing,
+ir, equiv, rtl, gatesim, mutants and the rest pass as well. Its figures are
+in ``runs/signoff.csv``: setup slack +6.3 ps, hold slack +1.9 ps, 54,909
+timed endpoints, workload power 163.95 mW, 44,283 synthesized cells, cell
+area 8,141.6 um2 on a core of 95,659 um2 (die 97,082 um2), wire length
+614,680 um. The run took 3,527 s on 8 cores, drc the longest.
+
+Its notes, as printed: paths that touch the SRAMs are estimates, since
+their timing views are typical only; the lanes are timed by their Liberty
+views, not flat; one set of RC rules serves the slow and the fast corner;
+the drc deck ran on 207 of the die's 1,035 windows, and 158,654 markers in
+19 rules that stock blocks break too were not judged; the SRAMs are black
+boxes taken as their LEF pins; the reset ports are timed by
+``set_max_delay`` alone; and the setup false path into the SI pins within
+one clock outside shift (``constraints/cpr_top.sdc``) is not proved by
+sign-off and needs the project's proof or assertion, which the project does
+not have yet (listed as open in the README).
+
+Sign-off's worst hold slack is +1.9 ps, where the final stage reads -3.0 ps
+and flat timing -5.2 ps on the ``clk_apb`` scan path above; which path
+sign-off reads worst, and why the three differ, has not been traced.

@@ -17,14 +17,18 @@ west, the coarse SRAM pairs in the middle, the four lanes, placed by their
 abstracts, on the east side. `runs/cpr_top_placed.png` shows it as placed in
 runs top-4 and top-5.
 
-**Status: not signed off.** The lane (`cpr_lane`) gives SIGNOFF PASS in all
-four modes at 53.7% utilization (run lane-7). The top (`cpr_top`) went from
-synthesis to GDS again in run top-7, with the fixes for the four checks that
-failed in run top-5; its whole sign-off run is recorded in `runs/top-7.rst`
-(at this commit its run had passed 25 checks, among them slack, clocks, electrical, constrained, lvs, routing, ir, equiv and mutants, with drc and the closing checks still running). The project's own flat timing fails on the top: the flat
-`clk_core` skew on the routed block reads 116.2 ps at the slow corner against
-100 ps, and one `clk_apb` scan path misses hold by 5.2 ps at the fast
-corner. What is open is listed in `signoff/pending` and below.
+**Status: both levels give SIGNOFF PASS; the project's own flat timing does
+not pass.** The lane (`cpr_lane`) gives SIGNOFF PASS in all four modes at
+53.7% utilization (run lane-7). The top (`cpr_top`), built from synthesis to
+GDS again in run top-7 with the fixes for the four checks that failed in run
+top-5, gives SIGNOFF PASS in all four modes: 29 checks passed, frozen,
+antenna, rebuilt, faults and record not applicable (`runs/top-7.rst`). The
+project's flat timing across the hierarchy fails on the top: the flat
+`clk_core` skew on the routed block reads 116.2 ps at the slow corner
+against 100 ps, and one `clk_apb` scan path misses hold by 5.2 ps at the fast
+corner (sign-off's worst hold slack is +1.9 ps; the difference is not yet
+traced).
+What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -43,16 +47,16 @@ SRAM model, so they are estimates.
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,207 routed | lane-7 | reported |
 | Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized, 57,543 routed | top-7 | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +10.5 ps, hold +4.2 ps | lane-7 | met |
-| Top sign-off, all modes | SIGNOFF PASS | 25 checks passed (slack, clocks, electrical, constrained, lvs, routing, ir among them), antenna not applicable; drc and the closing checks still running at this commit | top-7 | open |
-| Top setup and hold | 0 | flow, extracted: +6.3 ps setup, -3.0 ps hold; sign-off: slack passed, 84 of 84 items; flat timing: hold -5.2 ps at FF | top-7 | open (flat hold) |
+| Top sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS: 29 passed; frozen, antenna, rebuilt, faults and record not applicable | top-7 | met |
+| Top setup and hold | 0 | sign-off: setup +6.3 ps (SS), hold +1.9 ps (FF); flow, extracted: +6.3 ps, -3.0 ps; flat timing: +6.3 ps, -5.2 ps | top-7 | met at sign-off; flat hold open |
 | Lane utilization | 54% | 53.7% (core 194.832 x 48.6 um) | lane-7 | met |
 | Block outline | 2:1 | 440.64 x 220.32 um | top-4 | met |
 | Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | top-7, `scripts/targets.sh` | met |
 | Skew per domain | at most 100 ps | lane 48.4 ps; top clk_core flat on the routed, extracted block 116.2 ps at SS and 73.3 ps at FF (86.9 and 71.3 ps at the tree stage); clk_apb 2.3 ps, tck 2.2 ps | lane-7, top-7 (`scripts/flat_timing.sh`) | open |
-| Port registers near their mean | within 44.4 ps (5% of the period) | lane 36.5 ps; the top passes sign-off's port-skew items in every mode and corner | lane-7, top-5 | met |
+| Port registers near their mean | within 44.4 ps (5% of the period) | lane 36.5 ps; the top passes sign-off's clocks check (44 of 44 items) in every mode and corner | lane-7, top-7 | met |
 | Hold buffers | under 8% of cell area | lane 3.76%, top 6.17%, block 4.64% | top-7, `scripts/targets.sh` | met |
 | SLVT share | at most 25% of cells | lane 4.85%, top 4.30%, block 4.66% | top-7, `scripts/targets.sh` | met |
-| Static IR drop, top | 2.0% at the workload's power | sign-off's ir check passed | top-5 | met |
+| Static IR drop, top | 2.0% at the workload's power | sign-off's ir check passed | top-7 | met |
 | Standby power ratio | at most 18% | 13.66% (final netlists, typical corner, standard cells) | top-7, `scripts/standby_power.sh` | met |
 | Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | top-7, `scripts/chain_balance.py` | met |
 | Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32 | top-7, `scripts/shift_sim.sh` | met |
@@ -72,12 +76,16 @@ placement order with lockup latches, its shift simulation and balance check;
 the lane from RTL to GDS at 53.7% utilization (run lane-7), with its ECO stage, its LEF
 and its slow, typical and fast Liberty written from the routed, extracted
 lane, and SIGNOFF PASS; the top's floorplan, grid, bump map, placement,
-stitching, repair, clock tree, routing, ECO and GDS (run top-7), with the
-top's chain balance, targets, standby power ratio (13.66%) and four-state
+stitching, repair, clock tree, routing, ECO and GDS with SIGNOFF PASS (run
+top-7), and the top's chain balance, targets, standby power ratio (13.66%) and four-state
 reset on its final netlists.
 
 Open:
-- The top's sign-off (run top-7): the drc check and the closing checks had not ended at this commit.
+- Sign-off notes that the setup false path into the SI pins within one clock
+  outside shift (`constraints/cpr_top.sdc`) has no proof or testbench
+  assertion from the project. It rests on `scan_en` being 0 outside shift,
+  where each scan flop takes D; no check of the project's own states that
+  yet.
 - The flat `clk_core` skew on the routed, extracted block reads 116.2 ps at
   the slow corner (73.3 ps at the fast one) against 100 ps. The tree stage,
   with placement parasitics, read 86.9 ps after its split buffers were moved
