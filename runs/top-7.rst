@@ -156,7 +156,9 @@ lane of run lane-7, at commit 337e55b:
   then gave 4 of 4 cases failing as expected, chain 7 named by the balance
   check. ``make standby-power-bad`` (root gates held open in standby) read
   96.99% and failed as expected. ``make targets-bad`` failed its planted
-  inputs as expected.
+  inputs as expected. ``make flat-timing-bad`` (lanes slowed) gave 16
+  passed and 16 failed and failed as expected. ``scripts/bist_sim.sh --bad``
+  and ``scripts/reset_x.sh --bad`` are above.
 - ``scripts/bist_sim.sh`` on the final netlists, driven through the TAP
   (``SIM_TIMEOUT=900``): PASS, 13 of 13 runs: the clean run reports no
   failure, and a stuck bit in each of the 12 SRAM models sets that macro's
