@@ -133,7 +133,7 @@ lane of run lane-7, at commit 337e55b:
   ``clk_core`` spread is 73.3 ps, and ``clk_apb`` and ``tck`` spread 2.5 ps
   and 2.1 ps. The tree stage read 86.9 ps at SS with placement parasitics;
   on the routed wires the earliest lane register comes 19 ps earlier and the
-  latest coarse-line register 10 ps later. The hold miss is the ``clk_apb``
+  latest register (now on the coarse line) 10 ps later. The hold miss is the ``clk_apb``
   scan path named above; flat timing reads it 2.2 ps worse than the final
   stage.
 - ``scripts/reset_x.sh`` on the final netlists: its first run, at the

@@ -91,7 +91,7 @@ Open:
   with placement parasitics, read 86.9 ps after its split buffers were moved
   up their trees and the late leaves repeated (commit 2ce60d1); on the routed
   wires the earliest lane register (lane 3) arrives 19 ps earlier and the
-  latest coarse-line register 10 ps later. The tree is balanced on placement
+  latest register (now on the coarse line) 10 ps later. The tree is balanced on placement
   estimates only; a balance on global-route parasitics is not yet in the flow.
 - Flat hold misses by 5.2 ps at the fast corner in every mode on one scan
   path inside `clk_apb` (`shadow_fine_delay[20]_reg` to
