@@ -263,7 +263,8 @@ ci-flow-bad: $(BUILD)/cpr_lane/repair.odb
 include flow/backend.mk
 
 # Own target checks on the final views of both levels
-.PHONY: targets targets-bad flat-timing flat-timing-bad standby-power standby-power-bad signoff
+.PHONY: targets targets-bad flat-timing flat-timing-bad standby-power standby-power-bad \
+	scan-exception scan-exception-bad signoff
 FLAT_INPUTS = $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v \
 	"$(BUILD)/cpr_top/final_{corner}.spef" "$(BUILD)/cpr_lane/final_{corner}.spef"
 POWER_INPUTS = $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v \
@@ -281,6 +282,10 @@ standby-power:
 	THREADS=4 scripts/standby_power.sh $(POWER_INPUTS)
 standby-power-bad:
 	THREADS=4 scripts/standby_power.sh --bad $(POWER_INPUTS)
+scan-exception:
+	JOBS=4 scripts/scan_exception.sh $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v
+scan-exception-bad:
+	JOBS=4 scripts/scan_exception.sh --bad $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v
 
 # Both levels to GDS, then sign-off and the project's own checks
 signoff: lane-gds lane-abstract top-gds

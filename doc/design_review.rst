@@ -187,6 +187,8 @@ gaps, align, bist, tap) or by one of the project's own runs.
      - An AND gate with ``scan_en`` stands between each chain's last flop
        and ``scan_out``, so the port reads 0 and has no timing path outside
        shift. Scan data is untimed for setup outside shift, which the
-       floorplan check's ``scan_enables`` and ``scan_inputs`` items prove.
+       scan exception check (SE at 0 on every scan flop of the final
+       netlists in func, capture and mbist) and the floorplan check's
+       ``scan_inputs`` item prove.
      - the four-state reset simulation; the shift simulation; sign-off's
        clocks and slack checks

@@ -70,9 +70,13 @@ The port budgets are given in the Luanda-CPR interface document. The scan
 ports are timed against ``clk_core``. Outside shift, ``scan_out`` is held at 0,
 and the scan data paths (from ``scan_in`` and into every SI pin) are timed for
 hold only, because no scan flop selects its SI pin while ``scan_en`` is low.
-The floorplan check proves both halves of that: every SE pin hangs on
-``scan_en`` through buffers (item ``scan_enables``), and every load of a
-``scan_in`` port is a scan data pin (item ``scan_inputs``).
+The floorplan check proves that every load of a ``scan_in`` port is a scan
+data pin (item ``scan_inputs``). ``make scan-exception`` proves on the final
+netlists that no scan flop selects its SI pin outside shift. It reads the flat
+block with the constraints of each mode, and constant propagation must hold
+the SE pin of every scan flop at 0 in func, capture and mbist, and at 1 in
+shift. ``make scan-exception-bad`` ties the SE pin of one top flop high, and
+passes only when the check names that flop.
 
 
 Test modes

@@ -1,6 +1,7 @@
 # Flat block from netlists and parasitics
 
-# Expects: tag, process (SS, TT or FF), top_netlist, lane_netlist, top_spef, lane_spef
+# Expects: tag, process (SS, TT or FF), top_netlist, lane_netlist, top_spef, lane_spef, and
+# optionally seq_dir
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # Liberty of one corner, the same files as the flow reads
@@ -10,7 +11,9 @@ suppress_msg 1111 1212
 # The sequential libraries are the flow's run-time copies, whose clock gates pass the clock
 # with their test enable held at 1 (flow/setup.tcl), written in the build folder.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set seq_dir [file join [file dirname [file dirname $top_netlist]] liberty]
+if {![info exists seq_dir]} {
+  set seq_dir [file join [file dirname [file dirname $top_netlist]] liberty]
+}
 foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
@@ -58,6 +61,11 @@ puts "$tag: $leaf_count leaf cells, $linked_lanes of 4 lanes linked as netlists"
 if {[llength $missing] || $linked_lanes != 4} {
   puts "$tag: FAIL, [llength $missing] cells without a timing view [join [lrange $missing 0 4] {, }]"
   exit 1
+}
+
+# Stop here for a check of logic values, which needs no parasitics
+if {$top_spef eq "" && $lane_spef eq ""} {
+  return
 }
 
 # Parasitics, each lane under its own instance

@@ -42,8 +42,9 @@ step chain-balance python3 scripts/chain_balance.py
 step reset-x scripts/reset_x.sh build/cpr_top/final.v build/cpr_lane/final.v
 step bist-sim scripts/bist_sim.sh build/cpr_top/final.v build/cpr_lane/final.v
 
-# flat timing, targets and standby power on the routed levels
+# flat timing, scan enables, targets and standby power on the routed levels
 step flat-timing make -s flat-timing
+step scan-exception make -s scan-exception
 step targets make -s targets
 step standby-power make -s standby-power
 
@@ -52,6 +53,7 @@ step shift-sim-bad scripts/shift_sim.sh --bad
 step reset-x-bad scripts/reset_x.sh --bad
 step bist-sim-bad scripts/bist_sim.sh --bad
 step flat-timing-bad make -s flat-timing-bad
+step scan-exception-bad make -s scan-exception-bad
 step targets-bad make -s targets-bad
 step standby-power-bad make -s standby-power-bad
 
