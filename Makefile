@@ -165,7 +165,9 @@ LANE_ABSTRACT := $(BUILD)/cpr_lane/abstract/cpr_lane.lef \
 	$(foreach corner,slow typical fast,$(BUILD)/cpr_lane/abstract/cpr_lane_$(corner).lib)
 
 $(eval $(call level_rules,cpr_lane,lane,,,))
-$(eval $(call level_rules,cpr_top,top,$(BUILD)/cpr_lane/abstract.hash,$(LANE_ABSTRACT),flow/bumps.tcl))
+# The top's stages follow the content of the lane's views, so that a lane stage that runs
+# again and writes the same views leaves the top as it is.
+$(eval $(call level_rules,cpr_top,top,$(LANE_ABSTRACT),$(LANE_ABSTRACT),flow/bumps.tcl))
 
 # Block IR drop estimate on the placed top, fed at the bump map
 $(BUILD)/cpr_top/ir.hash: $(BUILD)/cpr_top/repair.hash FORCE
