@@ -94,14 +94,18 @@ Final stage and GDS
    cpr_top gds: 667505 vias of 20 kinds in the top cell, 667505 placed in the DEF
    cpr_top gds: 222 cells, 883541 instances in cpr_top
 
-The one hold miss after the reroute is a scan path inside ``clk_apb``,
-``shadow_fine_delay[20]_reg/QN`` to ``shadow_coarse_delay[2]_reg/SI``, with
-no cell between the two flops, whose capture leaf arrives later than the
-launch leaf on the rerouted wires (the ECO had repaired func's hold to
-+12.0 ps or more before the reroute). The reroute of every signal wire moved it by at least
-15 ps, the same kind of shift as in run lane-7. The ECO then has nothing
-left to repair it with, because it repairs before the reroute and only
-reports after it.
+The one hold miss after the reroute is a port path,
+``sym_in_data[197]`` to ``u_coarse.in_data[197]_reg/D``, whose input budget
+counts from a register near the mean clock arrival (239.1 ps at FF) while the
+coarse line's input register is clocked at 286.6 ps. The ECO had repaired
+func's hold to +12.0 ps or more before the reroute, and the reroute of every
+signal wire moved this path by 15 ps, the same kind of shift as in run
+lane-7. The ECO then has nothing left to repair it with, because it repairs
+before the reroute and only reports after it. (This record, the README and
+``signoff/pending`` first named the ``clk_apb`` scan path
+``shadow_fine_delay[20]_reg`` to ``shadow_coarse_delay[2]_reg/SI``, which
+heads the hold report's ``clk_apb`` group and meets hold by 13.2 ps; run
+top-8 found the misreading.)
 
 The routed top, from ``make top-routed-image`` and
 ``scripts/small_picture.sh routed``, is ``runs/cpr_top_routed.png``.
@@ -133,9 +137,9 @@ lane of run lane-7, at commit 337e55b:
   ``clk_core`` spread is 73.3 ps, and ``clk_apb`` and ``tck`` spread 2.5 ps
   and 2.1 ps. The tree stage read 86.9 ps at SS with placement parasitics;
   on the routed wires the earliest lane register comes 19 ps earlier and the
-  latest register (now on the coarse line) 10 ps later. The hold miss is the ``clk_apb``
-  scan path named above; flat timing reads it 2.2 ps worse than the final
-  stage.
+  latest register (now on the coarse line) 10 ps later. The hold miss is the port path
+  named above (-5.2 ps, and ``sym_in_data[159]`` at -1.9 ps); flat timing
+  reads it 2.2 ps worse than the final stage.
 - ``scripts/reset_x.sh`` on the final netlists: its first run, at the
   script's default limit of 60 s a case, timed out in both cases while
   sign-off and flat timing loaded the machine (0 passed, 2 failed, exit
@@ -194,5 +198,7 @@ sign-off and needs the project's proof or assertion, which the project does
 not have yet (listed as open in the README).
 
 Sign-off's worst hold slack is +1.9 ps, where the final stage reads -3.0 ps
-and flat timing -5.2 ps on the ``clk_apb`` scan path above; which path
-sign-off reads worst, and why the three differ, has not been traced.
+and flat timing -5.2 ps on the port path above. Flat timing counts the input
+budget from a lane register (237.0 ps at FF, the register nearest the mean
+of the whole block) and the final stage from a top register (239.1 ps), which
+accounts for 2.1 ps of the difference; sign-off's own reading was not traced.
