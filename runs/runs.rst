@@ -148,10 +148,19 @@ run used.
      - 0
      - 0
      - 60,588 (63.6%)
+   * - top-8
+     - ffc562a
+     - patch stage, GDS and sign-off
+     - +6.3 (flow, flat timing and sign-off)
+     - 0
+     - +6.1 (flow, extracted); +6.5 flat; +6.8 sign-off (FF)
+     - 0
+     - 0
+     - 60,590 (63.6%)
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
 `lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `lane-7 <lane-7.rst>`_,
-`top-6 <top-6.rst>`_ and `top-7 <top-7.rst>`_. The testbench and mutant runs
+`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_ and `top-8 <top-8.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

@@ -12,30 +12,28 @@ an IEEE 1149.1 TAP.
 
 ![cpr_top routed](runs/cpr_top_routed.png)
 
-The block as routed in run top-7 (supply straps hidden): pilot path in the
+The block as routed in run top-7 (supply straps hidden; run top-8 added 20
+cells to it): pilot path in the
 west, the coarse SRAM pairs in the middle, the four lanes, placed by their
 abstracts, on the east side. `runs/cpr_top_placed.png` shows it as placed in
 runs top-4 and top-5.
 
-**Status: both levels give SIGNOFF PASS; the project's own flat timing does
-not pass.** The lane (`cpr_lane`) gives SIGNOFF PASS in all four modes at
-53.7% utilization (run lane-7). The top (`cpr_top`), built from synthesis to
-GDS again in run top-7 with the fixes for the four checks that failed in run
-top-5, gives SIGNOFF PASS in all four modes: 29 checks passed, frozen,
-antenna, rebuilt, faults and record not applicable (`runs/top-7.rst`). The
-project's flat timing across the hierarchy fails on the top: the flat
-`clk_core` skew on the routed block reads 116.2 ps at the slow corner
-against 100 ps, and one `clk_apb` scan path misses hold by 5.2 ps at the fast
-corner (sign-off's worst hold slack is +1.9 ps; the difference is not yet
-traced).
+**Status: both levels give SIGNOFF PASS, and the project's own checks pass
+on their final views.** The lane (`cpr_lane`) gives SIGNOFF PASS in all four
+modes at 53.7% utilization (run lane-7). The top (`cpr_top`) was built from
+synthesis to GDS in run top-7 and patched on its rerouted database in run
+top-8, which brought the flat `clk_core` skew from 116.2 to 89.3 ps at the
+slow corner and flat hold from -5.2 to +6.5 ps at the fast corner
+(`runs/top-8.rst`). Sign-off of run top-8 at commit ffc562a: SIGNOFF PASS, 29 checks passed,
+frozen, antenna, rebuilt, faults and record not applicable.
 What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
 Lane figures come from sign-off's run on commit cc60e6c (run lane-7,
-`runs/signoff.csv`); top figures from the flow's final stage of run top-7
-(flow at commit 854ca7d) and the project's checks at commit 337e55b, and the
-sign-off run on it; the others from the run named in the row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+`runs/signoff.csv`); top figures from the final stage of run top-8 (flow at
+commit ffc562a), the project's checks on it and the sign-off run on it; the
+others from the run named in the row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV and the specification's uncertainty, and hold at the fast corner.
 Figures of the top rest on the lane's timing views and on the typical-only
 SRAM model, so they are estimates.
@@ -45,23 +43,24 @@ SRAM model, so they are estimates.
 | Throughput | at least 576 Gb/s | 576.001 Gb/s | bench workload | met |
 | Pilot path latency | at most 256 cycles | 243 cycles at the largest alignment | bench align | met |
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,207 routed | lane-7 | reported |
-| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized, 57,543 routed | top-7 | over the estimate, under the ceiling |
+| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized, 57,563 routed | top-8 | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +10.5 ps, hold +4.2 ps | lane-7 | met |
-| Top sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS: 29 passed; frozen, antenna, rebuilt, faults and record not applicable | top-7 | met |
-| Top setup and hold | 0 | sign-off: setup +6.3 ps (SS), hold +1.9 ps (FF); flow, extracted: +6.3 ps, -3.0 ps; flat timing: +6.3 ps, -5.2 ps | top-7 | met at sign-off; flat hold open |
+| Top sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS: 29 passed; frozen, antenna, rebuilt, faults and record not applicable | top-8 | met |
+| Top setup and hold | 0 | sign-off: setup +6.3 ps (SS), hold +6.8 ps (FF); flow, extracted: +6.3 ps, +6.1 ps; flat timing: +6.3 ps, +6.5 ps | top-8 | met |
 | Lane utilization | 54% | 53.7% (core 194.832 x 48.6 um) | lane-7 | met |
 | Block outline | 2:1 | 440.64 x 220.32 um | top-4 | met |
-| Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | top-7, `scripts/targets.sh` | met |
-| Skew per domain | at most 100 ps | lane 48.4 ps; top clk_core flat on the routed, extracted block 116.2 ps at SS and 73.3 ps at FF (86.9 and 71.3 ps at the tree stage); clk_apb 2.3 ps, tck 2.2 ps | lane-7, top-7 (`scripts/flat_timing.sh`) | open |
-| Port registers near their mean | within 44.4 ps (5% of the period) | lane 36.5 ps; the top passes sign-off's clocks check (44 of 44 items) in every mode and corner | lane-7, top-7 | met |
-| Hold buffers | under 8% of cell area | lane 3.76%, top 6.17%, block 4.64% | top-7, `scripts/targets.sh` | met |
-| SLVT share | at most 25% of cells | lane 4.85%, top 4.30%, block 4.66% | top-7, `scripts/targets.sh` | met |
-| Static IR drop, top | 2.0% at the workload's power | sign-off's ir check passed | top-7 | met |
-| Standby power ratio | at most 18% | 13.66% (final netlists, typical corner, standard cells) | top-7, `scripts/standby_power.sh` | met |
-| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | top-7, `scripts/chain_balance.py` | met |
-| Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32 | top-7, `scripts/shift_sim.sh` | met |
-| BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | top-7, `scripts/bist_sim.sh` | met |
-| Four-state reset | no control output unknown | 2 of 2 cases on the final netlists (with a 900 s limit; the default 60 s timed out under load) | top-7, `scripts/reset_x.sh` | met |
+| Top channels | at most 12 um | 10.32 um widest, 4.3 um between lanes | top-8, `scripts/targets.sh` | met |
+| Skew per domain | at most 100 ps | lane 48.4 ps; top clk_core flat on the routed, extracted block 89.3 ps at SS and 73.3 ps at FF (116.2 ps at SS before the patch stage); clk_apb 2.3 ps, tck 2.2 ps | lane-7, top-8 (`scripts/flat_timing.sh`) | met |
+| Port registers near their mean | within 44.4 ps (5% of the period) | lane 36.5 ps; the top passes sign-off's clocks check in every mode and corner | lane-7, top-8 | met |
+| Hold buffers | under 8% of cell area | lane 3.76%, top 6.19%, block 4.65% | top-8, `scripts/targets.sh` | met |
+| SLVT share | at most 25% of cells | lane 4.85%, top 4.30%, block 4.66% | top-8, `scripts/targets.sh` | met |
+| Static IR drop, top | 2.0% at the workload's power | sign-off's ir check passed | top-8 | met |
+| Standby power ratio | at most 18% | 13.66% (final netlists, typical corner, standard cells) | top-8, `scripts/standby_power.sh` | met |
+| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | top-8, `scripts/chain_balance.py` | met |
+| Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32 | top-8, `scripts/shift_sim.sh` | met |
+| BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | top-8, `scripts/bist_sim.sh` | met |
+| Four-state reset | no control output unknown | 2 of 2 cases on the final netlists (with a 900 s limit a case) | top-8, `scripts/reset_x.sh` | met |
+| Scan data exception | proof or assertion | SE held at 0 on all 16,768 scan flops in func, capture and mbist, at 1 in shift | top-8, `scripts/scan_exception.sh` | met |
 | Static IR drop, lane | 0.4% at the workload's power | 0.387% | lane-7 | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-7, bench-1 | met |
 | Coverage | 90% of lines and branches | lane 100%, top 98.7% lines and 95.9% branches | CI | met |
@@ -76,33 +75,24 @@ placement order with lockup latches, its shift simulation and balance check;
 the lane from RTL to GDS at 53.7% utilization (run lane-7), with its ECO stage, its LEF
 and its slow, typical and fast Liberty written from the routed, extracted
 lane, and SIGNOFF PASS; the top's floorplan, grid, bump map, placement,
-stitching, repair, clock tree, routing, ECO and GDS with SIGNOFF PASS (run
-top-7), and the top's chain balance, targets, standby power ratio (13.66%) and four-state
-reset on its final netlists.
+stitching, repair, clock tree, routing, ECO, patch and GDS with SIGNOFF PASS
+(runs top-7 and top-8), and the project's own checks on the final views:
+flat timing in every mode at SS and FF, the scan data exception's proof,
+chain balance, targets, standby power ratio, shift, BIST and four-state reset
+simulations.
 
 Open:
-- Sign-off notes that the setup false path into the SI pins within one clock
-  outside shift (`constraints/cpr_top.sdc`) has no proof or testbench
-  assertion from the project. It rests on `scan_en` being 0 outside shift,
-  where each scan flop takes D; no check of the project's own states that
-  yet.
-- The flat `clk_core` skew on the routed, extracted block reads 116.2 ps at
-  the slow corner (73.3 ps at the fast one) against 100 ps. The tree stage,
-  with placement parasitics, read 86.9 ps after its split buffers were moved
-  up their trees and the late leaves repeated (commit 2ce60d1); on the routed
-  wires the earliest lane register (lane 3) arrives 19 ps earlier and the
-  latest register (now on the coarse line) 10 ps later. The tree is balanced on placement
-  estimates only; a balance on global-route parasitics is not yet in the flow.
-- Flat hold misses by 5.2 ps at the fast corner in every mode on one scan
-  path inside `clk_apb` (`shadow_fine_delay[20]_reg` to
-  `shadow_coarse_delay[2]_reg/SI`). The ECO repaired func's hold to +12 ps,
-  then routed the whole top again, which moved this path by at least 15 ps
-  (final stage -3.0 ps). The ECO repairs before its reroute and only reports
-  after it, so a miss that the reroute makes stays; a second repair pass on
-  the rerouted level is not yet in the flow.
-- The ECO stage routes the whole level again after any repair, because a
-  detailed route over the kept wires stopped on untouched nets; the reroute
-  moves paths by tens of picoseconds (above, and run lane-7).
+- `make signoff` has not been run end to end from a clean checkout. Its
+  parts were run one by one on this build: the lane of run lane-7 and the
+  top of runs top-7 and top-8, whose stages before the patch were built at
+  commits 8957508 to 854ca7d (`runs/top-7.rst`, `runs/top-8.rst`).
+- The clock tree is balanced on placement estimates, which read lane 3's
+  long clock wire about 25 ps slower than routed; the patch stage corrects
+  that on the routed wires with a delay buffer. The flat skew at SS (89.3 ps)
+  leaves 10.7 ps to the limit, its latest register on the coarse line.
+- The ECO stage still routes the whole level again after any repair, which
+  moves paths by up to 15 ps; the patch stage then repairs what that left
+  and routes only the touched nets.
 - Mutant survivors that no test catches yet: at the top, an address
   sequencing error in `mbist_ctrl` (three mutants, which a stuck bit cannot
   show), an always-open comb clock gate in the CIC, one borrow bit in the CIC
@@ -132,14 +122,19 @@ step, since `read_sdc` adds to the constraints already read: it extracts the
 wires, repairs func, capture, mbist and shift in turn, each only where it
 misses (slew and capacitance with the test controls released, setup at the
 slow corner, hold at either corner), routes the level again when anything
-changed, and reports each mode on the result.
+changed, and reports each mode on the result. The patch stage
+(`flow/patch.sh` driving `flow/patch.tcl`, `make lane-patch` or `make
+top-patch`) follows it on the rerouted, extracted level: in func it first
+brings a lane whose registers arrive over 15 ps before the top's mean back
+toward it with delay buffers at its clock pin, then repairs each mode where
+it still misses (hold to 6 ps), and routes only the nets on changed cells.
 
 Flow targets, each restarting from the stage whose inputs changed:
 
     make lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair
-    make lane-cts lane-route lane-eco lane-final lane-gds lane-abstract
+    make lane-cts lane-route lane-eco lane-patch lane-final lane-gds lane-abstract
     make top-synth top-scan top-floorplan top-pdn top-taps top-place top-stitch top-repair
-    make top-cts top-route top-eco top-final top-gds top-ir
+    make top-cts top-route top-eco top-patch top-final top-gds top-ir
     make lane-image top-image && scripts/small_picture.sh
     make ci-flow ci-flow-bad check-floorplan check-floorplan-top check-floorplan-bad
     make check-gds-bad top-cts-bad
@@ -157,6 +152,7 @@ project's own checks, each also on its bad input:
 | Flat timing, every mode at SS and FF, skew per domain | `scripts/flat_timing.sh` | `flat-timing` |
 | Utilization, channels, hold-buffer area, SLVT share | `scripts/targets.sh` | `targets` |
 | Standby power ratio | `scripts/standby_power.sh` | `standby-power` |
+| SE held by each mode (proof of the scan data exception) | `scripts/scan_exception.sh` | `scan-exception` |
 
 | Folder | Contents |
 |---|---|
