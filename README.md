@@ -12,8 +12,7 @@ an IEEE 1149.1 TAP.
 
 ![cpr_top routed](runs/cpr_top_routed.png)
 
-The block as routed in run top-7 (supply straps hidden; run top-8 added 20
-cells to it): pilot path in the
+The block as routed and patched in run top-8 (supply straps hidden): pilot path in the
 west, the coarse SRAM pairs in the middle, the four lanes, placed by their
 abstracts, on the east side. `runs/cpr_top_placed.png` shows it as placed in
 runs top-4 and top-5.
