@@ -154,4 +154,18 @@ the project's own checks.
 
 The lane was not routed again. Its patch stage found nothing to repair in any
 mode, and its final netlist, DEF and views are byte for byte those of run
-lane-7, whose SIGNOFF PASS stands.
+lane-7. Sign-off of the lane, run again at commit 4b2a03e (flow of ffc562a)
+with ``signoff run signoff/cpr_lane.toml -j 6 --record``, gave::
+
+   SIGNOFF PASS cpr_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with the figures of run lane-7 (setup +10.5 ps, hold +4.2 ps).
+
+A ``make top-routed-image`` run at 4 threads during this run found the lane's
+stage stamps, which count the thread count, changed, and rebuilt the lane from
+scan to the tree stage before it was stopped in routing. The lane's stages from
+scan to the tree were built again at 8 threads, and gave the tree stage's
+figures of run lane-7 (``timing cts_repair: setup WNS 2.8 TNS 0.0 (slow), hold
+WNS -3.1 TNS -5.5 (fast)``). The stamps of the later stages were then written
+again at 8 threads and their kept outputs brought forward, since none of them
+had been rebuilt.
