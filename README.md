@@ -19,7 +19,7 @@ runs top-4 and top-5.
 
 **Status: both levels give SIGNOFF PASS, and the project's own checks pass
 on their final views.** The lane (`cpr_lane`) gives SIGNOFF PASS in all four
-modes at 53.7% utilization (run lane-7). The top (`cpr_top`) was built from
+modes at 53.7% utilization (run lane-7, and again on the flow of run top-8). The top (`cpr_top`) was built from
 synthesis to GDS in run top-7 and patched on its rerouted database in run
 top-8, which brought the flat `clk_core` skew from 116.2 to 89.3 ps at the
 slow corner and flat hold from -5.2 to +6.5 ps at the fast corner
