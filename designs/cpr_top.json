@@ -76,6 +76,8 @@
       "+test=enables",
       "+test=gaps",
       "+test=align",
+      "+test=delays",
+      "+test=weak_pilots",
       "+test=bist",
       "+test=tap",
       "+test=bist_fault +stuck_macro=u_bank_b_1 +stuck_bit=37 +stuck_value=1 +bist_expect=020",

@@ -204,6 +204,7 @@ module cpr_tb;
   longint stimulus_cycle = 0;
   logic   traffic_on = 1'b1;
   int     gap_percent = 0;
+  int     gap_every = 0;
   int     gap_length = 0;
   int     pilot_gap_left = 0;
   logic   constant_lane2 = 1'b0;
@@ -236,11 +237,95 @@ module cpr_tb;
     return level[7:0];
   endfunction
 
+  // Pilots at the CIC's truncation corners
+  // With steer_pilots set, each pilot component is moved by at most 2 LSB a sample so that
+  // the bits of c4 that the CIC drops read 4096 - 2^k at each strobe, with k stepping from
+  // 0 to 11, which carries a borrow of every length into the kept bits. Strobe m takes int4
+  // after edge 17 + 16m, in which the sample captured at edge e has the weight h[12 + 16m - e].
+  localparam int CIC_TAPS = 61;
+
+  int     cic_response [CIC_TAPS];
+  logic   steer_pilots = 1'b0;
+  logic   block_planned = 1'b0;
+  longint core_edge = 0;
+  int     strobe_count = 0;
+  int     pilot_history [4][64];
+  int     pilot_block [4][16];
+
+  // Build the CIC response, a box of 16 taken four times
+  initial begin
+    int stage [CIC_TAPS];
+    for (int j = 0; j < CIC_TAPS; j++)
+      cic_response[j] = (j < 16) ? 1 : 0;
+    repeat (3) begin
+      for (int j = 0; j < CIC_TAPS; j++) begin
+        stage[j] = 0;
+        for (int i = 0; i < 16 && i <= j; i++)
+          stage[j] += cic_response[j - i];
+      end
+      cic_response = stage;
+    end
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 64; i++)
+        pilot_history[c][i] = 0;
+  end
+
+  always @(posedge clk_core)
+    core_edge <= rst_core_n ? core_edge + 1 : 0;
+
+  function automatic int nominal_pilot(input int channel, input int ahead);
+    real phase;
+    if (channel < 2)
+      phase = laser[PILOT_DELAY_LO - ahead] + pilot_offset_lo + pilot_step;
+    else
+      phase = laser[PILOT_DELAY_HI - ahead] + pilot_offset_hi + pilot_step;
+    return int'(pilot_amplitude * ((channel % 2 == 0) ? $cos(phase) : $sin(phase)));
+  endfunction
+
+  // Plan the 16 samples that end at the next strobe, the first captured at first_edge
+  task automatic plan_pilot_block(input longint first_edge);
+    for (int c = 0; c < 4; c++) begin
+      longint residue = 0;
+      longint remainder;
+      int     target = 4096 - (1 << ((strobe_count + 3 * c) % 12));
+      for (int i = 0; i < 16; i++) begin
+        pilot_block[c][i] = nominal_pilot(c, i);
+        residue += cic_response[15 - i] * pilot_block[c][i];
+      end
+      for (int q = 0; q < CIC_TAPS - 16; q++)
+        residue += cic_response[16 + q] * pilot_history[c][(first_edge - 1 - q) % 64];
+
+      // Spread the missing residue over the block, largest weight first
+      remainder = (target - residue) % 4096;
+      if (remainder < 0)
+        remainder += 4096;
+      if (remainder >= 2048)
+        remainder -= 4096;
+      for (int i = 0; i < 16; i++) begin
+        longint weight = cic_response[15 - i];
+        longint nudge = (remainder >= 0) ? (remainder + weight / 2) / weight
+                                         : -((weight / 2 - remainder) / weight);
+        if (nudge > 2)
+          nudge = 2;
+        if (nudge < -2)
+          nudge = -2;
+        pilot_block[c][i] += int'(nudge);
+        remainder -= nudge * weight;
+      end
+      if (remainder != 0)
+        fail($sformatf("pilot block at edge %0d misses its residue by %0d", first_edge, remainder));
+    end
+    strobe_count++;
+    block_planned = 1'b1;
+  endtask
+
   // Drive symbols and pilots
   task automatic drive_stimulus();
     real lo_phase;
     real hi_phase;
     logic [511:0] word;
+    longint capture_edge;
+    int     sample [4];
     stimulus_cycle <= stimulus_cycle + 1;
     laser_walk = laser_walk + frequency_step + walk_step * (2.0 * random_unit() - 1.0);
     for (int i = LASER_HISTORY - 1; i > 0; i--)
@@ -249,6 +334,12 @@ module cpr_tb;
 
     lo_phase = laser[PILOT_DELAY_LO] + pilot_offset_lo + pilot_step;
     hi_phase = laser[PILOT_DELAY_HI] + pilot_offset_hi + pilot_step;
+    // Plan each block when its first sample is due
+    capture_edge = core_edge + 1;
+    if (steer_pilots && (capture_edge + 3) % 16 == 0)
+      plan_pilot_block(capture_edge);
+    if (!steer_pilots)
+      block_planned = 1'b0;
     if (pilot_gap_left > 0) begin
       pilot_gap_left = pilot_gap_left - 1;
       pilot_valid <= 1'b0;
@@ -256,12 +347,25 @@ module cpr_tb;
       pilot_lo_q <= 12'(random_bits());
       pilot_hi_i <= 12'(random_bits());
       pilot_hi_q <= 12'(random_bits());
+      for (int c = 0; c < 4; c++)
+        pilot_history[c][capture_edge % 64] = pilot_history[c][(capture_edge - 1) % 64];
     end else begin
+      if (block_planned)
+        for (int c = 0; c < 4; c++)
+          sample[c] = pilot_block[c][(capture_edge + 3) % 16];
+      else begin
+        sample[0] = $signed(pilot_component(pilot_amplitude * $cos(lo_phase)));
+        sample[1] = $signed(pilot_component(pilot_amplitude * $sin(lo_phase)));
+        sample[2] = $signed(pilot_component(pilot_amplitude * $cos(hi_phase)));
+        sample[3] = $signed(pilot_component(pilot_amplitude * $sin(hi_phase)));
+      end
       pilot_valid <= 1'b1;
-      pilot_lo_i <= pilot_component(pilot_amplitude * $cos(lo_phase));
-      pilot_lo_q <= pilot_component(pilot_amplitude * $sin(lo_phase));
-      pilot_hi_i <= pilot_component(pilot_amplitude * $cos(hi_phase));
-      pilot_hi_q <= pilot_component(pilot_amplitude * $sin(hi_phase));
+      pilot_lo_i <= 12'(sample[0]);
+      pilot_lo_q <= 12'(sample[1]);
+      pilot_hi_i <= 12'(sample[2]);
+      pilot_hi_q <= 12'(sample[3]);
+      for (int c = 0; c < 4; c++)
+        pilot_history[c][capture_edge % 64] = sample[c];
     end
 
     for (int k = 0; k < 4; k++) begin
@@ -292,6 +396,8 @@ module cpr_tb;
 
     if (gap_length > 0) begin
       gap_length = gap_length - 1;
+      sym_in_valid <= 1'b0;
+    end else if (gap_every > 0 && stimulus_cycle % gap_every == 0) begin
       sym_in_valid <= 1'b0;
     end else if (traffic_on && random_range(0, 99) < gap_percent) begin
       gap_length = random_range(0, 20);
@@ -628,13 +734,8 @@ module cpr_tb;
     result = value[13:0];
   endtask
 
-  logic bist_requested = 1'b0;
-
-  task automatic run_bist(output logic [13:0] result, output longint started_cycle);
+  task automatic poll_bist(output logic [13:0] result);
     int polls = 0;
-    tap_instruction(IR_BIST_START);
-    bist_requested = 1'b1;
-    started_cycle = cycle;
     tap_instruction(IR_BIST_RESULT);
     do begin
       tap_idle(8);
@@ -643,6 +744,12 @@ module cpr_tb;
       if (polls > 40)
         fail("BIST never set done");
     end while (!result[13]);
+  endtask
+
+  task automatic run_bist(output logic [13:0] result, output longint started_cycle);
+    tap_instruction(IR_BIST_START);
+    started_cycle = cycle;
+    poll_bist(result);
   endtask
 
   // Status
@@ -993,6 +1100,121 @@ module cpr_tb;
     require_checked(1000);
   endtask
 
+  // BIST during traffic
+  // BIST_START is loaded again after reload_after TCK cycles unless that is 0. The run then
+  // starts over, so done and the traffic count from the last load.
+  task automatic bist_in_traffic(input int reload_after);
+    logic [13:0] result;
+    longint      first_load;
+    longint      last_load;
+    longint      resumed [4] = '{-1, -1, -1, -1};
+    longint      expected;
+    symbols_unknown = 1'b1;
+    tap_instruction(IR_BIST_START);
+    first_load = cycle;
+    last_load = cycle;
+    fork
+      begin
+        wait_core(60);
+        outputs_held_low = 1'b1;
+      end
+      if (reload_after > 0) begin
+        tap_idle(reload_after);
+        tap_instruction(IR_BIST_START);
+        last_load = cycle;
+      end
+    join
+
+    // Poll the result while watching each lane resume
+    fork
+      poll_bist(result);
+      begin
+        wait_core(600);
+        outputs_held_low = 1'b0;
+        while ((resumed[0] < 0 || resumed[1] < 0 || resumed[2] < 0 || resumed[3] < 0)
+               && cycle < last_load + 2000) begin
+          @(negedge clk_core);
+          for (int k = 0; k < 4; k++)
+            if (sym_out_valid[k] && resumed[k] < 0)
+              resumed[k] = cycle;
+        end
+      end
+    join
+    if (result != 14'h3000)
+      fail($sformatf("BIST result %h during traffic, expected 3000", result));
+
+    // Done is set at the 652nd or 653rd core edge after the load, and each lane's
+    // traffic resumes with the first symbol captured after it, T_k cycles later.
+    for (int k = 0; k < 4; k++) begin
+      expected = last_load + 653 + 4 * config_coarse + 14 + config_fine[k];
+      if (resumed[k] < expected || resumed[k] > expected + 1)
+        fail($sformatf("lane %0d resumed %0d cycles after BIST_START, expected %0d or %0d",
+                       k, resumed[k] - last_load, expected - last_load, expected + 1 - last_load));
+    end
+    note($sformatf("lane 0 resumed %0d cycles after BIST_START", resumed[0] - last_load));
+    tap_instruction(IR_IDCODE);
+    wait_core(20);
+    symbols_unknown = 1'b0;
+  endtask
+
+  // Weak pilots at the CIC's truncation corners
+  task automatic test_weak_pilots();
+    pilot_amplitude = 40.0;
+    all_lanes_on();
+    steer_pilots = 1'b1;
+    note("pilots at 40 LSB, CIC residues steered to 4096 - 2^k");
+    wait_settled(4'hf, 100);
+    wait_core(1600);
+    require_checked(1000);
+  endtask
+
+  // Every fine delay with input gaps
+  task automatic wait_valid_checked(input int span);
+    int steady = 0;
+    int waited = 0;
+    while (steady < span) begin
+      @(negedge clk_core);
+      steady = (valid_fixed == 4'hf) ? steady + 1 : 0;
+      waited++;
+      if (waited > 2000)
+        fail("output valid never came under check after a delay change");
+    end
+  endtask
+
+  task automatic test_delays();
+    config_enable = 4'hf;
+    config_coarse = 0;
+    for (int k = 0; k < 4; k++) begin
+      config_weight[k] = int'(lane_weight[k] * 1024.0);
+      config_fine[k] = 0;
+    end
+    write_config();
+    commit_ok();
+    gap_every = 3;
+    note("waiting for every lane to send valid symbols");
+    while (valid_words[0] == 0 || valid_words[1] == 0 || valid_words[2] == 0 || valid_words[3] == 0) begin
+      @(posedge clk_core);
+      if (cycle > 5000)
+        fail("lanes never sent valid symbols");
+    end
+
+    // Step every lane through each fine delay, writing the next one while this one is checked
+    for (int delay = 1; delay < 128; delay++) begin
+      if (delay % 32 == 0)
+        note($sformatf("fine delay %0d", delay));
+      for (int k = 0; k < 4; k++)
+        config_fine[k] = delay;
+      fork
+        wait_valid_checked(8);
+        for (int k = 0; k < 4; k++)
+          write_ok(12'h010 + 12'(4 * k), lane_word(k));
+      join
+      commit_ok();
+    end
+    wait_valid_checked(8);
+    gap_every = 0;
+  endtask
+
   // Memory BIST through the TAP
   task automatic test_bist();
     logic [13:0] result;
@@ -1008,23 +1230,11 @@ module cpr_tb;
     wait_settled(4'hf, 100);
     // fill every SRAM row with traffic, so that a row the March test skips reads wrong
     wait_core(600);
-    symbols_unknown = 1'b1;
-    bist_requested = 1'b0;
-    fork
-      run_bist(result, started);
-      begin
-        wait (bist_requested);
-        wait_core(60);
-        outputs_held_low = 1'b1;
-        wait_core(500);
-        outputs_held_low = 1'b0;
-      end
-    join
-    if (result != 14'h3000)
-      fail($sformatf("BIST result %h during traffic, expected 3000", result));
-    tap_instruction(IR_IDCODE);
-    wait_core(20);
-    symbols_unknown = 1'b0;
+    bist_in_traffic(0);
+    wait_settled(4'hf, 100);
+
+    note("BIST loaded again in its fifth element");
+    bist_in_traffic(13);
     wait_settled(4'hf, 100);
 
     note("BIST start during core reset");
@@ -1130,6 +1340,8 @@ module cpr_tb;
       "enables":  test_enables();
       "gaps":     test_gaps();
       "align":    test_align();
+      "delays":   test_delays();
+      "weak_pilots": test_weak_pilots();
       "bist":     test_bist();
       "bist_fault": test_bist_fault();
       "tap":      test_tap();
