@@ -61,7 +61,7 @@ SRAM model, so they are estimates.
 | Four-state reset | no control output unknown | 2 of 2 cases on the final netlists (with a 900 s limit a case) | top-8, `scripts/reset_x.sh` | met |
 | Scan data exception | proof or assertion | SE held at 0 on all 16,768 scan flops in func, capture and mbist, at 1 in shift | top-8, `scripts/scan_exception.sh` | met |
 | Static IR drop, lane | 0.4% at the workload's power | 0.387% | lane-7 | met |
-| Mutants | 85% of 30, 70% of 20 in control | lane passes; top 26/30 and 17/20 | lane-7, bench-1 | met |
+| Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20; top 29/30 and 19/20 | sign-off's bench and mutants checks at commit 16c759b | met |
 | Coverage | 90% of lines and branches | lane 100%, top 98.7% lines and 95.9% branches | CI | met |
 
 ## What is closed and what is open
@@ -92,11 +92,15 @@ Open:
 - The ECO stage still routes the whole level again after any repair, which
   moves paths by up to 15 ps; the patch stage then repairs what that left
   and routes only the touched nets.
-- Mutant survivors that no test catches yet: at the top, an address
-  sequencing error in `mbist_ctrl` (three mutants, which a stuck bit cannot
-  show), an always-open comb clock gate in the CIC, one borrow bit in the CIC
-  comb, one tap of a lane's valid line (fine delay 90) and the
-  interpolator's reset-open gate enable; in the lane, a stuck `bist_ce`.
+- Mutant survivors that are equivalent at the block's ports, and so have no
+  test: the CIC's comb3 clock gate held open in `u_pilot_hi` (its register
+  is read only at the strobe, so only power changes), the interpolator's
+  reset held off (the priming samples flush the histories before the first
+  output), and the lane's `bist_ce_q` held at 1 (the extra SRAM cycles fall
+  where the controller overwrites or rereads the same word). The bench runs
+  `delays` and `weak_pilots` and the BIST restart and resume checks, added at
+  commit 16c759b, were run by sign-off's bench, mutants, gatesim and coverage
+  checks alone; the full sign-off runs of run top-8 used the bench before them.
 - The top's early sign-off in CI runs without the lane's views, because CI
   builds no routed lane, so paths into the lanes are judged only on a whole
   run.
