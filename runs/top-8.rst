@@ -169,3 +169,35 @@ figures of run lane-7 (``timing cts_repair: setup WNS 2.8 TNS 0.0 (slow), hold
 WNS -3.1 TNS -5.5 (fast)``). The stamps of the later stages were then written
 again at 8 threads and their kept outputs brought forward, since none of them
 had been rebuilt.
+
+Bench additions
+---------------
+
+Commit 16c759b adds the bench runs ``delays`` and ``weak_pilots``, a BIST
+reload in its fifth element and a check that traffic resumes after BIST,
+which catch five top mutants that survived before. Sign-off's own checks on
+that commit, each run with ``--only`` into a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - cpr_top
+     - cpr_lane
+   * - bench
+     - PASS, 17 of 17 items
+     - PASS, 15 of 15 items
+   * - mutants
+     - PASS, 29 of 30 and 19 of 20 in control (26 and 17 before)
+     - PASS, 30 of 30 and 19 of 20 in control
+   * - gatesim
+     - PASS, 24 of 24 items
+     - PASS, 24 of 24 items
+   * - coverage
+     - PASS, 3 of 3 items
+     - PASS, 3 of 3 items
+
+The remaining survivors (the comb3 clock gate of ``u_pilot_hi``'s CIC held
+open, the interpolator's reset held off, and the lane's ``bist_ce_q`` held at
+1) change nothing at the block's ports, so no bench run can catch them. The
+whole sign-off runs above used the bench before this commit.
