@@ -216,11 +216,13 @@ switch $step {
     # Keep the port nets as routed
     # The router stopped on a port's net that a repair had touched (checkConnectivity,
     # signal 11 after apb_pwdata[20] in a trial and apb_prdata[15] in run clean-1), so the
-    # port nets and the cells on them are left alone.
+    # port nets and the cells on them are left alone. The supply ports are left out: on
+    # them every cell would be kept, and in run clean-2 the top's setup repair then changed
+    # nothing and its hold repair stopped (RSZ-3009, no load that it may buffer).
     set port_cells [dict create]
     foreach port [$block getBTerms] {
       set port_net [$port getNet]
-      if {$port_net eq "NULL"} continue
+      if {$port_net eq "NULL" || [$port_net getSigType] in {POWER GROUND}} continue
       $port_net setDoNotTouch 1
       foreach iterm [$port_net getITerms] {
         set inst [$iterm getInst]
