@@ -175,10 +175,28 @@ run used.
      - 0
      - 0
      - not recorded
+   * - clean-2 (lane)
+     - b010ba6, cf1850d
+     - GDS, views and sign-off from a clean clone (byte-identical to lane-7), twice
+     - +10.5 (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0
+     - as lane-7
+   * - clean-2 (top)
+     - b010ba6, cf1850d
+     - route; the ECO stopped (b010ba6: RSZ-3009, every cell kept; cf1850d: router lost 6,864 nets' guides)
+     - -27.9 extracted at the ECO's start; +8.4 repaired in func
+     - -27.9
+     - -19.8 extracted (FF); +3.2 repaired in func
+     - 0
+     - 0 after the route stage
+     - not recorded
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
 `lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `lane-7 <lane-7.rst>`_,
-`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_ and `clean-1 <clean-1.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
+`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_ and `clean-2 <clean-2.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

@@ -17,19 +17,23 @@ west, the coarse SRAM pairs in the middle, the four lanes, placed by their
 abstracts, on the east side. `runs/cpr_top_placed.png` shows it as placed in
 runs top-4 and top-5.
 
-**Status: not yet signed off from one clean `make signoff`.** Run clean-1
-(`runs/clean-1.rst`) builds both levels from a fresh clone. Its lane gave
-SIGNOFF PASS (every stage byte-identical to run lane-7), and its top reached
-the routed database with the new clock tree (flat `clk_core` skew 86.8 ps at
-SS at the tree stage, every lane register inside the top's own range). The
-ECO then stopped in the detailed router on a port's net. The ECO was mended
-(port nets and their cells kept as routed, slew repaired by sizing), the
-route stage was taken back to its earlier repair (commit 7c92ca9), and
-`make signoff` was started a third time from that commit; it had not ended
-when this README was written. Until it has, the signed-off figures are those
-of runs lane-7 and top-8 below (SIGNOFF PASS at both levels at commit
-ffc562a), and sign-off's ir check of the top, now fed at the bump map, is
-open as a tool row (`signoff/pending`).
+**Status: not yet signed off from one clean `make signoff`.** Run clean-2
+(`runs/clean-2.rst`) ran `make signoff` from a fresh clone of commit b010ba6.
+Its lane gave SIGNOFF PASS, byte-identical to runs lane-7 and clean-1. Its
+top reached the routed database: the tree's lane balance held within 3 ps
+between the tree stage and the routed top, and the top's `clk_core` spread
+was 85.7 ps at SS before the ECO. The top's ECO then stopped twice:
+
+- At b010ba6 its port rule also kept every cell on the supply ports, that
+  is every cell; commit cf1850d mends that.
+- At cf1850d it repaired func, but the detailed router lost the guides of
+  6,864 nets and stopped.
+
+The ECO is not mended yet, so there is no final top from a clean run. The
+signed-off figures are still those of runs lane-7 and top-8 below (SIGNOFF
+PASS at both levels at commit ffc562a, the top's drop then fed along every
+M9 strap). Sign-off's ir check of the top, fed at the bump map, is open as a
+tool row (`signoff/pending`); signoff 1.6d reads it the same.
 
 ## Targets and results
 
@@ -47,7 +51,7 @@ SRAM model, so they are estimates.
 | Pilot path latency | at most 256 cycles | 243 cycles at the largest alignment | bench align | met |
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,207 routed | lane-7 | reported |
 | Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,295 synthesized, 57,563 routed | top-8 | over the estimate, under the ceiling |
-| Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +10.5 ps, hold +4.2 ps | lane-7 | met |
+| Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, setup +10.5 ps, hold +4.2 ps | lane-7; again from a clean clone in clean-1 and clean-2 (same database) | met |
 | Top sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS: 29 passed; frozen, antenna, rebuilt, faults and record not applicable | top-8 | met |
 | Top setup and hold | 0 | sign-off: setup +6.3 ps (SS), hold +6.8 ps (FF); flow, extracted: +6.3 ps, +6.1 ps; flat timing: +6.3 ps, +6.5 ps | top-8 | met |
 | Lane utilization | 54% | 53.7% (core 194.832 x 48.6 um) | lane-7 | met |
@@ -64,8 +68,8 @@ SRAM model, so they are estimates.
 | BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | top-8, `scripts/bist_sim.sh` | met |
 | Four-state reset | no control output unknown | 2 of 2 cases on the final netlists (with a 900 s limit a case) | top-8, `scripts/reset_x.sh` | met |
 | Scan data exception | proof or assertion | SE held at 0 on all 16,768 scan flops in func, capture and mbist, at 1 in shift | top-8, `scripts/scan_exception.sh` | met |
-| Static IR drop, lane | 0.4% at the workload's power | 0.387% VDD, 0.377% VSS | lane-7 | met |
-| Static IR drop, top and lane | 3% per rail at 1.25 times the workload's power | flat at the bump map: 2.200% VDD, 2.435% VSS (1.760% and 1.948% at 1x); with the lanes lumped as sign-off takes them, 4.29% and 4.52% | top-8 with lane-7, `scripts/flat_ir.sh` | met |
+| Static IR drop, lane | 0.4% at the workload's power | 0.387% VDD, 0.377% VSS | lane-7, clean-2 | met |
+| Static IR drop, top and lane | 3% per rail at 1.25 times the workload's power | flat at the bump map: 2.200% VDD, 2.435% VSS (1.760% and 1.948% at 1x); the top's flat worst and the lane's sign-off drop summed: 2.684% and 2.906%; with the lanes lumped as sign-off takes them, 4.29% and 4.52% flat, and 4.816% and 5.076% summed with sign-off's reading of the top | top-8 with lane-7 and clean-2, `scripts/flat_ir.sh` | met flat and summed; not met on sign-off's lumped reading (tool row) |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20; top 29/30 and 19/20 | sign-off's bench and mutants checks at commit 16c759b | met |
 | Coverage | 90% of lines and branches | lane 100%, top 98.7% lines and 95.9% branches | CI | met |
 
@@ -78,31 +82,42 @@ both levels, coverage also in CI; constraints for all four modes at both
 levels; scan stitching in placement order with lockup latches, its STIL
 description and the shift simulation that reads it; the lane from RTL to GDS
 at 53.7% utilization with SIGNOFF PASS (run lane-7, and again from a clean
-clone in run clean-1); the top to GDS with SIGNOFF PASS in run top-8; the
+clone in runs clean-1 and clean-2); the top to GDS with SIGNOFF PASS in run top-8; the
 hand-off views of both levels (`make views`, committed under `views/`, held
 equal by sign-off's rebuilt check) and the check of the block's timing model
 by use; the flat static drop at the bump map.
 
 Open:
-- One `make signoff` from a clean checkout that passes at both levels: run
-  clean-1 is under way at commit 7c92ca9 (above and `runs/clean-1.rst`). Its
-  stage times so far: lane built and top synthesized in 49 minutes, the
-  top's tree in 25 minutes and its route in 66 minutes.
-- The ECO stage now routes only the nets of the cells that it changes. On
-  run top-7's routed top its func repair held through the route (hold +8.6 ps
-  repaired, +8.7 ps routed); the whole stage has not yet run through on the
-  clean run's top.
-- The tree stage's lane balance holds after routing (the lanes moved by -3.5
-  to +7.4 ps against 25 ps before), but on clean-1's routed top 48
-  registers beside the `clk_core` port arrive 20 to 24 ps later than the
-  tree stage read, which puts the top's own spread at 100.0 ps at SS, the
-  limit; the loss lies between the estimate's wire model and extraction
-  (`runs/clean-1.rst`).
+- One `make signoff` from a clean checkout that passes at both levels. Run
+  clean-2 (above) built and signed off the lane and routed the top. The
+  top's ECO stops in the detailed router after its first repair: the router
+  loses the guides of 6,864 nets (`runs/clean-2.rst`). Stage times so far:
+  - lane built, with its views, and the top synthesized in 52 minutes;
+  - the top's scan to repair in 20 minutes, its tree in 29, its route in 73.
+
+  Estimated whole run: about 5 h 25 min, over the 5 hours aimed at.
+- The ECO stage routes only the nets of the cells that it changes. On run
+  top-7's routed top its func repair held through the route (hold +8.6 ps
+  repaired, +8.7 ps routed); on clean-2's routed top the route of its func
+  repair failed as above.
+- Tree balance:
+  - The lanes held within -1.3 to +2.9 ps (SS) between the tree stage and
+    clean-2's routed top, with no delay buffer after routing.
+  - The top's own spread is 85.7 ps at SS on that route (100.0 ps on
+    clean-1's).
+  - Its late end drifts with route detours on the trunk; the extracted clock
+    wires show no bias per micron to calibrate.
+  - Its early end is one register on a trunk buffer. A tree-stage trial
+    that delays it cut the tree stage's spread from 86.9 to 70.0 ps; it is
+    not routed or committed.
 - Sign-off's ir check reads each lane's current at one node (tool row in
-  `signoff/pending`); `scripts/flat_ir.sh` stands in.
+  `signoff/pending`); `scripts/flat_ir.sh` stands in. Top and lane summed at
+  1.25 times the workload's power: 2.684% (VDD) and 2.906% (VSS) with the
+  flat reading of the top, 4.816% and 5.076% with sign-off's lumped reading.
 - The top's committed views (`views/cpr_top/`) come from run top-8 and will
-  differ from the clean run's until they are written again from it.
-- Release 1.0 is not named yet: it waits for the clean run.
+  differ from a clean run's until they are written again from it.
+- Release 1.0 is not named. It waits for a top from a clean run, and a
+  release run fails on any open row, which the ir tool row is.
 - Mutant survivors that are equivalent at the block's ports, and so have no
   test: the CIC's comb3 clock gate held open in `u_pilot_hi` (its register
   is read only at the strobe, so only power changes), the interpolator's
