@@ -54,6 +54,7 @@ report_modes() {
 rm -f $out/eco.odb $out/eco.spef $out/eco_*.odb $out/eco_*.spef
 input=$out/route.odb
 spef=$out/eco_route.spef
+session eco_extract ECO_STEP=extract ECO_INPUT=$input ECO_SPEF=$spef || exit 1
 first=1
 for round in 1 2; do
   for mode in func capture mbist shift; do

@@ -8,8 +8,9 @@
 # repaired in a session of its own, on the database that the mode before it wrote.
 #
 # ECO_STEP selects the step:
-#   repair  repair FLOW_MODE on ECO_INPUT, whose extracted wires are ECO_SPEF (written from
-#           ECO_INPUT first when ECO_FIRST=1, which also sizes for slew and capacitance), then
+#   extract extract ECO_INPUT's wires into ECO_SPEF
+#   repair  repair FLOW_MODE on ECO_INPUT, whose extracted wires are ECO_SPEF (sizing for
+#           slew and capacitance first when ECO_FIRST=1), then
 #           route only the nets of the cells that changed; a mode that changes nothing
 #           writes nothing, one that does writes eco_FLOW_MODE.odb and eco_FLOW_MODE.spef
 #   report  report FLOW_MODE on ECO_INPUT with ECO_SPEF
@@ -193,9 +194,6 @@ switch $step {
     bar_cells {ICG*}
     set spef $::env(ECO_SPEF)
     set first [expr {[info exists ::env(ECO_FIRST)] && $::env(ECO_FIRST)}]
-    if {$first} {
-      extract $spef
-    }
 
     # Start the global router from the level's guides
     # The resizer's changes mark their nets for the router's incremental pass, and each
@@ -355,6 +353,18 @@ switch $step {
     read_parasitics $out/eco_$mode.spef
     report_slack eco_${mode}_routed
     report_slow_hold eco_${mode}_routed
+  }
+
+  extract {
+    # The extraction runs in a session of its own, since extract_parasitics drops the
+    # router's patches from the wires in memory. In runs clean-1 and clean-2 the first
+    # session extracted and then routed its changes in the same database: the router found
+    # pins not visited on about 6,900 nets that the ECO had not touched, and stopped with
+    # signal 11 in checkConnectivity on whichever net came first (apb_prdata[15] in
+    # clean-1, pilot_lo_i[11] in clean-2). The one func trial that routed cleanly, on run
+    # top-7's routed top, had read its wires from an earlier session.
+    read_db $input
+    extract $::env(ECO_SPEF)
   }
 
   report {
