@@ -24,10 +24,20 @@ Summary:
   again, changed nothing, and gave the same ``final.odb``; the lane's
   sign-off passed again (1,080 s). The top's ECO then repaired its first
   mode, but the detailed router lost the guides of 6,864 nets and stopped
-  (signal 11). The ECO is not mended yet.
-- So this run, like clean-1, gives no final top, no top sign-off and no own
-  check on the final top. The top's last sign-off is still that of run top-8
-  (flow at commit ffc562a).
+  (signal 11).
+- The cause was the ECO's first session, which extracted the wires and then
+  routed in the same database (below). Commit f80d0b5 extracts in a session
+  of its own, and the run was resumed again from it at 14:38. The lane came
+  out byte-identical once more.
+- In the top's func session the router then ran normally: 596 violations
+  at 20% of its first pass, where the failing sessions had 680,000. It
+  stopped once on DRT-1231, a pin without access point
+  (``u_coarse.out_b[558]_reg/SE``), which ``flow/eco.sh`` answers by taking
+  up that net's wires too and repairing and routing the mode again.
+- Until the top's ECO, final stage, views and sign-off have run, this run
+  gives no final top, no top sign-off and no own check on the final top.
+  The top's last sign-off is still that of run top-8 (flow at commit
+  ffc562a).
 
 Stage times
 -----------
@@ -125,13 +135,33 @@ In the resumed run, the top's func session:
 The router's first pass ended with 1,736,632 violations. It reported pins
 not visited on 6,864 nets, beginning with the port net ``pilot_lo_i[11]``,
 whose guides were missing, and stopped with signal 11 in
-``checkConnectivity``. This is the fault seen twice before: the guides of
-7,800 nets lost when all four modes' changes were routed in a session of
-their own, and again when the ECO buffered slew misses. The ECO's func trial
-on run top-7's routed top, which routed cleanly, had neither the port rule
-nor the sizing for slew. Two trials on clean-2's routed top were started to
-divide the cause: one without the do-not-touch mark on the port nets, and
-one without the sizing for slew. Their results are under "ECO trials" below.
+``checkConnectivity``.
+
+Cause. The first ECO session extracts the routed wires
+(``extract_parasitics``) and later, in the same session, routes its changes.
+Extraction drops the router's patches from the wires in memory (``signoff
+help layout``, routing), so the router finds thousands of nets
+that the ECO never touched broken. The net that it names first is only the
+first in its order. Three trials on the same routed top (below) divide the
+cause:
+
+- The port rule is not the cause. The fault came with the port rule and
+  without it.
+- Nor is the sizing for slew. It came without that too.
+- The first session's extraction is the one thing that every failing
+  session had and the clean trial lacked.
+
+This also corrects clean-1's reading. The router's stop "on a port net"
+there (``apb_prdata[15]``, and ``apb_pwdata[20]`` in a trial) was the same
+fault, so the port rule of f334041 answered the wrong cause. It stays,
+because without it the hold repair tries to buffer a port's net in front of
+its kept input buffer (trial A).
+
+Commit f80d0b5 moves the extraction into a session of its own
+(``ECO_STEP=extract``) ahead of the four modes, and ``make signoff`` was
+resumed in the clone from that commit. Its func session routed without the
+fault (596 violations at 20% of the first pass) until the pin access stop
+named above.
 
 Top clock tree against the routed top
 -------------------------------------
@@ -358,13 +388,43 @@ Top and lane summed and scaled to 1.25 times the workload's power, against
 ECO trials
 ----------
 
-Both trials start from clean-2's routed top and run the func session of
-cf1850d's ``flow/eco.tcl`` with one change each.
+Each trial starts from clean-2's routed top and runs the func session of
+``flow/eco.tcl`` at cf1850d, with one change each:
 
-- A: the port nets are not marked do-not-touch (the cells on them still
-  are). Result: see the closing lines of this record.
-- B: no sizing for slew and capacitance. Result: see the closing lines of
-  this record.
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - extraction in the session
+     - port nets kept
+     - sizing for slew
+     - result
+   * - run clean-2 at cf1850d
+     - yes
+     - yes
+     - yes (15 drivers)
+     - 551 cells changed; router lost 6,864 nets, signal 11
+   * - A
+     - yes
+     - no (their cells kept)
+     - yes (15 drivers)
+     - hold repair stopped: RSZ-3009 on the port ``sym_in_data[9]``, whose
+       only load, the input buffer, is kept
+   * - B
+     - yes
+     - yes
+     - no
+     - 536 cells changed; router lost 6,876 nets the same way
+   * - run top-7's routed top, earlier trial (06:13)
+     - yes
+     - no
+     - no (43 buffers from repair_design)
+     - router lost nets the same way; stopped on ``apb_pwdata[20]``
+   * - run top-7's routed top, the clean trial (06:24)
+     - no (wires read from an earlier session)
+     - no
+     - no
+     - 496 cells changed, routed with 0 violations
 
 What was not run or is open
 ---------------------------

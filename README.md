@@ -27,9 +27,13 @@ was 85.7 ps at SS before the ECO. The top's ECO then stopped twice:
 - At b010ba6 its port rule also kept every cell on the supply ports, that
   is every cell; commit cf1850d mends that.
 - At cf1850d it repaired func, but the detailed router lost the guides of
-  6,864 nets and stopped.
+  6,864 nets and stopped. The cause was the first session's own
+  extraction, which drops the router's patches from the wires in memory.
+  Commit f80d0b5 extracts in a session of its own, and the router then runs
+  normally.
 
-The ECO is not mended yet, so there is no final top from a clean run. The
+The run was resumed from f80d0b5; until its top has passed the ECO, final
+stage and sign-off, there is no final top from a clean run. The
 signed-off figures are still those of runs lane-7 and top-8 below (SIGNOFF
 PASS at both levels at commit ffc562a, the top's drop then fed along every
 M9 strap). Sign-off's ir check of the top, fed at the bump map, is open as a
@@ -90,16 +94,18 @@ by use; the flat static drop at the bump map.
 Open:
 - One `make signoff` from a clean checkout that passes at both levels. Run
   clean-2 (above) built and signed off the lane and routed the top. The
-  top's ECO stops in the detailed router after its first repair: the router
-  loses the guides of 6,864 nets (`runs/clean-2.rst`). Stage times so far:
+  top's ECO stopped in the detailed router after its first repair, which
+  lost the guides of 6,864 nets; the cause (extraction in the same session)
+  is mended at f80d0b5 and the run resumed from there (`runs/clean-2.rst`).
+  Stage times so far:
   - lane built, with its views, and the top synthesized in 52 minutes;
   - the top's scan to repair in 20 minutes, its tree in 29, its route in 73.
 
   Estimated whole run: about 5 h 25 min, over the 5 hours aimed at.
 - The ECO stage routes only the nets of the cells that it changes. On run
   top-7's routed top its func repair held through the route (hold +8.6 ps
-  repaired, +8.7 ps routed); on clean-2's routed top the route of its func
-  repair failed as above.
+  repaired, +8.7 ps routed). On clean-2's routed top, the route of its func
+  repair failed as above until f80d0b5.
 - Tree balance:
   - The lanes held within -1.3 to +2.9 ps (SS) between the tree stage and
     clean-2's routed top, with no delay buffer after routing.
