@@ -320,7 +320,16 @@ switch $step {
     if {[info exists ::env(ECO_EXTRA_NETS)]} {
       foreach pin [string trim $::env(ECO_EXTRA_NETS)] {
         set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        # the router prints a bus register's name with its brackets escaped, as the
+        # database holds it, and the shell may have taken the escapes off on the way
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\[ [ \\] ]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
         if {$inst eq "NULL"} {
           error "eco: no instance for pin $pin"
         }
