@@ -33,7 +33,10 @@ Summary:
   at 20% of its first pass, where the failing sessions had 680,000. It
   stopped once on DRT-1231, a pin without access point
   (``u_coarse.out_b[558]_reg/SE``), which ``flow/eco.sh`` answers by taking
-  up that net's wires too and repairing and routing the mode again.
+  up that net's wires too and repairing and routing the mode again. That
+  retry stopped at once: the script looked the register up without the
+  escapes on its brackets (``eco: no instance for pin``). Commit d2adc75
+  looks up both spellings, and the run was resumed from it at 15:36.
 - Until the top's ECO, final stage, views and sign-off have run, this run
   gives no final top, no top sign-off and no own check on the final top.
   The top's last sign-off is still that of run top-8 (flow at commit
