@@ -211,21 +211,18 @@ switch $step {
       report_arrivals
     }
 
-    # Keep the port nets as routed
-    # The router stopped on a port's net that a repair had touched (checkConnectivity,
-    # signal 11 after apb_pwdata[20] in a trial and apb_prdata[15] in run clean-1), so the
-    # port nets and the cells on them are left alone. The supply ports are left out: on
-    # them every cell would be kept, and in run clean-2 the top's setup repair then changed
-    # nothing and its hold repair stopped (RSZ-3009, no load that it may buffer).
+    # Cells on the ports
+    # The sizing for slew below leaves the cells on signal ports as routed. They are not
+    # marked do-not-touch for the timing repairs: with the marks, the hold repair could not
+    # buffer the wire from an input buffer to its register, and run clean-2's input path
+    # sym_in_data[132] stayed at -2.2 ps at SS. The marks had answered the router's stops
+    # on port nets in run clean-1, which came from the session's own extraction instead.
     set port_cells [dict create]
     foreach port [$block getBTerms] {
       set port_net [$port getNet]
       if {$port_net eq "NULL" || [$port_net getSigType] in {POWER GROUND}} continue
-      $port_net setDoNotTouch 1
       foreach iterm [$port_net getITerms] {
-        set inst [$iterm getInst]
-        $inst setDoNotTouch 1
-        dict set port_cells [$inst getName] 1
+        dict set port_cells [[$iterm getInst] getName] 1
       }
     }
 
