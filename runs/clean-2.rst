@@ -37,6 +37,15 @@ Summary:
   retry stopped at once: the script looked the register up without the
   escapes on its brackets (``eco: no instance for pin``). Commit d2adc75
   looks up both spellings, and the run was resumed from it at 15:36.
+- A trial of the func repair on the same routed top showed the hold repair
+  still ending at -2.2 ps at SS, on the input path ``sym_in_data[132]`` to
+  ``u_coarse.in_data[132]_reg``. The only place for a hold buffer there is
+  the wire behind the input buffer ``input154``, which the port rule kept,
+  and the register's clock arrives 76 ps after the port budget's reference.
+  Since the port rule answered a misread cause (above), commit 5105a18
+  takes its do-not-touch marks off; the sizing for slew still leaves the
+  cells on signal ports alone. The run was stopped in the lane's ECO and
+  resumed from 5105a18 at 15:53.
 - Until the top's ECO, final stage, views and sign-off have run, this run
   gives no final top, no top sign-off and no own check on the final top.
   The top's last sign-off is still that of run top-8 (flow at commit

@@ -185,8 +185,8 @@ run used.
      - 0
      - as lane-7
    * - clean-2 (top)
-     - b010ba6, cf1850d
-     - route; the ECO stopped (b010ba6: RSZ-3009, every cell kept; cf1850d: router lost 6,864 nets' guides)
+     - b010ba6, cf1850d, f80d0b5, d2adc75, 5105a18
+     - route; the ECO stopped (b010ba6: RSZ-3009, every cell kept; cf1850d: router lost 6,864 nets' guides; f80d0b5: retry after DRT-1231 could not find a bus register; d2adc75: hold behind kept input buffers); resumed from 5105a18
      - -27.9 extracted at the ECO's start; +8.4 repaired in func
      - -27.9
      - -19.8 extracted (FF); +3.2 repaired in func

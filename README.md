@@ -32,8 +32,10 @@ was 85.7 ps at SS before the ECO. The top's ECO then stopped twice:
   Commit f80d0b5 extracts in a session of its own, and the router then runs
   normally.
 
-The run was resumed from f80d0b5, and again from d2adc75 after the ECO's
-retry on a pin without access point failed to find a bus register by name.
+The run was resumed from f80d0b5, again from d2adc75 after the ECO's retry
+on a pin without access point failed to find a bus register by name, and
+from 5105a18, which takes the port rule's do-not-touch marks off so that
+the hold repair can buffer behind the input buffers.
 Until its top has passed the ECO, final stage and sign-off, there is no
 final top from a clean run. The
 signed-off figures are still those of runs lane-7 and top-8 below (SIGNOFF
