@@ -39,13 +39,29 @@ Summary:
   looks up both spellings, and the run was resumed from it at 15:36.
 - A trial of the func repair on the same routed top showed the hold repair
   still ending at -2.2 ps at SS, on the input path ``sym_in_data[132]`` to
-  ``u_coarse.in_data[132]_reg``. The only place for a hold buffer there is
-  the wire behind the input buffer ``input154``, which the port rule kept,
-  and the register's clock arrives 76 ps after the port budget's reference.
-  Since the port rule answered a misread cause (above), commit 5105a18
-  takes its do-not-touch marks off; the sizing for slew still leaves the
-  cells on signal ports alone. The run was stopped in the lane's ECO and
-  resumed from 5105a18 at 15:53.
+  ``u_coarse.in_data[132]_reg`` (and ``[139]``, ``[145]``). The register's
+  clock arrives 76 ps after the port budget's reference register, and the
+  wire from the input buffer ``input154`` to it has 42 ps of extracted delay
+  and 151 ps of slew. The port rule (above) kept ``input154``, so commit
+  5105a18 takes the rule's do-not-touch marks off; the sizing for slew still
+  leaves the cells on signal ports alone. The run was stopped in the lane's
+  ECO and resumed from 5105a18 at 15:53.
+- A second trial then showed that the marks were not what limited these
+  paths. Without them the hold repair inserted 10 buffers and the three
+  paths still ended at -2.2, -0.9 and -2.1 ps at SS (RSZ-0064). On
+  placement estimates the same three endpoints read +16.8 to +19.2 ps: the
+  estimate does not see the miss at all. A trial that gives each such
+  endpoint a delay buffer ahead of its pin, judged on placement estimates,
+  brought SS to +7.9 ps after three buffers each. FF then read -0.4 ps,
+  and judged on the extracted wires the first buffer read as -19.5 ps,
+  since the wires of the net that it splits no longer match. That trial is
+  not committed; the mend stays open (below).
+- In the resumed run the func session stopped twice on DRT-1231, on the
+  scan-enable pins of two coarse registers (``u_coarse.out_b[558]_reg/SE``,
+  then ``u_coarse.in_data[229]_reg/SE``). Each time ``flow/eco.sh`` took up
+  that net's wires as well and repaired and routed the mode again, and the
+  retry found the register by name. The third and last attempt was running
+  when this record was written.
 - Until the top's ECO, final stage, views and sign-off have run, this run
   gives no final top, no top sign-off and no own check on the final top.
   The top's last sign-off is still that of run top-8 (flow at commit
@@ -441,12 +457,28 @@ Each trial starts from clean-2's routed top and runs the func session of
 What was not run or is open
 ---------------------------
 
-- The top's ECO, final stage, GDS and views. The top's sign-off. Every own
-  check on the final top: flat timing, flat drop, targets, standby power,
-  shift, BIST and reset simulations, scan exception, block model. None of
-  these was run in clean-2, since the ECO stopped.
+- The top's ECO through all four modes, its final stage, GDS and views.
+  The top's sign-off. Every own check on the final top: flat timing, flat
+  drop, targets, standby power, shift, BIST and reset simulations, scan
+  exception, block model. None of these has run on clean-2's top; its
+  ECO's func session was on its third attempt when the session that ran
+  it ended.
+- Three input paths into the coarse line (``sym_in_data[132]``, ``[139]``,
+  ``[145]``) stay at -2.2 to -0.9 ps of hold at SS after the ECO's hold
+  repair. The placement estimate reads them at +17 to +19 ps. The mend
+  that was tried is above; none is committed.
+- The ECO's router stops on pins without access point (DRT-1231) on the
+  scan-enable pins of the coarse registers, one more at each attempt, and
+  ``flow/eco.sh`` allows three attempts a mode. Each attempt costs a whole
+  repair and route of the mode (about 20 minutes at the top).
+- A whole ``make signoff`` is estimated at about 5 h 25 min, over the 5
+  hours aimed at. Starting the top's stages up to repair beside the lane's
+  route would take about 20 minutes off; that is not built.
 - The top's committed views are still those of run top-8.
-- Release 1.0 is not named. There is no top from one clean run, and sign-off
-  fails a release run on any open row, which the top's ir tool row is.
+- Release 1.0 is not named. There is no top from one clean run, and
+  sign-off fails a release run on any open row, which the top's ir tool
+  row is.
 - The late group beside the ``clk_core`` port stays. On clean-2's route it
-  moved +9.6 ps (430.6 to 440.2 ps), against +22.6 ps on clean-1's.
+  moved +9.6 ps (430.6 to 440.2 ps), against +22.6 ps on clean-1's. The
+  tree-stage trial that delays the early register is not routed or
+  committed.

@@ -109,7 +109,12 @@ Open:
 - The ECO stage routes only the nets of the cells that it changes. On run
   top-7's routed top its func repair held through the route (hold +8.6 ps
   repaired, +8.7 ps routed). On clean-2's routed top, the route of its func
-  repair failed as above until f80d0b5.
+  repair failed as above until f80d0b5. Two faults remain there:
+  - The router stops on pins without access point (DRT-1231) on the coarse
+    registers' scan-enable pins, one more at each attempt.
+  - Three input paths into the coarse line stay at -2.2 to -0.9 ps of hold
+    at SS after the hold repair; the placement estimate reads them at +17
+    to +19 ps.
 - Tree balance:
   - The lanes held within -1.3 to +2.9 ps (SS) between the tree stage and
     clean-2's routed top, with no delay buffer after routing.
