@@ -461,8 +461,8 @@ What was not run or is open
   The top's sign-off. Every own check on the final top: flat timing, flat
   drop, targets, standby power, shift, BIST and reset simulations, scan
   exception, block model. None of these has run on clean-2's top; its
-  ECO's func session was on its third attempt when the session that ran
-  it ended.
+  ECO's func session was on its third attempt when this record was
+  written.
 - Three input paths into the coarse line (``sym_in_data[132]``, ``[139]``,
   ``[145]``) stay at -2.2 to -0.9 ps of hold at SS after the ECO's hold
   repair. The placement estimate reads them at +17 to +19 ps. The mend
