@@ -1030,6 +1030,43 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 puts "cts: $split clock nets split"
 detailed_placement
 
+# Early registers
+# A register left on a trunk buffer's net arrives with that buffer, well ahead of the leaves:
+# in runs clean-1 and clean-2 lo_phase_valid_reg hung on clkbuf_4_10__f at 343.7 ps at the
+# slow corner, 13 ps before any other register and 43 ps before the mean, and alone set the
+# early end of the tree's 86.9 ps. Each clk_core register of the top more than 35 ps before
+# the mean gets a delay buffer ahead of its clock pin. In a trial on clean-1's repaired top
+# the register came to 374.8 ps and the tree's spread to 70.0 ps (flat 78.2 ps), with the
+# same slack after the tree's repair.
+estimate
+set early_mean [register_mean]
+set early_pins {}
+foreach inst [$block getInsts] {
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || ![register_clock_pin $term]} continue
+  if {[catch {slow_arrival $term} arrival]} continue
+  if {$early_mean - $arrival > 35e-12} {
+    lappend early_pins [list $term $arrival]
+  }
+}
+set early_delays 0
+foreach entry $early_pins {
+  lassign $entry term arrival
+  set name "[[$term getInst] getName]"
+  set net [$term getNet]
+  lassign [$term getAvgXY] found x y
+  incr early_delays
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -load_pins [list [sta::find_pin "$name/CLK"]] \
+    -location [list [expr {[microns $x] - 2.0}] [microns $y]] \
+    -buffer_name early_clock_delay_$early_delays -net_name early_clock_delay_net_$early_delays
+  estimate
+  puts [format "cts: %s delayed from %.1f to %.1f ps (mean %.1f ps)" $name [expr {$arrival * 1e12}] \
+    [expr {[slow_arrival $term] * 1e12}] [expr {$early_mean * 1e12}]]
+}
+puts "cts: $early_delays early registers delayed"
+detailed_placement
+
 # Lane delays
 # Each lane that arrives over 15 ps before the target gets delay buffers ahead of its
 # branch's last buffer, once the top's own tree is finished, since the steps above moved the
