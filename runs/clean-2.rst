@@ -306,9 +306,8 @@ Two changes to the tree stage were tried on clean-1's repaired database
 The first made it worse. Five of the late registers went onto the
 repeater, which also drives the late leaf, and slowed it. The second cuts
 the tree stage's spread by 16.9 ps, and the flat spread is then set by
-lane 2's earliest register. Neither trial was routed. Neither is
-committed, since the flow of the signed-off build must stay that of the
-run.
+lane 2's earliest register. Neither trial was routed. The second is
+committed at 6038e01 for the next run.
 
 Worst paths
 -----------
@@ -480,5 +479,5 @@ What was not run or is open
   row is.
 - The late group beside the ``clk_core`` port stays. On clean-2's route it
   moved +9.6 ps (430.6 to 440.2 ps), against +22.6 ps on clean-1's. The
-  tree-stage trial that delays the early register is not routed or
-  committed.
+  tree-stage step that delays the early register (commit 6038e01) has not
+  been routed yet.

@@ -122,9 +122,9 @@ Open:
     clean-1's).
   - Its late end drifts with route detours on the trunk; the extracted clock
     wires show no bias per micron to calibrate.
-  - Its early end is one register on a trunk buffer. A tree-stage trial
-    that delays it cut the tree stage's spread from 86.9 to 70.0 ps; it is
-    not routed or committed.
+  - Its early end is one register on a trunk buffer. A tree-stage step
+    that delays it (commit 6038e01) cut the tree stage's spread from 86.9 to
+    70.0 ps in a trial; it has not been routed yet.
 - Sign-off's ir check reads each lane's current at one node (tool row in
   `signoff/pending`); `scripts/flat_ir.sh` stands in. Top and lane summed at
   1.25 times the workload's power: 2.684% (VDD) and 2.906% (VSS) with the
