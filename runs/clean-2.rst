@@ -60,8 +60,36 @@ Summary:
   scan-enable pins of two coarse registers (``u_coarse.out_b[558]_reg/SE``,
   then ``u_coarse.in_data[229]_reg/SE``). Each time ``flow/eco.sh`` took up
   that net's wires as well and repaired and routed the mode again, and the
-  retry found the register by name. The third and last attempt was running
-  when this record was written.
+  retry found the register by name. The third attempt routed with 0
+  violations (table below), and the capture session had begun when this
+  record was written.
+
+The top's func session on clean-2's routed top, third attempt, commit
+5105a18 (552 cells new or resized, the nets of 1,118 routed again, every
+other wire kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - setup WNS, SS
+     - hold WNS, FF
+     - hold WNS, SS
+   * - at the ECO's start (extracted)
+     - -27.9 ps
+     - -19.8 ps (TNS -1,472 ps)
+     - -31.3 ps
+   * - after the repair
+     - +8.4 ps
+     - +3.2 ps
+     - -2.2 ps
+   * - after routing the changed nets (extracted)
+     - +8.3 ps
+     - +3.3 ps
+     - -2.1 ps
+
+The repairs held through the incremental route to within 0.1 ps. The hold
+left at SS is that of the three input paths above.
 - Until the top's ECO, final stage, views and sign-off have run, this run
   gives no final top, no top sign-off and no own check on the final top.
   The top's last sign-off is still that of run top-8 (flow at commit
@@ -460,8 +488,8 @@ What was not run or is open
   The top's sign-off. Every own check on the final top: flat timing, flat
   drop, targets, standby power, shift, BIST and reset simulations, scan
   exception, block model. None of these has run on clean-2's top; its
-  ECO's func session was on its third attempt when this record was
-  written.
+  ECO's func session routed on its third attempt; the other three modes
+  had not run when this record was written.
 - Three input paths into the coarse line (``sym_in_data[132]``, ``[139]``,
   ``[145]``) stay at -2.2 to -0.9 ps of hold at SS after the ECO's hold
   repair. The placement estimate reads them at +17 to +19 ps. The mend

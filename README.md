@@ -109,7 +109,9 @@ Open:
 - The ECO stage routes only the nets of the cells that it changes. On run
   top-7's routed top its func repair held through the route (hold +8.6 ps
   repaired, +8.7 ps routed). On clean-2's routed top, the route of its func
-  repair failed as above until f80d0b5. Two faults remain there:
+  repair failed as above until f80d0b5. From 5105a18 it routed: setup -27.9
+  to +8.3 ps (SS), hold -19.8 to +3.3 ps (FF) and -31.3 to -2.1 ps (SS),
+  within 0.1 ps of the repair. Two faults remain there:
   - The router stops on pins without access point (DRT-1231) on the coarse
     registers' scan-enable pins, one more at each attempt.
   - Three input paths into the coarse line stay at -2.2 to -0.9 ps of hold
