@@ -63,6 +63,10 @@ Summary:
   retry found the register by name. The third attempt routed with 0
   violations (table below), and the capture session had begun when this
   record was written.
+- Until the top's ECO, final stage, views and sign-off have run, this run
+  gives no final top, no top sign-off and no own check on the final top.
+  The top's last sign-off is still that of run top-8 (flow at commit
+  ffc562a).
 
 The top's func session on clean-2's routed top, third attempt, commit
 5105a18 (552 cells new or resized, the nets of 1,118 routed again, every
@@ -90,10 +94,6 @@ other wire kept):
 
 The repairs held through the incremental route to within 0.1 ps. The hold
 left at SS is that of the three input paths above.
-- Until the top's ECO, final stage, views and sign-off have run, this run
-  gives no final top, no top sign-off and no own check on the final top.
-  The top's last sign-off is still that of run top-8 (flow at commit
-  ffc562a).
 
 Stage times
 -----------
