@@ -61,8 +61,10 @@ Summary:
   then ``u_coarse.in_data[229]_reg/SE``). Each time ``flow/eco.sh`` took up
   that net's wires as well and repaired and routed the mode again, and the
   retry found the register by name. The third attempt routed with 0
-  violations (table below), and the capture session had begun when this
-  record was written.
+  violations (table below). The capture session then repaired its one
+  hold miss (-9.7 ps at FF, one cell) and routed its 2 nets with 0
+  violations: setup +8.3 ps, hold +3.3 ps at FF and -2.1 ps at SS after
+  the route. The mbist session had begun when this record was written.
 - Until the top's ECO, final stage, views and sign-off have run, this run
   gives no final top, no top sign-off and no own check on the final top.
   The top's last sign-off is still that of run top-8 (flow at commit
@@ -488,8 +490,8 @@ What was not run or is open
   The top's sign-off. Every own check on the final top: flat timing, flat
   drop, targets, standby power, shift, BIST and reset simulations, scan
   exception, block model. None of these has run on clean-2's top; its
-  ECO's func session routed on its third attempt; the other three modes
-  had not run when this record was written.
+  ECO's func and capture sessions routed; mbist, shift and the reports
+  had not run through when this record was written.
 - Three input paths into the coarse line (``sym_in_data[132]``, ``[139]``,
   ``[145]``) stay at -2.2 to -0.9 ps of hold at SS after the ECO's hold
   repair. The placement estimate reads them at +17 to +19 ps. The mend
