@@ -5,6 +5,9 @@ SHELL := /bin/bash
 
 # Runs repeat exactly only at a fixed thread count.
 THREADS ?= 8
+# The top's routing and ECO run with the machine's other cores too: in a whole run the
+# lane's sign-off has ended by then, and detailed routing was half of the top's route stage.
+ROUTE_THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_MODE ?= func
 CLOCK_PERIOD_PS ?= 888.888
@@ -15,7 +18,7 @@ BUILD := build
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
-export THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES
+export THREADS ROUTE_THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES
 
 .PHONY: FORCE help clean ci ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
 	lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair \
@@ -38,11 +41,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# One OpenROAD stage: level, stage, script
+# One OpenROAD stage: level, stage, script, optional settings of its own
 define run_openroad
 	@echo "$(1) $(2): running $(3), log $(BUILD)/$(1)/$(2).log"
 	@start=$$(date +%s); \
-	if LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) $(3) > $(BUILD)/$(1)/$(2).log 2>&1; then \
+	if $(4) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) $(3) > $(BUILD)/$(1)/$(2).log 2>&1; then \
 	  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
 	else \
 	  tail -20 $(BUILD)/$(1)/$(2).log; echo "$(1) $(2): FAILED, see $(BUILD)/$(1)/$(2).log"; exit 1; \

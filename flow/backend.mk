@@ -30,21 +30,27 @@ define run_gds
 	@grep -e "cells, .* instances" -e "vias of" $(BUILD)/$(1)/gds.log | sed 's/^/$(1) /'
 endef
 
+# Threads of the routing and ECO stages by level
+# The lane routes beside the top's synthesis at the common count. The top routes when the
+# lane's sign-off has ended.
+cpr_lane_ROUTE_THREADS := $(THREADS)
+cpr_top_ROUTE_THREADS := $(ROUTE_THREADS)
+
 # Stages of one level from its clock tree: level, short name, GDS stamps, GDS arguments,
 # GDS prerequisites
 define backend_rules
 $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/cts.hash FORCE
-	$$(call stamp,$(BUILD)/$(1)/cts.hash flow/setup.tcl flow/route.tcl constraints/$(1).sdc,$(THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
+	$$(call stamp,$(BUILD)/$(1)/cts.hash flow/setup.tcl flow/route.tcl constraints/$(1).sdc,$($(1)_ROUTE_THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash | $(BUILD)/$(1)/cts.odb
-	$$(call run_openroad,$(1),route,flow/route.tcl)
+	$$(call run_openroad,$(1),route,flow/route.tcl,THREADS=$($(1)_ROUTE_THREADS))
 	@grep -e "^route:" -e "^timing" $(BUILD)/$(1)/route.log | sed 's/^/$(1) /'
 
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.hash FORCE
-	$$(call stamp,$(BUILD)/$(1)/route.hash flow/setup.tcl flow/eco.tcl flow/eco.sh constraints/$(1).sdc,$(THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
+	$$(call stamp,$(BUILD)/$(1)/route.hash flow/setup.tcl flow/eco.tcl flow/eco.sh constraints/$(1).sdc,$($(1)_ROUTE_THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash | $(BUILD)/$(1)/route.odb
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) OPENROAD="$(OPENROAD)" sh flow/eco.sh
+	@THREADS=$($(1)_ROUTE_THREADS) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) OPENROAD="$(OPENROAD)" sh flow/eco.sh
 	@touch $$@
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.hash FORCE
