@@ -47,7 +47,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash | $(BUILD)/$(1)/cts.odb
 	@grep -e "^route:" -e "^timing" $(BUILD)/$(1)/route.log | sed 's/^/$(1) /'
 
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.hash FORCE
-	$$(call stamp,$(BUILD)/$(1)/route.hash flow/setup.tcl flow/eco.tcl flow/eco.sh constraints/$(1).sdc,$($(1)_ROUTE_THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
+	$$(call stamp,$(BUILD)/$(1)/route.hash flow/setup.tcl flow/eco.tcl flow/eco.sh flow/spef_without.py constraints/$(1).sdc,$($(1)_ROUTE_THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash | $(BUILD)/$(1)/route.odb
 	@THREADS=$($(1)_ROUTE_THREADS) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) OPENROAD="$(OPENROAD)" sh flow/eco.sh

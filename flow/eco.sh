@@ -1,8 +1,12 @@
 #!/bin/sh
 # Timing ECO on the routed level
 # Each mode is repaired in a session of its own, on the database that the mode before it
-# left, and routes only the nets of the cells that it changed. Each mode is then reported
-# on the result, and where a report still misses, a second round repairs again.
+# left. The changed nets of all four modes are then routed in one session, which keeps the
+# wires of every other net, and every mode is reported on the extracted result. Where a
+# report still misses, another round repairs again, at most three rounds. The router also
+# moves unchanged nets where it clears its own violations: on run clean-2's routed top the
+# long input wire into u_coarse.in_data[129] came out 9 fF lighter, and its hold went from
+# +8.2 to -11.0 ps at SS, which the second round mended.
 # Environment: LEVEL, BUILD_DIR, OPENROAD (the command), THREADS, REPAIR_PASSES.
 set -u
 out=$BUILD_DIR
@@ -22,8 +26,8 @@ session() {
 
 # Pins without access
 # The router can stop on a pin of a net that the ECO did not touch (DRT-1231) when the
-# wires beside it are kept. That net's wires are then taken up too, and the mode is
-# repaired and routed again, at most three times.
+# wires beside it are kept. That net's wires are then taken up too, and the round's changes
+# are routed again, at most six times. Each such stop costs about 7 minutes on the top.
 unreachable_pins() {
   sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $1
 }
@@ -51,36 +55,44 @@ report_modes() {
     | grep -c -E "WNS -([1-9]|0\.[0-9]*[1-9])")
 }
 
-rm -f $out/eco.odb $out/eco.spef $out/eco_*.odb $out/eco_*.spef
+rm -f $out/eco.odb $out/eco.spef $out/eco_*.odb $out/eco_*.spef $out/eco_round*_nets.txt
 input=$out/route.odb
 spef=$out/eco_route.spef
 session eco_extract ECO_STEP=extract ECO_INPUT=$input ECO_SPEF=$spef || exit 1
 first=1
-for round in 1 2; do
+for round in 1 2 3; do
+  changed=$out/eco_round${round}_nets.txt
+  : > $changed
+  round_input=$input
   for mode in func capture mbist shift; do
-    extra=""
-    attempt=1
-    while :; do
-      if session eco${round}_$mode ECO_STEP=repair FLOW_MODE=$mode ECO_INPUT=$input ECO_SPEF=$spef \
-          ECO_FIRST=$first ECO_EXTRA_NETS="$extra"; then
-        break
-      fi
-      pins=$(unreachable_pins $out/eco${round}_$mode.log)
-      if [ -z "$pins" ] || [ $attempt -ge 3 ]; then
-        exit 1
-      fi
-      extra="$extra $(echo $pins | xargs)"
-      echo "$LEVEL eco${round}_$mode: repairing and routing again without the wires on $pins"
-      attempt=$((attempt + 1))
-    done
+    session eco${round}_$mode ECO_STEP=repair FLOW_MODE=$mode ECO_INPUT=$input ECO_SPEF=$spef \
+      ECO_CHANGED=$changed ECO_FIRST=$first || exit 1
     first=0
     if [ -s $out/eco_$mode.odb ]; then
       mv $out/eco_$mode.odb $out/eco_round${round}_$mode.odb
-      mv $out/eco_$mode.spef $out/eco_round${round}_$mode.spef
       input=$out/eco_round${round}_$mode.odb
-      spef=$out/eco_round${round}_$mode.spef
     fi
   done
+  if [ "$input" != "$round_input" ]; then
+    extra=""
+    attempt=1
+    while :; do
+      if session eco${round}_route ECO_STEP=route ECO_INPUT=$input ECO_EXTRA_NETS="$extra"; then
+        break
+      fi
+      pins=$(unreachable_pins $out/eco${round}_route.log)
+      if [ -z "$pins" ] || [ $attempt -ge 6 ]; then
+        exit 1
+      fi
+      extra="$extra $(echo $pins | xargs)"
+      echo "$LEVEL eco${round}_route: routing again without the wires on $pins"
+      attempt=$((attempt + 1))
+    done
+    mv $out/eco_routed.odb $out/eco_round${round}.odb
+    input=$out/eco_round${round}.odb
+    spef=$out/eco_round${round}.spef
+    session eco${round}_extract ECO_STEP=extract ECO_INPUT=$input ECO_SPEF=$spef || exit 1
+  fi
   report_modes
   echo "$LEVEL eco: round $round leaves $misses timing lines with a miss"
   grep -h "^eco: arrival" $out/eco_report_func.log | sed "s/^/$LEVEL /"

@@ -9,14 +9,23 @@
 #
 # ECO_STEP selects the step:
 #   extract extract ECO_INPUT's wires into ECO_SPEF
-#   repair  repair FLOW_MODE on ECO_INPUT, whose extracted wires are ECO_SPEF (sizing for
-#           slew and capacitance first when ECO_FIRST=1), then
-#           route only the nets of the cells that changed; a mode that changes nothing
-#           writes nothing, one that does writes eco_FLOW_MODE.odb and eco_FLOW_MODE.spef
+#   repair  repair FLOW_MODE on ECO_INPUT (sizing for slew and capacitance first when
+#           ECO_FIRST=1), legalize the changed cells and take the wires off their nets.
+#           ECO_SPEF holds the extracted wires of the round's routed database, and
+#           ECO_CHANGED lists the nets that earlier sessions of the round changed, which
+#           keep their placement estimate. A mode that changes nothing writes nothing; one
+#           that does writes eco_FLOW_MODE.odb and adds its nets to ECO_CHANGED.
+#   route   route the nets without wires in ECO_INPUT, and those of the pins that
+#           ECO_EXTRA_NETS names, into eco_routed.odb
 #   report  report FLOW_MODE on ECO_INPUT with ECO_SPEF
+#
+# The modes of a round are repaired one after another and routed once. In run clean-2 each
+# mode's session routed its own changes, and the router's passes over the whole die took
+# about 20 minutes a session, for 552 changed cells in func as for one in capture.
 
 source flow/setup.tcl
 set step $::env(ECO_STEP)
+set mend_index 0
 set mode $::env(FLOW_MODE)
 set input $::env(ECO_INPUT)
 
@@ -29,6 +38,49 @@ proc read_parasitics {file} {
   foreach corner [dict keys $::corner_processes] {
     read_spef -corner $corner $file
   }
+}
+# The timer's net for a database net
+# The database keeps a bus bit's brackets escaped, and the timer's lookup may want them
+# either way; the net found must map back to the same database net.
+proc sta_net {db_net} {
+  set name [$db_net getName]
+  foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} $name]] {
+    foreach net [get_nets -quiet $candidate] {
+      if {[sta::sta_to_db_net $net] eq $db_net} {
+        return $net
+      }
+    }
+  }
+  error "eco: no timing net for $name"
+}
+# Extracted wires, except on the nets that this round's earlier sessions changed
+# read_spef takes every net's parasitics from the file and leaves a net that it lacks with
+# none, so the changed nets are left out of a copy of the file and estimated after it.
+proc read_session_parasitics {spef changed_file} {
+  estimate_parasitics -placement
+  set names {}
+  if {$changed_file ne "" && [file exists $changed_file]} {
+    set handle [open $changed_file]
+    set names [lsort -unique [split [string trim [read $handle]] \n]]
+    close $handle
+  }
+  if {![llength $names]} {
+    read_parasitics $spef
+    return
+  }
+  set filtered $::out/eco_$::mode.in.spef
+  puts [exec python3 flow/spef_without.py $spef $changed_file $filtered]
+  read_parasitics $filtered
+  set block [ord::get_db_block]
+  set estimated 0
+  foreach name $names {
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL"} continue
+    est::estimate_parasitic_net [sta_net $db_net]
+    incr estimated
+  }
+  file delete $filtered
+  puts "eco: $::mode, $estimated nets changed earlier in the round estimated on placement"
 }
 # Hold at the slow corner, where shift's crossings missed most in run top-5 (ps)
 proc report_slow_hold {stage} {
@@ -176,10 +228,81 @@ proc size_for_electrical {passes} {
     puts "eco: slew and capacitance pass $pass, [llength $pins] pins over, $changed drivers upsized"
     incr sized $changed
     if {$changed == 0} break
-    estimate_parasitics -placement
-    read_parasitics $::spef
+    read_session_parasitics $::spef $::changed_file
   }
   return $sized
+}
+
+# Mend the hold misses that the repair leaves
+# repair_timing -hold can leave a few endpoints short of its margin (RSZ-0064): in run
+# clean-2 the input paths sym_in_data[132], [139] and [145] stayed at -2.2 to -0.9 ps at
+# SS after it, with over 340 ps of setup to spare. Each endpoint that still misses hold at
+# either corner gets a delay buffer just ahead of its pin, at most three, until it meets the
+# mode's hold margin. Both nets of a buffer are estimated on placement again, and the other
+# nets keep their extracted wires, as in the repair; a buffer stays only if it gains 5 ps
+# of hold and leaves the endpoint's setup slack at or above the mode's setup margin. (A
+# first try that kept the old net's extracted wires read the same path 17 ps worse with
+# the buffer than without, because the wires then ended at a pin no longer on the net.)
+proc hold_violators {} {
+  set pins {}
+  foreach scene {fast slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max -1e-15] {
+      lappend pins [get_full_name [get_property $path endpoint]]
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc endpoint_slack {pin kind} {
+  set worst 1e30
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay $kind -scenes $scene -to $pin -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+proc mend_hold {hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names [hold_violators]
+  set kept 0
+  foreach name $names {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set count 1} {$count <= 3} {incr count} {
+      set before [endpoint_slack $pin min]
+      if {$before >= $hold_margin} break
+      set old_net [$iterm getNet]
+      lassign [[$iterm getInst] getLocation] x y
+      set buffer_name hold_mend_[incr ::mend_index]
+      while {[$block findInst $buffer_name] ne "NULL" || [$block findNet ${buffer_name}_net] ne "NULL"} {
+        set buffer_name hold_mend_[incr ::mend_index]
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set new_net [$iterm getNet]
+      est::estimate_parasitic_net [sta_net $old_net]
+      est::estimate_parasitic_net [sta_net $new_net]
+      set hold_after [endpoint_slack $pin min]
+      set setup_after [endpoint_slack $pin max]
+      set line [format "eco: %s, hold %.1f ps, %.1f with delay buffer %d (setup %.1f)" \
+        $name $before $hold_after $count $setup_after]
+      if {$hold_after < $before + 5.0 || $setup_after < $setup_margin} {
+        set buffer [$block findInst $buffer_name]
+        $iterm connect $old_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $new_net
+        est::estimate_parasitic_net [sta_net $old_net]
+        puts "$line, taken off"
+        break
+      }
+      incr kept
+      puts $line
+    }
+  }
+  puts "eco: hold mend, [llength $names] endpoints under 0 ps, $kept delay buffers kept"
 }
 
 switch $step {
@@ -193,6 +316,7 @@ switch $step {
     unset_dont_use [get_lib_cells */$slvt_cells]
     bar_cells {ICG*}
     set spef $::env(ECO_SPEF)
+    set changed_file $::env(ECO_CHANGED)
     set first [expr {[info exists ::env(ECO_FIRST)] && $::env(ECO_FIRST)}]
 
     # Start the global router from the level's guides
@@ -203,8 +327,7 @@ switch $step {
     set_global_routing_layer_adjustment M4-M5 0.15
     global_route -start_incremental
     set before [instance_masters]
-    estimate_parasitics -placement
-    read_parasitics $spef
+    read_session_parasitics $spef $changed_file
     report_slack eco_${mode}_start
     report_slow_hold eco_${mode}_start
     if {$mode eq "func"} {
@@ -263,6 +386,7 @@ switch $step {
     }
     if {$hold_miss} {
       repair_timing -hold -hold_margin $hold_margin
+      mend_hold $hold_margin $setup_margin
     }
     puts "eco: $mode, setup [expr {$setup_miss ? "repaired" : "met, left"}], hold [expr {$hold_miss ? "repaired" : "met, left"}]"
     report_slack eco_${mode}_repaired
@@ -301,10 +425,9 @@ switch $step {
     global_connect
     global_route -end_incremental
 
-    # Route the changed nets again
-    # Every net on a pin of a changed cell loses its wires. ECO_EXTRA_NETS names pins that
-    # the router found without access in an earlier attempt (DRT-1231), whose nets lose
-    # their wires too.
+    # Take the wires off the changed nets
+    # Every net on a pin of a changed cell loses its wires, and is routed in the route step
+    # with the other modes' changes. Until then it keeps its placement estimate.
     set nets [dict create]
     foreach name $changed {
       foreach iterm [[$block findInst $name] getITerms] {
@@ -314,6 +437,34 @@ switch $step {
         }
       }
     }
+    set removed 0
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+    puts "eco: $mode, wires of $removed of [dict size $nets] changed nets taken off for routing"
+    write_db $out/eco_$mode.odb
+    set handle [open $changed_file a]
+    foreach name [dict keys $nets] {
+      puts $handle $name
+    }
+    close $handle
+    read_session_parasitics $spef $changed_file
+    report_slack eco_${mode}_placed
+    report_slow_hold eco_${mode}_placed
+  }
+
+  route {
+    # Route the nets that the round's repairs left without wires
+    # ECO_EXTRA_NETS names pins that the router found without access in an earlier attempt
+    # (DRT-1231), whose nets lose their wires too. The other nets keep theirs.
+    read_db $input
+    set_flow_routing_layers
+    set block [ord::get_db_block]
+    set nets [dict create]
     if {[info exists ::env(ECO_EXTRA_NETS)]} {
       foreach pin [string trim $::env(ECO_EXTRA_NETS)] {
         set slash [string last / $pin]
@@ -344,21 +495,22 @@ switch $step {
         incr removed
       }
     }
-    puts "eco: $mode, wires of $removed of [dict size $nets] changed nets removed for routing"
-    detailed_route -output_drc $out/eco_${mode}_drc.rpt
+    set open 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr open
+      }
+    }
+    puts "eco: route, wires of $removed nets on unreachable pins taken off, $open nets to route"
+    detailed_route -output_drc $out/eco_route_drc.rpt
     set drc_count [drt::detailed_route_num_drvs]
-    puts "eco: $mode, detailed routing left $drc_count violations"
+    puts "eco: route, detailed routing left $drc_count violations"
     if {$drc_count > 0} {
       write_db $out/eco_failed.odb
-      error "eco: $drc_count routing violations, see $out/eco_${mode}_drc.rpt"
+      error "eco: $drc_count routing violations, see $out/eco_route_drc.rpt"
     }
     # written ahead of extraction, which drops the router's patches
-    write_db $out/eco_$mode.odb
-    extract $out/eco_$mode.spef
-    estimate_parasitics -placement
-    read_parasitics $out/eco_$mode.spef
-    report_slack eco_${mode}_routed
-    report_slow_hold eco_${mode}_routed
+    write_db $out/eco_routed.odb
   }
 
   extract {
