@@ -193,10 +193,19 @@ run used.
      - 0
      - 0 after the route stage
      - not recorded
+   * - top-9
+     - b010ba6 to repair, 81234db tree and route, 7df0200 ECO onwards
+     - GDS and views; sign-off did not finish (machine shut down, build lost)
+     - -25.8 extracted at the ECO's start; +5.5 after the ECO (flow and flat timing, SS)
+     - -116.5 at the ECO's start; 0 after
+     - -11.3 at the ECO's start; +9.2 after the ECO (flow, FF); +5.0 flat (FF)
+     - 0
+     - 0 (router)
+     - 8,114.0 standard cells, SRAMs not counted (63.5%)
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
 `lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `lane-7 <lane-7.rst>`_,
-`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_ and `clean-2 <clean-2.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
+`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_ and `top-9 <top-9.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

@@ -17,31 +17,34 @@ west, the coarse SRAM pairs in the middle, the four lanes, placed by their
 abstracts, on the east side. `runs/cpr_top_placed.png` shows it as placed in
 runs top-4 and top-5.
 
-**Status: not yet signed off from one clean `make signoff`.** Run clean-2
-(`runs/clean-2.rst`) ran `make signoff` from a fresh clone of commit b010ba6.
-Its lane gave SIGNOFF PASS, byte-identical to runs lane-7 and clean-1. Its
-top reached the routed database: the tree's lane balance held within 3 ps
-between the tree stage and the routed top, and the top's `clk_core` spread
-was 85.7 ps at SS before the ECO. The top's ECO then stopped twice:
+**Status: not yet signed off from one clean `make signoff`.** Run top-9
+(`runs/top-9.rst`) built the top again from its tree stage with the flow of
+commit 7df0200, on the checkout and build of run clean-2 (`runs/clean-2.rst`,
+a fresh clone of b010ba6 whose lane signed off byte-identical to runs lane-7
+and clean-1). It is the run that a clean `make signoff` at cc2e83e or later
+repeats:
 
-- At b010ba6 its port rule also kept every cell on the supply ports, that
-  is every cell; commit cf1850d mends that.
-- At cf1850d it repaired func, but the detailed router lost the guides of
-  6,864 nets and stopped. The cause was the first session's own
-  extraction, which drops the router's patches from the wires in memory.
-  Commit f80d0b5 extracts in a session of its own, and the router then runs
-  normally.
+- The ECO now repairs the four modes one after another and routes their
+  changed nets once, keeping every other wire. On top-9 it took setup from
+  -25.8 to +5.5 ps (SS) and hold from -11.3 to +9.2 ps (FF) and from -26.1 to
+  +9.4 ps (SS), in one round of 44 minutes; the repairs held through the route
+  within 0.6 ps. Endpoints that the hold repair leaves get delay buffers ahead
+  of their pin (clean-2's -2.2 ps input paths).
+- The lanes' clock pins moved -3.8 to +10.0 ps between the tree stage and the
+  routed top, with no delay buffer after routing. The top's own registers
+  spread 70.0 ps at the tree stage and 98.5 ps flat on the final top at SS,
+  inside the 100 ps limit; route detours on single trunk nets move whole
+  branches by up to 25 ps either way.
+- The top's views are committed from this run (cc2e83e); the lane's were
+  unchanged.
+- Its sign-off did not finish: the machine was shut down during the top's
+  drc check and the build was lost. Sign-off's ir check read the same
+  3.47% and 3.68% as on top-8 (tool row); the own checks that had ended
+  passed (flat skew 98.5 ps at SS).
 
-The run was resumed from f80d0b5, again from d2adc75 after the ECO's retry
-on a pin without access point failed to find a bus register by name, and
-from 5105a18, which takes the port rule's do-not-touch marks off so that
-the hold repair can buffer behind the input buffers.
-Until its top has passed the ECO, final stage and sign-off, there is no
-final top from a clean run. The
-signed-off figures are still those of runs lane-7 and top-8 below (SIGNOFF
-PASS at both levels at commit ffc562a, the top's drop then fed along every
-M9 strap). Sign-off's ir check of the top, fed at the bump map, is open as a
-tool row (`signoff/pending`); signoff 1.6d reads it the same.
+Run clean-3, one `make signoff THREADS=8` from a fresh clone of cc2e83e with
+an empty build folder and HOME, repeats that build end to end; it is
+estimated at about 4 h 30 min.
 
 ## Targets and results
 
@@ -96,45 +99,32 @@ equal by sign-off's rebuilt check) and the check of the block's timing model
 by use; the flat static drop at the bump map.
 
 Open:
-- One `make signoff` from a clean checkout that passes at both levels. Run
-  clean-2 (above) built and signed off the lane and routed the top. The
-  top's ECO stopped in the detailed router after its first repair, which
-  lost the guides of 6,864 nets; the cause (extraction in the same session)
-  is mended at f80d0b5 and the run resumed from there (`runs/clean-2.rst`).
-  Stage times so far:
-  - lane built, with its views, and the top synthesized in 52 minutes;
-  - the top's scan to repair in 20 minutes, its tree in 29, its route in 73.
-
-  Estimated whole run: about 5 h 25 min, over the 5 hours aimed at.
-- The ECO stage routes only the nets of the cells that it changes. On run
-  top-7's routed top its func repair held through the route (hold +8.6 ps
-  repaired, +8.7 ps routed). On clean-2's routed top, the route of its func
-  repair failed as above until f80d0b5. From 5105a18 it routed: setup -27.9
-  to +8.3 ps (SS), hold -19.8 to +3.3 ps (FF) and -31.3 to -2.1 ps (SS),
-  within 0.1 ps of the repair. Two faults remain there:
-  - The router stops on pins without access point (DRT-1231) on the coarse
-    registers' scan-enable pins, one more at each attempt.
-  - Three input paths into the coarse line stay at -2.2 to -0.9 ps of hold
-    at SS after the hold repair; the placement estimate reads them at +17
-    to +19 ps.
-- Tree balance:
-  - The lanes held within -1.3 to +2.9 ps (SS) between the tree stage and
-    clean-2's routed top, with no delay buffer after routing.
-  - The top's own spread is 85.7 ps at SS on that route (100.0 ps on
-    clean-1's).
-  - Its late end drifts with route detours on the trunk; the extracted clock
-    wires show no bias per micron to calibrate.
-  - Its early end is one register on a trunk buffer. A tree-stage step
-    that delays it (commit 6038e01) cut the tree stage's spread from 86.9 to
-    70.0 ps in a trial; it has not been routed yet.
+- One `make signoff` from a clean checkout that passes at both levels: run
+  clean-3 (above). Runs clean-1 and clean-2 signed off the lane from clean
+  clones, byte-identical to lane-7, but their tops stopped in the ECO; run
+  top-9 built the top with the present flow but from three starts, and its
+  sign-off did not finish (`runs/top-9.rst`).
+- The ECO's router stops on pins without access point (DRT-1231) on the
+  coarse registers' scan pins, about once an attempt; the stage takes those
+  nets' wires up too and routes again (two retries, 17 minutes, on top-9).
+  Pin access finds an access point for every pin, so the cause lies in the
+  router's rip-up of kept nets beside its own violations and is not known.
+- Tree balance: the lanes hold within -3.8 to +10.0 ps between the tree
+  stage and the routed top (top-9), with no delay buffer after routing. The
+  top's own registers spread 70.0 ps at the tree stage and 98.6 ps routed,
+  1.5 ps inside the 100 ps limit: single trunk nets route 30% longer or
+  shorter than the placement estimate and move whole branches by up to 25 ps.
+  Balancing the top's branches on global-route parasitics in the tree stage
+  is not done, and the steps of `flow/cts_top.tcl` after the tree builder
+  have not been cut back.
 - Sign-off's ir check reads each lane's current at one node (tool row in
   `signoff/pending`); `scripts/flat_ir.sh` stands in. Top and lane summed at
   1.25 times the workload's power: 2.684% (VDD) and 2.906% (VSS) with the
   flat reading of the top, 4.816% and 5.076% with sign-off's lumped reading.
-- The top's committed views (`views/cpr_top/`) come from run top-8 and will
-  differ from a clean run's until they are written again from it.
-- Release 1.0 is not named. It waits for a top from a clean run, and a
-  release run fails on any open row, which the ir tool row is.
+- The top's committed views (`views/cpr_top/`) come from run top-9; sign-off's
+  rebuilt check compares them with clean-3's.
+- Release 1.0 is not named. It waits for the top's sign-off from a clean
+  run, and a release run fails on any open row, which the ir tool row is.
 - Mutant survivors that are equivalent at the block's ports, and so have no
   test: the CIC's comb3 clock gate held open in `u_pilot_hi` (its register
   is read only at the strobe, so only power changes), the interpolator's
