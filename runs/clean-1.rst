@@ -92,8 +92,8 @@ Top clock tree balanced on what is routed
 
 Cause. The tree stage buffers the lanes' long branches and the coarse line's
 wire with ``insert_buffer``, which makes signal nets. The placement estimate
-gives a signal net the platform's signal resistance (32 ohm/mm), where a
-clock net gets M5's 19 ohm/mm. On run top-7's tree database, lane 3's pin
+gives a signal net the platform's signal resistance (32 ohm/um), where a
+clock net gets M5's 19 ohm/um. On run top-7's tree database, lane 3's pin
 read 234.0 ps at SS. With its 27 hand-built clock nets marked as clock nets,
 the same database read 210.3 ps, the same as the routed database read with
 the same estimate (210.3 ps; the global router marks clock nets). The other

@@ -116,7 +116,12 @@ Open:
   shorter than the placement estimate and move whole branches by up to 25 ps.
   Balancing the top's branches on global-route parasitics in the tree stage
   is not done, and the steps of `flow/cts_top.tcl` after the tree builder
-  have not been cut back.
+  have not been cut back. `doc/clock_tree.rst` gives each step's reason and
+  whether its effect is still seen: one step is dormant (the delay of both
+  trees for a late lane), and the early-register step narrowed the tree
+  stage's spread (86.9 to 70.0 ps) without narrowing the routed one (85.7 ps
+  on clean-2 without it, 98.6 ps on top-9 with it). The script's comment on
+  clock-net resistance gives ohm/mm for ohm/um.
 - Sign-off's ir check reads each lane's current at one node (tool row in
   `signoff/pending`); `scripts/flat_ir.sh` stands in. Top and lane summed at
   1.25 times the workload's power: 2.684% (VDD) and 2.906% (VSS) with the
@@ -197,5 +202,5 @@ each also on its bad input:
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage |
 | `designs/`, `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, production test, scan checks, design review, integration notes |
+| `doc/` | specification, interface, production test, scan checks, design review, integration notes, the top's clock tree stage |
 | `runs/` | run table, run records and layout pictures |
