@@ -659,9 +659,10 @@ five root gates stand beside it. Each lane has its own tree behind its gate.
 The SRAM clock pins are taken off the tree before clock tree synthesis and hung
 on the register tree afterwards, where they are meant to be clocked about
 50 ps early, to help hold at the SRAM inputs and setup at their outputs. As
-built (run top-8, slow corner), the coarse SRAMs are not early as a group.
-Their clock pins arrive at 395.6 to 504.6 ps (mean 422.9 ps), and the top's
-registers at 400.9 to 489.4 ps (mean 436.6 ps). Clock wires are estimated on
+built (run clean-3, slow corner), the coarse SRAMs are early by 13.4 ps on
+average, well short of 50 ps. Their clock pins arrive at 344.8 to 451.4 ps
+(mean 374.6 ps), and the top's registers at 347.1 to 445.7 ps (mean
+388.0 ps). Clock wires are estimated on
 M5.
 
 
@@ -870,7 +871,7 @@ growth from the tree and repair.
 
 The floorplan script derives the lane width again from the netlist that it
 reads, and its figure replaces the 194.8 um above. As built (runs lane-7 and
-top-8), the lane's core is 194.832 x 48.6 um at 53.7% utilization and its die
+clean-3), the lane's core is 194.832 x 48.6 um at 53.7% utilization and its die
 196.992 x 50.760 um. The block is 440.64 x 220.32 um, and the lanes stand at
 x = 235.008 um on a band pitch of 55.08 um. Their origins snap to the routing
 tracks, so the channels between them are 4.28 to 4.34 um wide, and the strip

@@ -524,10 +524,10 @@ RTL, or on the netlists given as arguments. The testbench drives steps 1 to
 9 above exactly as they are written. It also checks, on every ``clk_core``
 edge after reset, that no output valid bit rises.
 
-On the RTL and on the final netlists of run top-8
+On the RTL of commit cc2e83e and on the final netlists of run clean-3
 (``scripts/bist_sim.sh build/cpr_top/final.v build/cpr_lane/final.v``), all
 13 runs read the expected result, with done set at the second read, 1.36 us
-after BIST_START was loaded. The netlist run took 906 s with two runs at a
+after BIST_START was loaded. The netlist run took 443 s with two runs at a
 time and ``SIM_TIMEOUT=900``. ``scripts/bist_sim.sh --bad`` runs the cases of
 ``tests/cases/bist_sim_*.runs``, in which the stuck bit sits in another macro
 than the testbench expects, and passes only when the testbench reports the
@@ -636,7 +636,7 @@ The shift simulation reads the chains, ``test_setup``, the vectors of
 ``load_unload`` ahead of the shift and the shift timing from the STIL file
 (Luanda-CPR scan checks, Shift simulation). A chain passes only when the
 STIL file, the chain description and the simulation agree. On the final
-netlists of run top-8 the file gives 32 chains of 523 to 525 flops in the
+netlists of run clean-3 the file gives 32 chains of 523 to 525 flops in the
 top and 8 segments of 267 to 268 flops in the lane, and the shift simulation
 passes every chain of both levels from it.
 

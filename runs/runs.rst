@@ -202,10 +202,21 @@ run used.
      - 0
      - 0 (router)
      - 8,114.0 standard cells, SRAMs not counted (63.5%)
+   * - clean-3
+     - cc2e83e
+     - one ``make signoff`` from a fresh clone: both levels to GDS, views,
+       sign-off (lane SIGNOFF PASS, top SIGNOFF OPEN on the ir tool row) and
+       21 own checks passed; top ``final.odb`` identical to top-9's
+     - lane +10.5, top +5.5 (sign-off, SS)
+     - 0
+     - lane +4.2, top +4.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc checks passed)
+     - 8,114.0 standard cells, SRAMs not counted (63.5%)
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
 `lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `lane-7 <lane-7.rst>`_,
-`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_ and `top-9 <top-9.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
+`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_ and `clean-3 <clean-3.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

@@ -21,16 +21,16 @@ cpr_top,bench_pilot_latency_cycles,243
 cpr_top,bench_throughput_gbps,576.001
 cpr_top,bench_window_end_ns,5234.8
 cpr_top,bench_window_start_ns,1679.2
-cpr_top,cell_area_um2,8143.64
+cpr_top,cell_area_um2,8114.03
 cpr_top,core_area_um2,95658.8
 cpr_top,die_area_um2,97081.8
 cpr_top,excepted_endpoints,37494
 cpr_top,exceptions,10
-cpr_top,hold_slack_ns,0.006839
+cpr_top,hold_slack_ns,0.00408
 cpr_top,max_delays_ns,35.8889
 cpr_top,period_ns,0.888888
-cpr_top,power_mw,163.954
-cpr_top,setup_slack_ns,0.006259
+cpr_top,power_mw,163.762
+cpr_top,setup_slack_ns,0.005531
 cpr_top,synth_cells,44283
 cpr_top,timed_endpoints,54909
-cpr_top,wire_length_um,614701
+cpr_top,wire_length_um,614652

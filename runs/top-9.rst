@@ -216,5 +216,6 @@ run's output before that:
   checks with their bad cases.
 - The BIST simulation and the flat drop check had not reported.
 
-Run clean-3 repeats this build from a fresh clone of cc2e83e with one
-``make signoff``; its record replaces these figures.
+Run clean-3 (``runs/clean-3.rst``) repeated this build from a fresh clone
+of cc2e83e with one ``make signoff``, gave the same ``final.odb`` and
+completed the sign-off.
