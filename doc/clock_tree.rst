@@ -139,10 +139,12 @@ The last column says whether the effect that a step answers is still seen.
      - When a lane pin arrives over 15 ps after the target, delays the free
        and the coarse trees at their tops by that much.
      - Lane 3's branch, which read 24 ps too slow on unmarked nets.
-     - No, it is dormant. It added two buffers before clock nets were
-       marked and none since (clean-1, whose tree clean-2 repeats byte for
-       byte). It only answered the misestimate that the clock-net step
-       removes.
+     - As a guard. It added two buffers before clock nets were marked and
+       none since (clean-1, whose tree clean-2 repeats byte for byte). It
+       still covers a lane whose buffered wire alone arrives after the
+       target, which no later step can mend, since the lane delays only
+       delay early lanes. In run clean-3 lane 3's pin read 210.8 ps against
+       a target of 209.8 ps, 14 ps short of the step's threshold.
    * - Late leaves on long wires
      - Where registers arrive over 40 ps after the mean behind a leaf input
        of over 60 ps slew, moves the slow loads of the parent net behind one

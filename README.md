@@ -41,7 +41,7 @@ that it changed, keeping every other wire. It took the routed top from
 -25.8 ps of setup and -11.3 ps of hold to +5.5 ps and +9.2 ps, and the route
 moved no repaired path by more than 0.6 ps. The lanes' clock pins moved -4.2
 to +9.6 ps between the tree stage and the final top, with no delay buffer
-after routing. Release 1.0 is the commit tagged `v1.0`. The commits after
+after routing. Release 1.0 is commit b0a9042, tagged `v1.0`. The commits after
 cc2e83e change only documents and run records, so a clean `make signoff`
 there gives the figures below.
 
