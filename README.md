@@ -151,8 +151,9 @@ BIST simulations with their failing cases, the lane flow through repair with
 the flow check and its failing case, the floorplan and scan check and the
 early sign-off of both levels, the top's with the lane's committed views, and
 ends with a line `N passed, N failed`. The lane's flow and the top's
-synthesis run beside the function checks; the whole takes about 16 minutes on
-8 threads.
+synthesis run beside the function checks; the whole took 11 minutes on 8
+threads from a fresh clone of b0a9042 with an empty HOME (13 of 13 passed).
+`make signoff THREADS=8` takes about 2 h 40 min on 15 cores (run clean-3).
 
 The ECO stage (`flow/eco.sh` driving `flow/eco.tcl`, `make lane-eco` or
 `make top-eco`) runs on the routed database, one OpenROAD session for each
