@@ -187,9 +187,12 @@ The last column says whether the effect that a step answers is still seen.
        whose far loads the late-leaf step moves, arrived at 343.7 ps and set
        the tree's 86.9 ps. A trial took it to 374.8 ps and the spread to
        70.0 ps (clean-2).
-     - Not shown on the routed top. Run top-9 read 70.0 ps at the tree stage
-       and 98.6 ps routed, against 85.7 ps routed without the step
-       (clean-2). The delayed register came 24.8 ps later than estimated.
+     - Yes, but its gain does not survive routing. Run top-9 read 70.0 ps
+       at the tree stage and 98.6 ps routed, against 85.7 ps routed without
+       the step (clean-2). The delayed register came 24.8 ps later than
+       estimated, inside the routed range, and both routed ends are other
+       registers (``u_pilot_lo``'s CIC registers and the root gates' enable
+       flops), so the wider routed spread is the route's, not the step's.
    * - Lane delays
      - Recomputes the target once the top's own tree is finished and delays
        each lane over 15 ps early, ahead of its branch's last buffer.

@@ -127,8 +127,10 @@ Open:
   back. `doc/clock_tree.rst` gives each step's reason and whether its effect
   is still seen. One step is dormant and kept as a guard (the delay of both
   trees for a late lane). The early-register step narrowed the tree stage's
-  spread (86.9 to 70.0 ps) without narrowing the routed one (85.7 ps on
-  clean-2 without it, 98.6 ps on clean-3 with it). The script's comment on
+  spread (86.9 to 70.0 ps), but the routed spread was 85.7 ps on clean-2
+  without it and 98.6 ps on clean-3 with it. Neither routed end is the
+  register that it delays, so the difference comes from branches that route
+  long or short, not from the step itself. The script's comment on
   clock-net resistance gives ohm/mm for ohm/um. The flow was kept unchanged
   so that the release repeats run clean-3.
 - Mutant survivors that are equivalent at the block's ports, and so have no
