@@ -18,7 +18,8 @@ project's own checks. It took 2 h 37 min 48 s and ended with exit 0.
   (12 for the top's route and ECO).
 - Sign-off's rebuilt check passed at both levels, so the committed views
   under ``views/`` are the ones that this run built.
-- All 21 own checks passed, each with its bad case where it has one.
+- All 20 own checks passed, each bad case failing as it should (21 steps
+  of ``scripts/signoff.sh top`` with the top's sign-off run).
 
 The commits after cc2e83e change only documents and run records, so a clean
 ``make signoff`` at any of them builds the same databases.

@@ -206,7 +206,7 @@ run used.
      - cc2e83e
      - one ``make signoff`` from a fresh clone: both levels to GDS, views,
        sign-off (lane SIGNOFF PASS, top SIGNOFF OPEN on the ir tool row) and
-       21 own checks passed; top ``final.odb`` identical to top-9's
+       20 own checks passed; top ``final.odb`` identical to top-9's
      - lane +10.5, top +5.5 (sign-off, SS)
      - 0
      - lane +4.2, top +4.1 (sign-off, FF)

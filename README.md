@@ -30,7 +30,7 @@ GDS, ECOs included, with their views and STIL files, in 2 h 37 min 48 s:
   3.68% (VSS) against the top's 2.0%. This is the tool row in
   `signoff/pending`. The project's flat check (`scripts/flat_ir.sh`), which
   spreads each lane's current over its own layout, stands in and passes.
-- All 21 of the project's own checks passed, each bad case failing as it
+- All 20 of the project's own checks passed, each bad case failing as it
   should.
 - The top's `final.odb` is byte-identical to that of run top-9, which built
   the same flow in three starts, so the flow repeats exactly at a pinned
