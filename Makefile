@@ -273,6 +273,7 @@ include flow/backend.mk
 include flow/stil.mk
 include flow/views.mk
 include flow/flat_ir.mk
+include flow/eco_functional.mk
 
 # Own target checks on the final views of both levels
 .PHONY: targets targets-bad flat-timing flat-timing-bad standby-power standby-power-bad \
