@@ -1,0 +1,589 @@
+# Functional patch on the routed top
+
+package require json
+source flow/setup.tcl
+set start $::env(ECO_START)
+set patch_file $::env(ECO_PATCH)
+read_db $start
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_constraints
+set_wire_parasitics
+set_flow_routing_layers
+
+# Clock arrivals of the released tree
+# Each new flop hangs on a leaf whose registers arrive near the middle of their clock's
+# spread, so that it neither widens the spread nor shortens a path that the tree left long.
+foreach corner [dict keys $corner_processes] {
+  read_spef -corner $corner [file rootname $start]_$corner.spef
+}
+set arrivals [dict create]
+foreach clock {clk_core clk_apb} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    dict set arrivals [string map {\\ {}} [get_full_name $pin]] [dict get $corners slow]
+    lappend times [dict get $corners slow]
+  }
+  set sorted [lsort -real $times]
+  dict set spread $clock [list [lindex $sorted 0] [lindex $sorted end] \
+    [lindex $sorted [expr {[llength $sorted] / 2}]]]
+  puts [format "eco_patch: %s, %d registers from %.1f to %.1f ps, median %.1f ps (slow)" $clock \
+    [llength $sorted] [expr {[lindex $sorted 0] * 1e12}] [expr {[lindex $sorted end] * 1e12}] \
+    [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] * 1e12}]]
+}
+
+# Read the patch
+set handle [open $patch_file]
+set patch [json::json2dict [read $handle]]
+close $handle
+
+# Database names keep a bus bit's brackets escaped
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco_patch: no instance $name"
+  }
+  return $inst
+}
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+proc connect {term net} {
+  touch [$term getNet]
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  $term connect $net
+  touch $net
+}
+
+# Port by name, as the database may hold it with or without escapes
+proc find_port {name} {
+  foreach candidate [list $name [db_name $name]] {
+    set port [$::block findBTerm $candidate]
+    if {$port ne "NULL"} {
+      return $port
+    }
+  }
+  error "eco_patch: no port $name"
+}
+
+# Net behind an input port: the output of its port buffer
+proc port_net {name} {
+  set port [find_port $name]
+  set net [$port getNet]
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Remove fill
+# Fill is placed again by the final stage around the new cells.
+set fill 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr fill
+  }
+}
+puts "eco_patch: $fill fill cells taken out"
+
+# Start the global router from the released guides
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M5 0.15
+global_route -start_incremental
+
+# Make the new nets and cells
+set new_insts {}
+set new_nets [dict create]
+proc new_net {name} {
+  if {[dict exists $::new_nets $name]} {
+    return [dict get $::new_nets $name]
+  }
+  if {[$::block findNet $name] ne "NULL"} {
+    error "eco_patch: net $name exists already"
+  }
+  set net [odb::dbNet_create $::block $name]
+  dict set ::new_nets $name $net
+  touch $net
+  return $net
+}
+proc new_inst {master_name name} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco_patch: no master $master_name"
+  }
+  if {[$::block findInst $name] ne "NULL"} {
+    error "eco_patch: instance $name exists already"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  lappend ::new_insts $inst
+  return $inst
+}
+set tie_count 0
+proc source_net {reference load_term} {
+  lassign [split $reference :] kind name
+  switch $kind {
+    net {
+      return [new_net $name]
+    }
+    pin {
+      set slash [string last / $name]
+      set inst [find_inst [string range $name 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL"} {
+        error "eco_patch: pin $name has no net"
+      }
+      return $net
+    }
+    port {
+      return [port_net $name]
+    }
+    const {
+      set master [expr {$name eq "1" ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+      set tie [new_inst $master eco_tie_[incr ::tie_count]]
+      set net [new_net eco_tie_[set ::tie_count]_net]
+      connect [$tie findITerm [expr {$name eq "1" ? "H" : "L"}]] $net
+      return $net
+    }
+  }
+  error "eco_patch: unknown reference $reference"
+}
+
+# New flops first, so that the cones find their outputs
+set flops [dict get $patch flops]
+foreach flop $flops {
+  set inst [new_inst [dict get $flop master] [db_name [dict get $flop name]]]
+  connect [$inst findITerm QN] [source_net [dict get $flop QN] {}]
+}
+set cells [dict get $patch cells]
+foreach cell $cells {
+  new_inst [dict get $cell master] [dict get $cell name]
+}
+foreach cell $cells {
+  set inst [$block findInst [dict get $cell name]]
+  dict for {pin reference} [dict get $cell pins] {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} {
+      error "eco_patch: no pin $pin on [dict get $cell name]"
+    }
+    connect $term [source_net $reference $term]
+  }
+}
+foreach flop $flops {
+  set inst [find_inst [dict get $flop name]]
+  connect [$inst findITerm D] [source_net [dict get $flop D] {}]
+}
+puts "eco_patch: [llength $cells] gates, [llength $flops] flops and $tie_count tie cells made"
+
+# Reconnect the changed endpoints
+set old_nets {}
+foreach endpoint [dict get $patch endpoints] {
+  set net [source_net [dict get $endpoint source] {}]
+  if {[dict exists $endpoint pin]} {
+    set name [dict get $endpoint pin]
+    set slash [string last / $name]
+    set term [[find_inst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    lappend old_nets [[$term getNet] getName]
+    connect $term $net
+  } else {
+    # an output port keeps its port buffer, which takes the new cone
+    set port [find_port [dict get $endpoint port]]
+    set driver ""
+    foreach term [[$port getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "eco_patch: port [dict get $endpoint port] has no port buffer"
+    }
+    set term [$driver findITerm A]
+    lappend old_nets [[$term getNet] getName]
+    connect $term $net
+  }
+}
+
+# Sweep the old cones
+# A net left without loads loses its driver, and so on up the cone. Registers, macros
+# and ports stay.
+set removed {}
+proc sweep {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match SDF* [$master getName]] || [string match DLL* [$master getName]] \
+        || [string match ICG* [$master getName]]} {
+      return
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    lappend ::removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  dict unset ::touched $name
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique [lmap input $inputs {$input getName}]] {
+    touch [$::block findNet $input]
+    sweep $input
+  }
+}
+foreach name [lsort -unique $old_nets] {
+  sweep $name
+}
+puts "eco_patch: [llength $removed] cells of the old cones removed"
+
+# Place the new cells
+# Each cell starts at the middle of the placed pins on its nets, repeated so that cells
+# joined only to new cells follow, and the legalizer then moves only the new cells into
+# free sites.
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new [$inst getName] 1
+}
+set positions [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        set other_name [$other_inst getName]
+        if {$other_name eq [$inst getName]} continue
+        if {[dict exists $is_new $other_name]} {
+          if {[dict exists $positions $other_name]} {
+            lassign [dict get $positions $other_name] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        } elseif {[$other_inst isPlaced]} {
+          lassign [$other_inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs]} {
+      dict set positions [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  if {![dict exists $positions [$inst getName]]} {
+    error "eco_patch: no placed neighbour for [$inst getName]"
+  }
+  $inst setLocation {*}[dict get $positions [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
+
+# Clock of each new flop
+# Candidates are the leaves of the same free-running clock within 40 um, or within 30 um
+# more than the nearest. A leaf's score is how far its registers' mean arrival lies from
+# the clock's median, plus 0.5 ps per um of stub.
+proc free_root {net} {
+  for {set depth 0} {$depth < 24} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $is_new [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![dict exists $leaves $name]} {
+    dict set leaves $name [list [free_root $net] {} {}]
+  }
+  set pin [string map {\\ {}} [$inst getName]]/CLK
+  set entry [dict get $leaves $name]
+  lassign [$inst getLocation] x y
+  lset entry 1 [concat [lindex $entry 1] [list [list $x $y]]]
+  if {[dict exists $arrivals $pin]} {
+    lset entry 2 [concat [lindex $entry 2] [dict get $arrivals $pin]]
+  }
+  dict set leaves $name $entry
+}
+set timed [llength [lmap {name entry} $leaves {expr {[llength [lindex $entry 2]] ? 1 : [continue]}}]]
+puts "eco_patch: [dict size $leaves] clock leaves of scan flops, $timed with arrivals"
+set stub_weight [expr {0.5e-12 / $dbu}]
+set clock_of [dict create]
+foreach flop $flops {
+  set inst [find_inst [dict get $flop name]]
+  set clock [dict get $flop clock]
+  lassign [dict get $spread $clock] earliest latest median
+  lassign [$inst getLocation] x y
+  set candidates {}
+  set nearest 1e18
+  dict for {name entry} $leaves {
+    lassign $entry root places times
+    if {$root ne $clock || ![llength $times]} continue
+    set distance 1e18
+    foreach place $places {
+      lassign $place px py
+      set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend candidates [list $name $distance $mean]
+    set nearest [expr {min($nearest, $distance)}]
+  }
+  set best ""
+  set best_score 1e9
+  foreach candidate $candidates {
+    lassign $candidate name distance mean
+    if {$distance > max(40 * $dbu, $nearest + 30 * $dbu)} continue
+    set score [expr {abs($mean - $median) + $stub_weight * $distance}]
+    if {$score < $best_score} {
+      set best $name
+      set best_score $score
+      set best_mean $mean
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco_patch: no $clock leaf for [dict get $flop name]"
+  }
+  connect [$inst findITerm CLK] [$block findNet $best]
+  dict set clock_of [$inst getName] $clock
+  puts [format "eco_patch: %s on %s leaf %s, %.1f um away, its registers at %.1f ps (median %.1f)" \
+    [dict get $flop name] $clock $best [expr {$best_distance / double($dbu)}] \
+    [expr {$best_mean * 1e12}] [expr {$median * 1e12}]]
+}
+
+# Read the released chain description
+set handle [open $::env(ECO_CHAINS)]
+set chains [dict create]
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string match #* $line] || [string match chain\t* $line]} continue
+  lassign [split $line \t] chain position kind instance cell clock
+  dict lappend chains $chain [list $kind $instance $cell $clock]
+}
+close $handle
+set chain_count [dict size $chains]
+
+# Scan input and output terms of a chain element
+proc element_output {row} {
+  lassign $row kind instance cell
+  switch $kind {
+    lane {
+      return [[[$::block findInst $instance] findITerm "scan_out\[$cell\]"] getNet]
+    }
+    lockup {
+      return [[[$::block findInst $instance] findITerm Q] getNet]
+    }
+    default {
+      return [[[$::block findInst $instance] findITerm QN] getNet]
+    }
+  }
+}
+proc element_input {chain index} {
+  set rows [dict get $::chains $chain]
+  if {$index >= [llength $rows]} {
+    return [[$::block findInst scan_out_gate_$chain] findITerm A]
+  }
+  lassign [lindex $rows $index] kind instance
+  set inst [$::block findInst $instance]
+  return [$inst findITerm [expr {$kind eq "lockup" ? "D" : "SI"}]]
+}
+
+# Put an element into a chain after the given position
+proc insert_element {chain index row inst input output} {
+  set source [element_output [lindex [dict get $::chains $chain] $index]]
+  set next [element_input $chain [expr {$index + 1}]]
+  connect $next $output
+  connect [$inst findITerm $input] $source
+  dict set ::chains $chain [linsert [dict get $::chains $chain] [expr {$index + 1}] $row]
+}
+
+# Stitch the new flops in placement order
+# Each flop follows the nearest scan flop of its own clock whose chain has taken fewer than
+# 13 new flops, which keeps every chain within 3% of the mean. The APB flops sit in chain 0
+# alone, so the APB flops that chain 0 cannot take start other chains: after the lane's
+# segment, ahead of a lockup latch into the core flops, as chain 0 is built.
+set cap 13
+set added [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  dict set added $chain 0
+}
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set ordered [lsort -command {apply {{a b} {
+  lassign [[find_inst $a] getLocation] ax ay
+  lassign [[find_inst $b] getLocation] bx by
+  expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
+}}} [lmap flop $flops {dict get $flop name}]]
+foreach name $ordered {
+  set inst [find_inst $name]
+  set clock [dict get $clock_of [$inst getName]]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  dict for {chain rows} $chains {
+    if {[dict get $added $chain] >= $cap} continue
+    set index 0
+    foreach row $rows {
+      lassign $row kind instance cell row_clock
+      if {$kind eq "flop" && $row_clock eq $clock} {
+        lassign [[$block findInst $instance] getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+          set best [list $chain $index]
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+  }
+  set row [list flop [$inst getName] [[$inst getMaster] getName] $clock]
+  set se_from ""
+  if {$best ne ""} {
+    lassign $best chain index
+    set se_from [lindex [dict get $chains $chain] $index 1]
+    insert_element $chain $index $row $inst SI [[$inst findITerm QN] getNet]
+  } else {
+    # start a chain without APB flops, nearest first
+    set best_distance 1e18
+    dict for {chain rows} $chains {
+      if {[dict get $added $chain] >= $cap || [lindex $rows 1 3] ne "clk_core"} continue
+      lassign [[$block findInst [lindex $rows 1 1]] getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best_distance} {
+        set best $chain
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "eco_patch: no chain left for $name"
+    }
+    set chain $best
+    set se_from [lindex [dict get $chains $chain] 1 1]
+    set latch_name scan_lockup_${chain}_domain
+    set latch [new_inst [$lockup_master getName] $latch_name]
+    dict set is_new $latch_name 1
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    connect [$latch findITerm CLK] [[$inst findITerm CLK] getNet]
+    set latch_output [new_net ${latch_name}_q]
+    connect [$latch findITerm Q] $latch_output
+    insert_element $chain 0 [list lockup $latch_name [$lockup_master getName] $clock] $latch D \
+      $latch_output
+    insert_element $chain 0 $row $inst SI [[$inst findITerm QN] getNet]
+    puts "eco_patch: chain $chain starts with APB flops, lockup latch $latch_name"
+  }
+  connect [$inst findITerm SE] [[[$block findInst $se_from] findITerm SE] getNet]
+  dict incr added $chain
+}
+dict for {chain count} $added {
+  if {$count} {
+    puts "eco_patch: chain $chain takes $count new flops"
+  }
+}
+
+# Write the chain description
+set handle [open $out/scan_chains.tsv w]
+puts $handle "# generated by flow/eco_patch.tcl from the released description"
+puts $handle [join {chain position kind instance cell clock} "\t"]
+dict for {chain rows} $chains {
+  set position 0
+  foreach row $rows {
+    puts $handle [join [concat $chain $position $row] "\t"]
+    incr position
+  }
+}
+close $handle
+
+# Legalize the new cells alone
+# Released cells are locked, so that their routed pins stay where the wires end.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    dict set statuses [$inst getName] PLACED
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  dict set wanted [$inst getName] [list $x $y]
+}
+detailed_placement
+check_placement -verbose
+set worst 0
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  lassign [dict get $wanted [$inst getName]] wx wy
+  set worst [expr {max($worst, abs($x - $wx) + abs($y - $wy))}]
+}
+puts [format "eco_patch: %d new cells legalized, at most %.1f um from their first place" \
+  [llength $new_insts] [expr {$worst / double($dbu)}]]
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+global_connect
+global_route -end_incremental
+
+# Take the wires off every net whose pins changed
+set removed_wires 0
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed_wires
+  }
+}
+puts "eco_patch: [dict size $touched] nets changed, wires of $removed_wires taken off for routing"
+
+# Record the removed cells and the changed nets
+set handle [open $out/eco_removed.txt w]
+puts $handle [join [lsort $removed] \n]
+close $handle
+set handle [open $out/eco_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] \n]
+close $handle
+write_db $out/patch.odb
+puts "eco_patch: wrote $out/patch.odb"
