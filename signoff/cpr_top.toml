@@ -121,19 +121,6 @@ from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 reason = "scan data is not timed for setup outside shift, and with scan_en at 0 its only loads, the lanes' scan data pins, reach no register"
 
-# Hand-off views, written by flow/views.sh (make views) and committed under views/
-[[rebuilt]]
-committed = "views/cpr_top/*.lef"
-built = "build/views/cpr_top/*.lef"
-
-[[rebuilt]]
-committed = "views/cpr_top/*.lib"
-built = "build/views/cpr_top/*.lib"
-
-[[rebuilt]]
-committed = "views/cpr_top/*.sdc"
-built = "build/views/cpr_top/*.sdc"
-
 [[rebuilt]]
 committed = "signoff/cpr_top_bumps.toml"
 built = "build/cpr_top/bumps.toml"
