@@ -15,10 +15,12 @@ PLACE_DENSITY ?= 0.50
 REPAIR_PASSES ?= 10
 
 BUILD := build
+# The own checks, views and STIL of the block read the release 1.1 ECO database.
+TOP_DIR ?= $(BUILD)/cpr_top_eco
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
-export THREADS ROUTE_THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES
+export THREADS ROUTE_THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES TOP_DIR
 
 .PHONY: FORCE help clean ci ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
 	lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair \
@@ -278,15 +280,15 @@ include flow/eco_functional.mk
 # Own target checks on the final views of both levels
 .PHONY: targets targets-bad flat-timing flat-timing-bad standby-power standby-power-bad \
 	scan-exception scan-exception-bad signoff
-FLAT_INPUTS = $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v \
-	"$(BUILD)/cpr_top/final_{corner}.spef" "$(BUILD)/cpr_lane/final_{corner}.spef"
-POWER_INPUTS = $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v \
-	$(BUILD)/cpr_top/final_typical.spef $(BUILD)/cpr_lane/final_typical.spef
+FLAT_INPUTS = $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v \
+	"$(TOP_DIR)/final_{corner}.spef" "$(BUILD)/cpr_lane/final_{corner}.spef"
+POWER_INPUTS = $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v \
+	$(TOP_DIR)/final_typical.spef $(BUILD)/cpr_lane/final_typical.spef
 
 targets:
-	scripts/targets.sh $(BUILD)/cpr_lane/final.odb $(BUILD)/cpr_top/final.odb
+	scripts/targets.sh $(BUILD)/cpr_lane/final.odb $(TOP_DIR)/final.odb
 targets-bad:
-	scripts/targets.sh --bad $(BUILD)/cpr_lane/final.odb $(BUILD)/cpr_top/final.odb
+	scripts/targets.sh --bad $(BUILD)/cpr_lane/final.odb $(TOP_DIR)/final.odb
 flat-timing:
 	THREADS=4 JOBS=4 scripts/flat_timing.sh $(FLAT_INPUTS)
 flat-timing-bad:
@@ -296,9 +298,9 @@ standby-power:
 standby-power-bad:
 	THREADS=4 scripts/standby_power.sh --bad $(POWER_INPUTS)
 scan-exception:
-	JOBS=4 scripts/scan_exception.sh $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v
+	JOBS=4 scripts/scan_exception.sh $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v
 scan-exception-bad:
-	JOBS=4 scripts/scan_exception.sh --bad $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v
+	JOBS=4 scripts/scan_exception.sh --bad $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v
 
 # Both levels to GDS, then sign-off and the project's own checks
 # The top's synthesis runs beside the lane's flow, and the lane's sign-off beside the

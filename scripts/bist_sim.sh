@@ -4,7 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # read the options
-usage="usage: scripts/bist_sim.sh [--bad] [NETLIST ...]"
+usage="usage: scripts/bist_sim.sh [--bad] [NETLIST ...]
+A netlist run reads the bench from TOP_DIR/src (build/cpr_top_eco/src unless given), an RTL
+run from the checkout, and SOURCE_DIR replaces either."
 bad=0
 netlists=()
 for argument in "$@"; do
@@ -26,10 +28,22 @@ for tool in iverilog vvp timeout sed grep; do
     exit 1
   fi
 done
-if [ ! -f tests/bist_sim/bist_tb.v ]; then
-  echo "bist_sim: FAIL, missing tests/bist_sim/bist_tb.v"
+
+# Choose the sources
+# A netlist run takes its bench, its SRAM model and the RTL of the modules that the netlists
+# leave out from the patched copy of the sources beside the block's database, because the
+# release's test changes are patches applied there.
+if [ ${#netlists[@]} -gt 0 ]; then
+  source_dir=${SOURCE_DIR:-${TOP_DIR:-build/cpr_top_eco}/src}
+else
+  source_dir=${SOURCE_DIR:-.}
+fi
+bench=$source_dir/tests/bist_sim/bist_tb.v
+if [ ! -f "$bench" ]; then
+  echo "bist_sim: FAIL, missing $bench"
   exit 1
 fi
+echo "bist_sim: bench and models from $source_dir"
 
 # keep RTL and netlist runs apart
 if [ ${#netlists[@]} -gt 0 ]; then
@@ -42,7 +56,7 @@ mkdir -p "$build"
 
 # Map the netlist's LVT and SLVT cells to the RVT models of the kit, which has
 # behavioural Verilog for RVT only. The logic of each cell is the same. Modules
-# that the netlists leave out (a hardened lane, the SRAM) come from rtl/ and sim/.
+# that the netlists leave out (a hardened lane, the SRAM) come from the RTL and the SRAM model.
 sources=()
 if [ "$design" = "netlist" ]; then
   cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -72,8 +86,8 @@ fi
 # compile
 image=$build/bist.vvp
 echo "bist_sim: compiling the $design with Icarus Verilog"
-if ! iverilog -g2012 -o "$image" -s bist_tb -y sim -y rtl "${sources[@]}" \
-    tests/bist_sim/bist_tb.v > "$build/compile.log" 2>&1; then
+if ! iverilog -g2012 -o "$image" -s bist_tb -y "$source_dir/sim" -y "$source_dir/rtl" "${sources[@]}" \
+    "$bench" > "$build/compile.log" 2>&1; then
   grep -v "sorry: ifnone" "$build/compile.log" | tail -20
   echo "bist_sim: FAIL, compile error, see $build/compile.log"
   exit 1
@@ -101,9 +115,9 @@ fine_3    u_lane3.    240  0  800
 EOF
 else
   shopt -s nullglob
-  tables=(tests/cases/bist_sim_*.runs)
+  tables=("$source_dir"/tests/cases/bist_sim_*.runs)
   if [ ${#tables[@]} -eq 0 ]; then
-    echo "bist_sim: FAIL, no tests/cases/bist_sim_*.runs"
+    echo "bist_sim: FAIL, no $source_dir/tests/cases/bist_sim_*.runs"
     exit 1
   fi
   run_table=$build/bad_runs.txt

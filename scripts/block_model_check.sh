@@ -4,7 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage="usage: scripts/block_model_check.sh [--bad] [MODEL_DIR]
-MODEL_DIR holds cpr_top_{slow,typical,fast}.lib, build/views/cpr_top unless given."
+MODEL_DIR holds cpr_top_{slow,typical,fast}.lib, build/views/cpr_top unless given. The block
+is read from TOP_DIR (build/cpr_top_eco unless given), and the bad case from TOP_DIR/src."
 
 # read the options
 bad=0
@@ -18,6 +19,8 @@ for argument in "$@"; do
   esac
 done
 
+top_dir=${TOP_DIR:-build/cpr_top_eco}
+cases=${SOURCE_DIR:-$top_dir/src}/tests/cases
 out=${MODEL_OUT:-build/block_model}
 [ "$bad" -eq 1 ] && out=$out/bad
 threads=${THREADS:-4}
@@ -47,8 +50,14 @@ declare -A model_corner
 for corner in "${corners[@]}"; do
   model_corner[$corner]=$corner
 done
-case_file=tests/cases/block_model_fast_at_slow.case
+case_file=$cases/block_model_fast_at_slow.case
 if [ "$bad" -eq 1 ]; then
+  for file in "$case_file" "$cases/block_model_fast_at_slow.expect"; do
+    if [ ! -s "$file" ]; then
+      echo "block_model: FAIL, missing case $file"
+      exit 1
+    fi
+  done
   corners=($(awk '$1 == "corner" {print $2}' "$case_file"))
   model=$(awk '$1 == "model" {print $2}' "$case_file")
   if [ ${#corners[@]} -ne 1 ] || [ -z "$model" ]; then
@@ -62,12 +71,12 @@ fi
 # Check every input before starting
 missing=0
 for corner in "${corners[@]}"; do
-  for file in "$model_dir/cpr_top_${model_corner[$corner]}.lib" build/cpr_top/final_$corner.spef \
+  for file in "$model_dir/cpr_top_${model_corner[$corner]}.lib" "$top_dir/final_$corner.spef" \
       build/cpr_lane/abstract/cpr_lane_$corner.lib; do
     [ -s "$file" ] || { echo "block_model: FAIL, missing $file"; missing=1; }
   done
 done
-[ -s build/cpr_top/final.v ] || { echo "block_model: FAIL, missing build/cpr_top/final.v"; missing=1; }
+[ -s "$top_dir/final.v" ] || { echo "block_model: FAIL, missing $top_dir/final.v"; missing=1; }
 [ "$missing" -eq 0 ] || exit 1
 rm -rf "$out"
 mkdir -p "$out"
@@ -78,7 +87,7 @@ run_session() {
   local reports=$out/${side}_$corner
   mkdir -p "$reports"
   local start=$SECONDS
-  MODEL_SIDE=$side MODEL_CORNER=$corner MODEL_REPORTS=$reports \
+  MODEL_SIDE=$side MODEL_CORNER=$corner MODEL_REPORTS=$reports MODEL_BLOCK_DIR=$top_dir \
     MODEL_LIB=$model_dir/cpr_top_${model_corner[$corner]}.lib \
     timeout "$time_limit" sta -no_init -no_splash -threads "$threads" -exit scripts/block_model_check.tcl \
     > "$reports/session.log" 2>&1
@@ -90,7 +99,7 @@ run_session() {
 passed=0
 failed=0
 for corner in "${corners[@]}"; do
-  echo "block_model: $corner corner, model $model_dir/cpr_top_${model_corner[$corner]}.lib against build/cpr_top/final.v with its parasitics"
+  echo "block_model: $corner corner, model $model_dir/cpr_top_${model_corner[$corner]}.lib against $top_dir/final.v with its parasitics"
   run_session block "$corner" &
   run_session model "$corner" &
   wait
@@ -159,7 +168,7 @@ if [ "$bad" -eq 1 ]; then
   while IFS= read -r text; do
     [ -z "$text" ] && continue
     grep -q -h -E "^$text" "$out"/compare_*.txt || missing="$missing [$text]"
-  done < <(grep -v '^#' tests/cases/block_model_fast_at_slow.expect)
+  done < <(grep -v '^#' "$cases/block_model_fast_at_slow.expect")
   if [ "$failed" -gt 0 ] && [ -z "$missing" ]; then
     echo "block_model: the wrong corner's model failed as expected"
     exit 0

@@ -1,6 +1,6 @@
 # Block model by use
 
-foreach name {MODEL_SIDE MODEL_CORNER MODEL_REPORTS} {
+foreach name {MODEL_SIDE MODEL_CORNER MODEL_REPORTS MODEL_BLOCK_DIR} {
   if {![info exists ::env($name)]} {
     puts "block_model: FAIL, $name is not set"
     exit 1
@@ -74,8 +74,8 @@ if {$side eq "model"} {
   puts "block_model: [llength $names] ports and buses around the model"
 } else {
   set lane_lib build/cpr_lane/abstract/cpr_lane_$corner.lib
-  set netlist build/cpr_top/final.v
-  set spef build/cpr_top/final_$corner.spef
+  set netlist $::env(MODEL_BLOCK_DIR)/final.v
+  set spef $::env(MODEL_BLOCK_DIR)/final_$corner.spef
   puts "block_model: reading $lane_lib, $netlist and $spef"
   read_liberty $lane_lib
   read_verilog $netlist

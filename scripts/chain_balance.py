@@ -2,6 +2,7 @@
 # Scan chain balance
 
 import argparse
+import os
 import re
 import sys
 
@@ -107,7 +108,8 @@ def main():
                     "With --table, write each chain's shift length and polarity for the shift "
                     "simulation instead, and judge no balance.")
     parser.add_argument("--level", choices=sorted(CHAIN_COUNT), default="cpr_top")
-    parser.add_argument("--top", default="build/cpr_top/scan_chains.tsv")
+    parser.add_argument("--top", default=os.path.join(os.environ.get("TOP_DIR", "build/cpr_top_eco"),
+                                                      "scan_chains.tsv"))
     parser.add_argument("--lane", default="build/cpr_lane/scan_chains.tsv")
     parser.add_argument("--table", help="write 'chain length inverting' lines to this file")
     arguments = parser.parse_args()

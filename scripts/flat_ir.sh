@@ -4,8 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage="usage: scripts/flat_ir.sh [--bad]
-Reads the final layouts of build/cpr_top and build/cpr_lane, the bump map of the top
-and the power lists of their last sign-off runs."
+Reads the final layouts of TOP_DIR (build/cpr_top_eco unless given) and build/cpr_lane, the
+bump map of the block and the power lists of their last sign-off runs. The block's sign-off
+is the one named after TOP_DIR (build/signoff/cpr_top_eco), and the bad case is read from
+TOP_DIR/src/tests/cases."
 
 # read the options
 bad=0
@@ -24,7 +26,9 @@ threads=${THREADS:-4}
 time_limit=${FLAT_IR_TIMEOUT:-5400}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 python=${PYTHON:-python3}
-case_stem=tests/cases/flat_ir_one_bump
+top_dir=${TOP_DIR:-build/cpr_top_eco}
+top_signoff=build/signoff/$(basename "$top_dir")
+case_stem=${SOURCE_DIR:-$top_dir/src}/tests/cases/flat_ir_one_bump
 
 for tool in openroad "$python" timeout /usr/bin/time; do
   if ! command -v "$tool" >/dev/null 2>&1; then
@@ -34,13 +38,13 @@ for tool in openroad "$python" timeout /usr/bin/time; do
 done
 
 # Check every input before starting
-top_def=build/cpr_top/final.def
+top_def=$top_dir/final.def
 lane_def=build/cpr_lane/final.def
 lane_lef=build/cpr_lane/abstract/cpr_lane.lef
-bumps=build/cpr_top/bumps.toml
-top_power=build/signoff/cpr_top/power/instances.tsv
+bumps=$top_dir/bumps.toml
+top_power=$top_signoff/power/instances.tsv
 lane_power=build/signoff/cpr_lane/power/instances.tsv
-top_report=build/signoff/cpr_top/report.json
+top_report=$top_signoff/report.json
 lane_report=build/signoff/cpr_lane/report.json
 limits=signoff/cpr_top.limits.toml
 missing=0

@@ -5,7 +5,9 @@ cd "$(dirname "$0")/.."
 
 usage="usage: scripts/flat_timing.sh [--bad] [TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF]
        scripts/flat_timing.sh [--bad] --estimate TOP_DB LANE_DB
-SPEF paths name their corner as {corner}, for example build/cpr_top/final_{corner}.spef."
+SPEF paths name their corner as {corner}, for example build/cpr_top_eco/final_{corner}.spef.
+The top's inputs default to TOP_DIR (build/cpr_top_eco unless given), and the bad case is
+read from TOP_DIR/src/tests/cases."
 
 # read the options
 estimate=0
@@ -21,6 +23,8 @@ for argument in "$@"; do
   esac
 done
 
+top_dir=${TOP_DIR:-build/cpr_top_eco}
+cases=${SOURCE_DIR:-$top_dir/src}/tests/cases
 out=${FLAT_OUT:-build/flat_timing}
 [ "$bad" -eq 1 ] && out=$out/bad
 threads=${THREADS:-4}
@@ -48,13 +52,19 @@ if [ "$estimate" -eq 1 ]; then
     exit 2
   fi
   for level in cpr_top cpr_lane; do
-    if [ "$level" = cpr_top ]; then database=${arguments[0]}; else database=${arguments[1]}; fi
+    if [ "$level" = cpr_top ]; then
+      database=${arguments[0]}
+      folder=$top_dir
+    else
+      database=${arguments[1]}
+      folder=build/$level
+    fi
     if [ ! -s "$database" ]; then
       echo "flat_timing: FAIL, missing database $database"
       exit 1
     fi
     echo "flat_timing: writing the $level netlist and estimated parasitics from $database"
-    if ! LEVEL=$level BUILD_DIR=build/$level THREADS=$threads ESTIMATE_DB=$database \
+    if ! LEVEL=$level BUILD_DIR=$folder THREADS=$threads ESTIMATE_DB=$database \
         ESTIMATE_PREFIX=$out/$level openroad -no_init -exit scripts/estimate_inputs.tcl \
         > "$out/estimate_$level.log" 2>&1; then
       tail -20 "$out/estimate_$level.log"
@@ -74,9 +84,9 @@ elif [ ${#arguments[@]} -eq 4 ]; then
   lane_spef=${arguments[3]}
   parasitics="extracted"
 elif [ ${#arguments[@]} -eq 0 ]; then
-  top_netlist=build/cpr_top/final.v
+  top_netlist=$top_dir/final.v
   lane_netlist=build/cpr_lane/final.v
-  top_spef="build/cpr_top/final_{corner}.spef"
+  top_spef="$top_dir/final_{corner}.spef"
   lane_spef="build/cpr_lane/final_{corner}.spef"
   parasitics="extracted"
 else
@@ -95,15 +105,20 @@ for corner in "${corners[@]}"; do
     [ -s "$file" ] || { echo "flat_timing: FAIL, missing parasitics $file"; missing=1; }
   done
 done
+if [ "$bad" -eq 1 ]; then
+  for file in "$cases/flat_timing_slow_lane.awk" "$cases/flat_timing_slow_lane.expect"; do
+    [ -s "$file" ] || { echo "flat_timing: FAIL, missing case $file"; missing=1; }
+  done
+fi
 [ "$missing" -eq 0 ] || exit 1
 
 # Slow the lanes down for the failing case
 if [ "$bad" -eq 1 ]; then
   for corner in "${corners[@]}"; do
-    awk -f tests/cases/flat_timing_slow_lane.awk "${lane_spef//\{corner\}/$corner}" > "$out/bad_lane_$corner.spef"
+    awk -f "$cases/flat_timing_slow_lane.awk" "${lane_spef//\{corner\}/$corner}" > "$out/bad_lane_$corner.spef"
   done
   lane_spef="$out/bad_lane_{corner}.spef"
-  echo "flat_timing: lane parasitics damaged by tests/cases/flat_timing_slow_lane.awk"
+  echo "flat_timing: lane parasitics damaged by $cases/flat_timing_slow_lane.awk"
 fi
 echo "flat_timing: top $top_netlist, lane $lane_netlist, parasitics $parasitics"
 echo "flat_timing: top $top_spef, lanes $lane_spef"
@@ -164,7 +179,7 @@ if [ "$bad" -eq 1 ]; then
   while IFS= read -r text; do
     [ -z "$text" ] && continue
     grep -q -h "^$text" "$out"/*/session.log || missing="$missing [$text]"
-  done < <(grep -v '^#' tests/cases/flat_timing_slow_lane.expect)
+  done < <(grep -v '^#' "$cases/flat_timing_slow_lane.expect")
   if [ "$failed" -gt 0 ] && [ -z "$missing" ]; then
     echo "flat_timing: the slowed lanes failed as expected"
     exit 0

@@ -4,7 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # read the options
-usage="usage: scripts/reset_x.sh [--bad] [NETLIST ...]"
+usage="usage: scripts/reset_x.sh [--bad] [NETLIST ...]
+A netlist run reads the bench from TOP_DIR/src (build/cpr_top_eco/src unless given), an RTL
+run from the checkout, and SOURCE_DIR replaces either."
 bad=0
 netlists=()
 for argument in "$@"; do
@@ -25,10 +27,22 @@ for tool in iverilog vvp timeout sed grep; do
     exit 1
   fi
 done
-if [ ! -f tests/reset_x/reset_x_tb.v ]; then
-  echo "reset_x: FAIL, missing tests/reset_x/reset_x_tb.v"
+
+# Choose the sources
+# A netlist run takes its bench, its SRAM model and the RTL of the modules that the netlists
+# leave out from the patched copy of the sources beside the block's database, because the
+# release's test changes are patches applied there.
+if [ ${#netlists[@]} -gt 0 ]; then
+  source_dir=${SOURCE_DIR:-${TOP_DIR:-build/cpr_top_eco}/src}
+else
+  source_dir=${SOURCE_DIR:-.}
+fi
+bench=$source_dir/tests/reset_x/reset_x_tb.v
+if [ ! -f "$bench" ]; then
+  echo "reset_x: FAIL, missing $bench"
   exit 1
 fi
+echo "reset_x: bench and models from $source_dir"
 
 # keep RTL and netlist runs apart
 if [ ${#netlists[@]} -gt 0 ]; then
@@ -41,7 +55,7 @@ mkdir -p "$build"
 
 # Map the netlist's LVT and SLVT cells to the RVT models of the kit, which has
 # behavioural Verilog for RVT only. The logic of each cell is the same. Modules
-# that the netlists leave out (a hardened lane, the SRAM) come from rtl/ and sim/.
+# that the netlists leave out (a hardened lane, the SRAM) come from the RTL and the SRAM model.
 sources=()
 if [ "$design" = "netlist" ]; then
   cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -71,8 +85,8 @@ fi
 # compile
 image=$build/reset_x.vvp
 echo "reset_x: compiling the $design with Icarus Verilog"
-if ! iverilog -g2012 -o "$image" -s reset_x_tb -y sim -y rtl "${sources[@]}" \
-    tests/reset_x/reset_x_tb.v > "$build/compile.log" 2>&1; then
+if ! iverilog -g2012 -o "$image" -s reset_x_tb -y "$source_dir/sim" -y "$source_dir/rtl" "${sources[@]}" \
+    "$bench" > "$build/compile.log" 2>&1; then
   grep -v "sorry: ifnone" "$build/compile.log" | tail -20
   echo "reset_x: FAIL, compile error, see $build/compile.log"
   exit 1
@@ -110,9 +124,9 @@ else
   # Each bad case must fail, and with the text of its .expect file, so that a
   # compile error or a time-out is never taken for the check at work.
   shopt -s nullglob
-  cases=(tests/cases/reset_x_*.args)
+  cases=("$source_dir"/tests/cases/reset_x_*.args)
   if [ ${#cases[@]} -eq 0 ]; then
-    echo "reset_x: FAIL, no tests/cases/reset_x_*.args"
+    echo "reset_x: FAIL, no $source_dir/tests/cases/reset_x_*.args"
     exit 1
   fi
   for case_file in "${cases[@]}"; do

@@ -3,7 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/scan_exception.sh [--bad] [TOP_NETLIST LANE_NETLIST]"
+usage="usage: scripts/scan_exception.sh [--bad] [TOP_NETLIST LANE_NETLIST]
+TOP_NETLIST is TOP_DIR/final.v (build/cpr_top_eco unless given) by default, and the bad
+case is read from TOP_DIR/src/tests/cases."
 
 # read the options
 bad=0
@@ -20,13 +22,14 @@ if [ ${#arguments[@]} -eq 2 ]; then
   top_netlist=${arguments[0]}
   lane_netlist=${arguments[1]}
 elif [ ${#arguments[@]} -eq 0 ]; then
-  top_netlist=build/cpr_top/final.v
+  top_netlist=${TOP_DIR:-build/cpr_top_eco}/final.v
   lane_netlist=build/cpr_lane/final.v
 else
   echo "$usage"
   exit 2
 fi
 
+bad_case=${SOURCE_DIR:-${TOP_DIR:-build/cpr_top_eco}/src}/tests/cases/scan_exception_bad_enable
 out=${SCAN_EXCEPTION_OUT:-build/scan_exception}
 [ "$bad" -eq 1 ] && out=$out/bad
 jobs_max=${JOBS:-4}
@@ -48,20 +51,25 @@ for file in "$top_netlist" "$lane_netlist" constraints/cpr_top.sdc scripts/flat_
   [ -s "$file" ] || { echo "scan_exception: FAIL, missing $file"; missing=1; }
 done
 [ -d "$liberty" ] || { echo "scan_exception: FAIL, missing Liberty folder $liberty"; missing=1; }
+if [ "$bad" -eq 1 ]; then
+  for file in "$bad_case.awk" "$bad_case.expect"; do
+    [ -s "$file" ] || { echo "scan_exception: FAIL, missing case $file"; missing=1; }
+  done
+fi
 [ "$missing" -eq 0 ] || exit 1
 rm -rf "$out"
 mkdir -p "$out"
 
 # Tie one scan flop's enable high for the failing case
 if [ "$bad" -eq 1 ]; then
-  if ! awk -f tests/cases/scan_exception_bad_enable.awk "$top_netlist" > "$out/cpr_top.v" 2> "$out/case.log" \
+  if ! awk -f "$bad_case.awk" "$top_netlist" > "$out/cpr_top.v" 2> "$out/case.log" \
       || ! grep -q "^scan enables tied high: 1$" "$out/case.log"; then
     cat "$out/case.log"
-    echo "scan_exception: FAIL, tests/cases/scan_exception_bad_enable.awk did not tie exactly one enable"
+    echo "scan_exception: FAIL, $bad_case.awk did not tie exactly one enable"
     exit 1
   fi
   top_netlist=$out/cpr_top.v
-  echo "scan_exception: top netlist damaged by tests/cases/scan_exception_bad_enable.awk"
+  echo "scan_exception: top netlist damaged by $bad_case.awk"
 fi
 echo "scan_exception: top $top_netlist, lane $lane_netlist, Liberty SS with $liberty"
 
@@ -112,7 +120,7 @@ echo "scan_exception: $passed passed, $failed failed"
 # A bad run passes only when the tied enable, and nothing else, is reported
 if [ "$bad" -eq 1 ]; then
   patterns=$out/expected_patterns
-  grep -v '^#' tests/cases/scan_exception_bad_enable.expect | sed '/^$/d' > "$patterns"
+  grep -v '^#' "$bad_case.expect" | sed '/^$/d' > "$patterns"
   missing=""
   while IFS= read -r pattern; do
     grep -q -h -E "^$pattern" "$out"/*.log || missing="$missing [$pattern]"

@@ -4,7 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # read the options
-usage="usage: scripts/shift_sim.sh [--bad] [--stage STAGE] [cpr_lane] [cpr_top]"
+usage="usage: scripts/shift_sim.sh [--bad] [--stage STAGE] [cpr_lane] [cpr_top]
+The block is read from TOP_DIR (build/cpr_top_eco unless given). A run that takes in the
+block reads its bench and cases from TOP_DIR/src, a run of the lane alone from the checkout,
+and SOURCE_DIR replaces either."
 bad=0
 stage=final
 levels=()
@@ -29,6 +32,18 @@ if [ ${#levels[@]} -eq 0 ]; then
   levels=(cpr_lane cpr_top)
 fi
 
+# Choose the folders
+# The release's test changes are patches applied to the copy of the sources beside the
+# block's database, so a run that takes in the block reads its bench from there.
+top_dir=${TOP_DIR:-build/cpr_top_eco}
+export TOP_DIR=$top_dir
+if [ "$bad" -eq 1 ] || [[ " ${levels[*]} " == *" cpr_top "* ]]; then
+  source_dir=${SOURCE_DIR:-$top_dir/src}
+else
+  source_dir=${SOURCE_DIR:-.}
+fi
+bench_dir=$source_dir/tests/shift_sim
+echo "shift_sim: block from $top_dir, bench from $source_dir"
 build=${SHIFT_BUILD:-build/shift_sim}
 stil_dir=${STIL_DIR:-build/stil}
 mkdir -p "$build"
@@ -40,7 +55,7 @@ for tool in iverilog vvp timeout python3 sed grep; do
     exit 1
   fi
 done
-for file in tests/shift_sim/shift_tb.v tests/shift_sim/damage.py tests/shift_sim/stil_reader.py \
+for file in "$bench_dir/shift_tb.v" "$bench_dir/damage.py" "$bench_dir/stil_reader.py" \
     scripts/chain_balance.py scripts/stil.py; do
   if [ ! -f "$file" ]; then
     echo "shift_sim: FAIL, missing $file"
@@ -89,6 +104,15 @@ map_netlist() {
   echo "shift_sim: netlist $source, cells mapped to RVT in $target"
 }
 
+# Folder of a level's layout
+level_dir() {
+  if [ "$1" = cpr_top ]; then
+    echo "$top_dir"
+  else
+    echo "build/$1"
+  fi
+}
+
 # Compile the bench for a level: level, folder, then the netlists. The SRAM model comes from sim/.
 compile_bench() {
   local level=$1
@@ -99,8 +123,8 @@ compile_bench() {
     defines=(-DSHIFT_TOP)
   fi
   echo "shift_sim: compiling $level with Icarus Verilog"
-  if ! iverilog -g2012 "${defines[@]}" -o "$folder/shift.vvp" -s shift_tb -y sim "${cell_models[@]}" \
-      "$@" tests/shift_sim/shift_tb.v > "$folder/compile.log" 2>&1; then
+  if ! iverilog -g2012 "${defines[@]}" -o "$folder/shift.vvp" -s shift_tb -y "$source_dir/sim" "${cell_models[@]}" \
+      "$@" "$bench_dir/shift_tb.v" > "$folder/compile.log" 2>&1; then
     grep -v "sorry: ifnone" "$folder/compile.log" | tail -20
     echo "shift_sim: FAIL, compile error, see $folder/compile.log"
     return 1
@@ -129,7 +153,7 @@ read_stil() {
     echo "shift_sim: FAIL, missing $stil_file (make stil)"
     return 1
   fi
-  python3 tests/shift_sim/stil_reader.py "$stil_file" "${arguments[@]}" | sed 's/^/shift_sim: /'
+  python3 "$bench_dir/stil_reader.py" "$stil_file" "${arguments[@]}" | sed 's/^/shift_sim: /'
   return "${PIPESTATUS[0]}"
 }
 
@@ -184,26 +208,26 @@ if [ "$bad" -eq 0 ]; then
     # map the netlists, the lane's own for the top
     netlists=()
     ready=1
-    map_netlist "build/$level/$stage.v" "$folder/netlist.v" && netlists+=("$folder/netlist.v") || ready=0
+    map_netlist "$(level_dir "$level")/$stage.v" "$folder/netlist.v" && netlists+=("$folder/netlist.v") || ready=0
     if [ "$level" = cpr_top ]; then
       map_netlist "build/cpr_lane/$stage.v" "$folder/lane_netlist.v" && netlists+=("$folder/lane_netlist.v") || ready=0
     fi
 
     # The STIL files describe the final netlists. Another stage gets its own, written here.
-    sources=("build/$level/$stage.v")
+    sources=("$(level_dir "$level")/$stage.v")
     if [ "$level" = cpr_top ]; then
       sources+=("build/cpr_lane/$stage.v")
     fi
     stil_file=$stil_dir/$level.stil
     if [ "$ready" -eq 1 ] && [ "$stage" != final ]; then
       stil_file=$folder/stil/$level.stil
-      python3 scripts/stil.py "$level" --lane-netlist "build/cpr_lane/$stage.v" --top-netlist "build/cpr_top/$stage.v" \
+      python3 scripts/stil.py "$level" --lane-netlist "build/cpr_lane/$stage.v" --top-netlist "$top_dir/$stage.v" \
         --out "$folder/stil" | grep -v -e '^stil: chain' -e '^stil: lane segment' | sed 's/^/shift_sim: /'
       [ "${PIPESTATUS[0]}" -eq 0 ] || ready=0
     fi
 
     if [ "$ready" -eq 1 ] \
-        && write_table "$level" "$folder" build/cpr_lane/scan_chains.tsv build/cpr_top/scan_chains.tsv \
+        && write_table "$level" "$folder" build/cpr_lane/scan_chains.tsv "$top_dir/scan_chains.tsv" \
         && read_stil "$level" "$folder" "$stil_file" "${sources[@]}" \
         && compile_bench "$level" "$folder" "${netlists[@]}"; then
       run_bench "$folder" "$folder/chains.txt"
@@ -226,9 +250,9 @@ else
   # must fail with the text of its .expect file, so that a missing file or a
   # crash is never taken for the check at work.
   shopt -s nullglob
-  cases=(tests/cases/shift_sim_*.case)
+  cases=("$source_dir"/tests/cases/shift_sim_*.case)
   if [ ${#cases[@]} -eq 0 ]; then
-    echo "shift_sim: FAIL, no tests/cases/shift_sim_*.case"
+    echo "shift_sim: FAIL, no $source_dir/tests/cases/shift_sim_*.case"
     exit 1
   fi
   for case_file in "${cases[@]}"; do
@@ -248,9 +272,9 @@ else
     check=""
     plusargs=()
     lane_chains=build/cpr_lane/scan_chains.tsv
-    top_chains=build/cpr_top/scan_chains.tsv
+    top_chains=$top_dir/scan_chains.tsv
     lane_netlist=build/cpr_lane/$stage.v
-    top_netlist=build/cpr_top/$stage.v
+    top_netlist=$top_dir/$stage.v
     stil_file=""
     ready=1
     edits=0
@@ -276,7 +300,7 @@ else
           edits=$((edits + 1))
           if [ "$directive" = drop_rows ]; then
             target=$folder/${first}_chains_$edits.tsv
-            python3 tests/shift_sim/damage.py drop_rows "$chains_file" "$target" "$second" "$third" ${fourth:+"$fourth"} \
+            python3 "$bench_dir/damage.py" drop_rows "$chains_file" "$target" "$second" "$third" ${fourth:+"$fourth"} \
               | sed 's/^/shift_sim: /'
             [ "${PIPESTATUS[0]}" -eq 0 ] || ready=0
             if [ "$first" = top ]; then
@@ -286,7 +310,7 @@ else
             fi
           else
             target=$folder/${first}_netlist_$edits.v
-            python3 tests/shift_sim/damage.py cut_si "$netlist_file" "$target" "$second" "$third" \
+            python3 "$bench_dir/damage.py" cut_si "$netlist_file" "$target" "$second" "$third" \
               --chains "$chains_file" | sed 's/^/shift_sim: /'
             [ "${PIPESTATUS[0]}" -eq 0 ] || ready=0
             if [ "$first" = top ]; then
@@ -303,7 +327,7 @@ else
           fi
           edits=$((edits + 1))
           target=$folder/stil_$edits.stil
-          python3 tests/shift_sim/damage.py "$directive" "$stil_file" "$target" "$first" ${second:+"$second"} \
+          python3 "$bench_dir/damage.py" "$directive" "$stil_file" "$target" "$first" ${second:+"$second"} \
             | sed 's/^/shift_sim: /'
           [ "${PIPESTATUS[0]}" -eq 0 ] || ready=0
           stil_file=$target
@@ -345,7 +369,7 @@ else
       fi
       map_netlist "$lane_netlist" "$folder/lane_netlist.v" && netlists+=("$folder/lane_netlist.v") || ready=0
       # The STIL file must come from the real netlists, which the case may have damaged.
-      sources=("build/$level/$stage.v")
+      sources=("$(level_dir "$level")/$stage.v")
       if [ "$level" = cpr_top ]; then
         sources+=("build/cpr_lane/$stage.v")
       fi

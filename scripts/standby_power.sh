@@ -5,7 +5,9 @@ cd "$(dirname "$0")/.."
 
 usage="usage: scripts/standby_power.sh [--bad] [TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF]
        scripts/standby_power.sh [--bad] --estimate TOP_DB LANE_DB
-The SPEF files are those of the typical corner."
+The SPEF files are those of the typical corner. The top's inputs default to TOP_DIR
+(build/cpr_top_eco unless given), and the testbench, the model and the bad case are read
+from TOP_DIR/src."
 
 # read the options
 estimate=0
@@ -21,6 +23,8 @@ for argument in "$@"; do
   esac
 done
 
+top_dir=${TOP_DIR:-build/cpr_top_eco}
+source_dir=${SOURCE_DIR:-$top_dir/src}
 out=${POWER_OUT:-build/standby_power}
 [ "$bad" -eq 1 ] && out=$out/bad
 threads=${THREADS:-4}
@@ -48,13 +52,19 @@ if [ "$estimate" -eq 1 ]; then
     exit 2
   fi
   for level in cpr_top cpr_lane; do
-    if [ "$level" = cpr_top ]; then database=${arguments[0]}; else database=${arguments[1]}; fi
+    if [ "$level" = cpr_top ]; then
+      database=${arguments[0]}
+      folder=$top_dir
+    else
+      database=${arguments[1]}
+      folder=build/$level
+    fi
     if [ ! -s "$database" ]; then
       echo "standby_power: FAIL, missing database $database"
       exit 1
     fi
     echo "standby_power: writing the $level netlist and estimated parasitics from $database"
-    if ! LEVEL=$level BUILD_DIR=build/$level THREADS=$threads ESTIMATE_DB=$database \
+    if ! LEVEL=$level BUILD_DIR=$folder THREADS=$threads ESTIMATE_DB=$database \
         ESTIMATE_PREFIX=$out/$level openroad -no_init -exit scripts/estimate_inputs.tcl \
         > "$out/estimate_$level.log" 2>&1; then
       tail -20 "$out/estimate_$level.log"
@@ -75,22 +85,33 @@ elif [ ${#arguments[@]} -eq 4 ]; then
   lane_spef=${arguments[3]}
   parasitics="extracted, typical corner"
 elif [ ${#arguments[@]} -eq 0 ]; then
-  top_netlist=build/cpr_top/final.v
+  top_netlist=$top_dir/final.v
   lane_netlist=build/cpr_lane/final.v
-  top_spef=build/cpr_top/final_typical.spef
+  top_spef=$top_dir/final_typical.spef
   lane_spef=build/cpr_lane/final_typical.spef
   parasitics="extracted, typical corner"
 else
   echo "$usage"
   exit 2
 fi
+bench=$source_dir/tb/cpr_tb.sv
+model=$source_dir/model/cpr_model.sv
+power_bench=$source_dir/tests/standby_power/power_tb.sv
+sram_model=$source_dir/sim/fakeram7_64x256.v
+gate_model=$source_dir/sim/ICGx1_ASAP7_75t_L.v
+bad_case=$source_dir/tests/cases/standby_power_root_gates_open
 missing=0
-for file in "$top_netlist" "$lane_netlist" "$top_spef" "$lane_spef" tb/cpr_tb.sv model/cpr_model.sv \
-    tests/standby_power/power_tb.sv sim/fakeram7_64x256.v sim/ICGx1_ASAP7_75t_L.v; do
+for file in "$top_netlist" "$lane_netlist" "$top_spef" "$lane_spef" "$bench" "$model" \
+    "$power_bench" "$sram_model" "$gate_model"; do
   [ -s "$file" ] || { echo "standby_power: FAIL, missing $file"; missing=1; }
 done
+if [ "$bad" -eq 1 ]; then
+  for file in "$bad_case.awk" "$bad_case.expect"; do
+    [ -s "$file" ] || { echo "standby_power: FAIL, missing case $file"; missing=1; }
+  done
+fi
 [ "$missing" -eq 0 ] || exit 1
-echo "standby_power: top $top_netlist, lane $lane_netlist"
+echo "standby_power: top $top_netlist, lane $lane_netlist, testbench from $source_dir"
 echo "standby_power: parasitics $parasitics, $top_spef and $lane_spef"
 
 # Cell models from the typical Liberty
@@ -128,8 +149,8 @@ grep -ohE "\bICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\b" "$top_netlist" "$lane_netlist" 
 simulated_top=$top_netlist
 if [ "$bad" -eq 1 ]; then
   simulated_top=$out/bad_top.v
-  awk -f tests/cases/standby_power_root_gates_open.awk "$top_netlist" > "$simulated_top" 2> "$out/bad_top.log"
-  echo "standby_power: $(cat "$out/bad_top.log") (tests/cases/standby_power_root_gates_open.awk)"
+  awk -f "$bad_case.awk" "$top_netlist" > "$simulated_top" 2> "$out/bad_top.log"
+  echo "standby_power: $(cat "$out/bad_top.log") ($bad_case.awk)"
 fi
 
 # Wrap the top netlist under the bench
@@ -166,8 +187,8 @@ start=$SECONDS
 if ! timeout "$time_limit" verilator --binary --timing --trace-saif --trace-underscore -fno-gate \
     -Wno-fatal -Wno-lint -Wno-style -j "$threads" --timescale 1ns/1fs --top-module power_tb \
     -Mdir "$out/obj" "$out/trace.vlt" "$out/cells.v" "$out/extra_cells.v" \
-    sim/fakeram7_64x256.v sim/ICGx1_ASAP7_75t_L.v "$lane_netlist" "$design_netlist" "$out/cpr_top_wrapper.v" \
-    model/cpr_model.sv tb/cpr_tb.sv tests/standby_power/power_tb.sv > "$out/compile.log" 2>&1; then
+    "$sram_model" "$gate_model" "$lane_netlist" "$design_netlist" "$out/cpr_top_wrapper.v" \
+    "$model" "$bench" "$power_bench" > "$out/compile.log" 2>&1; then
   grep -E "%Error" "$out/compile.log" | head -10
   echo "standby_power: FAIL, the gate-level testbench did not compile"
   exit 1
@@ -253,7 +274,7 @@ if [ "$bad" -eq 1 ]; then
   while IFS= read -r text; do
     [ -z "$text" ] && continue
     [[ "$result" == "$text"* ]] || missing="$missing [$text]"
-  done < <(grep -v '^#' tests/cases/standby_power_root_gates_open.expect)
+  done < <(grep -v '^#' "$bad_case.expect")
   if [ -z "$missing" ]; then
     echo "standby_power: the open root gates failed as expected"
     exit 0

@@ -19,7 +19,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=#]",
                    re.S)
 
-TAP_SOURCE = "rtl/jtag_tap.v"
+TOP_DIR = os.environ.get("TOP_DIR", "build/cpr_top_eco")
 
 # TMS in each TCK cycle, into Test-Logic-Reset and from there to Shift-IR
 TMS_RESET = [1, 1, 1, 1, 1]
@@ -701,9 +701,11 @@ def main():
                                      "from its final netlist, checked against the stitch's chain description.")
     parser.add_argument("levels", nargs="*", metavar="LEVEL", help="cpr_lane, cpr_top or both (default)")
     parser.add_argument("--lane-netlist", default="build/cpr_lane/final.v")
-    parser.add_argument("--top-netlist", default="build/cpr_top/final.v")
+    parser.add_argument("--top-netlist", default=os.path.join(TOP_DIR, "final.v"))
     parser.add_argument("--lane-chains", default="build/cpr_lane/scan_chains.tsv")
-    parser.add_argument("--top-chains", default="build/cpr_top/scan_chains.tsv")
+    parser.add_argument("--top-chains", default=os.path.join(TOP_DIR, "scan_chains.tsv"))
+    parser.add_argument("--tap-source", help="RTL of the TAP, for the SCAN_MODE code (default: the "
+                        "patched copy under TOP_DIR/src with the block, else rtl/jtag_tap.v)")
     parser.add_argument("--out", default="build/stil", help="folder for LEVEL.stil")
     parser.add_argument("--lef", action="append", help="LEF for cell pin directions (default: the ASAP7 kit's)")
     arguments = parser.parse_args()
@@ -711,6 +713,9 @@ def main():
     for level in levels:
         if level not in CHAIN_COUNT:
             parser.error(f"unknown level {level}")
+    tap_source = arguments.tap_source
+    if tap_source is None:
+        tap_source = os.path.join(TOP_DIR, "src", "rtl", "jtag_tap.v") if "cpr_top" in levels else "rtl/jtag_tap.v"
 
     try:
         lefs = arguments.lef or default_lefs()
@@ -718,8 +723,8 @@ def main():
             if not os.path.isfile(lef):
                 raise StilError(f"missing LEF {lef}")
         directions = read_pin_directions(lefs)
-        scan_mode = read_scan_mode_code(TAP_SOURCE)
-        print(f"stil: SCAN_MODE is {scan_mode} in {TAP_SOURCE}")
+        scan_mode = read_scan_mode_code(tap_source)
+        print(f"stil: SCAN_MODE is {scan_mode} in {tap_source}")
 
         # trace the lane's segments, which every level needs
         print(f"stil: reading {arguments.lane_netlist}")

@@ -3,7 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/targets.sh [--bad] [LANE_DB TOP_DB]"
+usage="usage: scripts/targets.sh [--bad] [LANE_DB TOP_DB]
+TOP_DB is TOP_DIR/final.odb (build/cpr_top_eco unless given) by default, and the bad case
+is read from TOP_DIR/src/tests/cases."
 bad=0
 arguments=()
 for argument in "$@"; do
@@ -19,12 +21,13 @@ if [ ${#arguments[@]} -eq 2 ]; then
   top_db=${arguments[1]}
 elif [ ${#arguments[@]} -eq 0 ]; then
   lane_db=build/cpr_lane/final.odb
-  top_db=build/cpr_top/final.odb
+  top_db=${TOP_DIR:-build/cpr_top_eco}/final.odb
 else
   echo "$usage"
   exit 2
 fi
 
+cases=${SOURCE_DIR:-${TOP_DIR:-build/cpr_top_eco}/src}/tests/cases
 out=${TARGETS_OUT:-build/targets}
 mkdir -p "$out"
 if ! command -v openroad >/dev/null 2>&1; then
@@ -37,6 +40,14 @@ for database in "$lane_db" "$top_db"; do
     exit 1
   fi
 done
+if [ "$bad" -eq 1 ]; then
+  for file in "$cases/bad_targets.tcl" "$cases/bad_targets.expect"; do
+    if [ ! -s "$file" ]; then
+      echo "targets: FAIL, missing case $file"
+      exit 1
+    fi
+  done
+fi
 
 # Damage copies of both databases for the failing case
 if [ "$bad" -eq 1 ]; then
@@ -44,7 +55,7 @@ if [ "$bad" -eq 1 ]; then
     if [ "$level" = cpr_lane ]; then source_db=$lane_db; else source_db=$top_db; fi
     echo "targets: damaging a copy of $source_db"
     if ! SOURCE_DB=$source_db BAD_DB=$out/bad_$level.odb openroad -no_init -exit \
-        tests/cases/bad_targets.tcl > "$out/bad_$level.log" 2>&1; then
+        "$cases/bad_targets.tcl" > "$out/bad_$level.log" 2>&1; then
       tail -20 "$out/bad_$level.log"
       echo "targets: FAIL, could not damage $source_db"
       exit 1
@@ -82,7 +93,7 @@ if [ "$bad" -eq 1 ]; then
   while read -r level text; do
     [ -z "$level" ] && continue
     grep -q "^$text" "$out/$level.log" || missing="$missing [$level: $text]"
-  done < <(grep -v '^#' tests/cases/bad_targets.expect)
+  done < <(grep -v '^#' "$cases/bad_targets.expect")
   if [ "$failed" -eq 1 ] && [ -z "$missing" ] && grep -q "^targets: done" "$out/cpr_lane.log" \
       && grep -q "^targets: done" "$out/cpr_top.log"; then
     echo "targets: bad databases failed as expected"
