@@ -302,9 +302,10 @@ scan-exception:
 scan-exception-bad:
 	JOBS=4 scripts/scan_exception.sh --bad $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v
 
-# Both levels to GDS, then sign-off and the project's own checks
+# Release 1.0 to GDS, the release 1.1 ECO on its block, then sign-off and the own checks
 # The top's synthesis runs beside the lane's flow, and the lane's sign-off beside the
-# top's flow. Each stage prints its time, and the whole run its own.
+# top's flow. The ECO starts from the routed top once the lane's sign-off has ended. Each
+# stage prints its time, and the whole run its own.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) -j2 lane-gds lane-abstract top-synth; \
@@ -316,7 +317,10 @@ signoff:
 	echo "signoff: top built at $$(( $$(date +%s) - start )) s"; \
 	lane_status=0; wait $$lane_pid || lane_status=$$?; cat $(BUILD)/signoff_checks/lane.out; \
 	[ $$top_status -eq 0 ] || { echo "signoff: the top's flow FAILED"; exit 1; }; \
+	$(MAKE) eco-gds || { echo "signoff: the ECO FAILED"; exit 1; }; \
+	echo "signoff: ECO built at $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) views stil; \
+	echo "signoff: views and STIL written at $$(( $$(date +%s) - start )) s"; \
 	top_checks=0; scripts/signoff.sh top || top_checks=$$?; \
 	echo "signoff: done in $$(( $$(date +%s) - start )) s"; \
 	[ $$lane_status -eq 0 ] && [ $$top_checks -eq 0 ]
@@ -326,4 +330,4 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/cpr_lane $(BUILD)/cpr_top $(BUILD)/cases
+	rm -rf $(BUILD)/cpr_lane $(BUILD)/cpr_top $(BUILD)/cpr_top_eco $(BUILD)/cases

@@ -2,8 +2,8 @@
 # Sign-off of both levels and the project's own checks
 # usage: scripts/signoff.sh [lane|top]
 # "lane" runs the lane's sign-off, which can go on beside the top's flow. "top" runs the
-# top's sign-off with the project's own checks beside it, in three queues. With no
-# argument both parts run, the lane first.
+# sign-off of the block's ECO database (TOP_DIR) with the project's own checks beside it,
+# in three queues. With no argument both parts run, the lane first.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,6 +14,9 @@ case "$part" in
 esac
 out=build/signoff_checks
 mkdir -p "$out"
+top_dir=${TOP_DIR:-build/cpr_top_eco}
+top_config=signoff/$(basename "$top_dir").toml
+export TOP_DIR=$top_dir
 
 # run one check, record its result and time
 step() {
@@ -59,16 +62,16 @@ if [ "$part" != lane ]; then
     chain-balance "python3 scripts/chain_balance.py"
     block-model "make -s block-model" block-model-bad "make -s block-model-bad")
   power_queue=(standby-power "make -s standby-power" standby-power-bad "make -s standby-power-bad")
-  simulation_queue=(reset-x "scripts/reset_x.sh build/cpr_top/final.v build/cpr_lane/final.v"
-    reset-x-bad "scripts/reset_x.sh --bad"
+  simulation_queue=(reset-x "scripts/reset_x.sh $top_dir/final.v build/cpr_lane/final.v"
+    reset-x-bad "env SOURCE_DIR=$top_dir/src scripts/reset_x.sh --bad"
     stil "python3 scripts/stil.py" shift-sim "scripts/shift_sim.sh cpr_lane cpr_top" shift-sim-bad "scripts/shift_sim.sh --bad"
-    bist-sim "scripts/bist_sim.sh build/cpr_top/final.v build/cpr_lane/final.v"
-    bist-sim-bad "scripts/bist_sim.sh --bad")
-  # The flat drop reads the power that the top's sign-off writes.
+    bist-sim "scripts/bist_sim.sh $top_dir/final.v build/cpr_lane/final.v"
+    bist-sim-bad "env SOURCE_DIR=$top_dir/src scripts/bist_sim.sh --bad")
+  # The flat drop reads the power that the block's sign-off writes.
   names+=(top-signoff flat-ir flat-ir-bad)
   rm -f "$out/top-signoff.result" "$out/flat-ir.result" "$out/flat-ir-bad.result"
   {
-    step top-signoff signoff run signoff/cpr_top.toml -j 8 --record
+    step top-signoff signoff run "$top_config" -j 8 --record
     step flat-ir make -s flat-ir &
     step flat-ir-bad make -s flat-ir-bad &
     wait
