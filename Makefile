@@ -15,10 +15,12 @@ PLACE_DENSITY ?= 0.50
 REPAIR_PASSES ?= 10
 
 BUILD := build
+# The own checks, views and STIL of the block read the release 1.1 ECO database.
+TOP_DIR ?= $(BUILD)/cpr_top_eco
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
-export THREADS ROUTE_THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES
+export THREADS ROUTE_THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES TOP_DIR
 
 .PHONY: FORCE help clean ci ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
 	lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair \
@@ -278,15 +280,15 @@ include flow/eco_functional.mk
 # Own target checks on the final views of both levels
 .PHONY: targets targets-bad flat-timing flat-timing-bad standby-power standby-power-bad \
 	scan-exception scan-exception-bad signoff
-FLAT_INPUTS = $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v \
-	"$(BUILD)/cpr_top/final_{corner}.spef" "$(BUILD)/cpr_lane/final_{corner}.spef"
-POWER_INPUTS = $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v \
-	$(BUILD)/cpr_top/final_typical.spef $(BUILD)/cpr_lane/final_typical.spef
+FLAT_INPUTS = $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v \
+	"$(TOP_DIR)/final_{corner}.spef" "$(BUILD)/cpr_lane/final_{corner}.spef"
+POWER_INPUTS = $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v \
+	$(TOP_DIR)/final_typical.spef $(BUILD)/cpr_lane/final_typical.spef
 
 targets:
-	scripts/targets.sh $(BUILD)/cpr_lane/final.odb $(BUILD)/cpr_top/final.odb
+	scripts/targets.sh $(BUILD)/cpr_lane/final.odb $(TOP_DIR)/final.odb
 targets-bad:
-	scripts/targets.sh --bad $(BUILD)/cpr_lane/final.odb $(BUILD)/cpr_top/final.odb
+	scripts/targets.sh --bad $(BUILD)/cpr_lane/final.odb $(TOP_DIR)/final.odb
 flat-timing:
 	THREADS=4 JOBS=4 scripts/flat_timing.sh $(FLAT_INPUTS)
 flat-timing-bad:
@@ -296,13 +298,14 @@ standby-power:
 standby-power-bad:
 	THREADS=4 scripts/standby_power.sh --bad $(POWER_INPUTS)
 scan-exception:
-	JOBS=4 scripts/scan_exception.sh $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v
+	JOBS=4 scripts/scan_exception.sh $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v
 scan-exception-bad:
-	JOBS=4 scripts/scan_exception.sh --bad $(BUILD)/cpr_top/final.v $(BUILD)/cpr_lane/final.v
+	JOBS=4 scripts/scan_exception.sh --bad $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v
 
-# Both levels to GDS, then sign-off and the project's own checks
+# Release 1.0 to GDS, the release 1.1 ECO on its block, then sign-off and the own checks
 # The top's synthesis runs beside the lane's flow, and the lane's sign-off beside the
-# top's flow. Each stage prints its time, and the whole run its own.
+# top's flow. The ECO starts from the routed top once the lane's sign-off has ended. Each
+# stage prints its time, and the whole run its own.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) -j2 lane-gds lane-abstract top-synth; \
@@ -314,7 +317,10 @@ signoff:
 	echo "signoff: top built at $$(( $$(date +%s) - start )) s"; \
 	lane_status=0; wait $$lane_pid || lane_status=$$?; cat $(BUILD)/signoff_checks/lane.out; \
 	[ $$top_status -eq 0 ] || { echo "signoff: the top's flow FAILED"; exit 1; }; \
+	$(MAKE) eco-gds || { echo "signoff: the ECO FAILED"; exit 1; }; \
+	echo "signoff: ECO built at $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) views stil; \
+	echo "signoff: views and STIL written at $$(( $$(date +%s) - start )) s"; \
 	top_checks=0; scripts/signoff.sh top || top_checks=$$?; \
 	echo "signoff: done in $$(( $$(date +%s) - start )) s"; \
 	[ $$lane_status -eq 0 ] && [ $$top_checks -eq 0 ]
@@ -324,4 +330,4 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/cpr_lane $(BUILD)/cpr_top $(BUILD)/cases
+	rm -rf $(BUILD)/cpr_lane $(BUILD)/cpr_top $(BUILD)/cpr_top_eco $(BUILD)/cases
