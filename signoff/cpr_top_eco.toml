@@ -1,6 +1,6 @@
 # Release 1.1 functional ECO of cpr_top
 
-include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top_bumps.toml"]
+include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top_bumps.toml", "signoff/cpr_top_eco_frozen.toml"]
 # RTL and bench from the patched copy of the sources (make eco-src)
 design = "designs/cpr_top_eco.json"
 
@@ -122,16 +122,6 @@ from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 reason = "scan data is not timed for setup outside shift, and with scan_en at 0 its only loads, the lanes' scan data pins, reach no register"
 
-# Routed 1.0 block as the start
-[frozen]
-start = "build/cpr_top/final.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
-except = [
-  "FILLER_*",
-  # old cone gates removed by the ECO
-]
-reason = "fill is placed again around the new cells, and the ECO removes the gates of the changed registers' old input cones, which the resynthesized cones replace"
-
 # Size of the change
 [[goal]]
 figure = "cells_added"
@@ -140,6 +130,11 @@ max = 400
 [[goal]]
 figure = "nets_rerouted"
 max = 1500
+
+# The frozen table, written by the ECO's patch stage with the cells that it removes
+[[rebuilt]]
+committed = "signoff/cpr_top_eco_frozen.toml"
+built = "build/cpr_top_eco/frozen.toml"
 
 # Hand-off views, written from the ECO database by flow/views.sh (make views)
 [[rebuilt]]
