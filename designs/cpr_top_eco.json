@@ -83,7 +83,10 @@
       "+test=bist_fault +stuck_macro=u_bank_b_1 +stuck_bit=37 +stuck_value=1 +bist_expect=020",
       "+test=bist_fault +stuck_macro=u_lane2.*fine_delay +stuck_bit=200 +stuck_value=0 +bist_expect=400"
     ],
-    "timescale": "1ns/1fs"
+    "timescale": "1ns/1fs",
+    "defines": [
+      "SRAM_PROBE"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "build/cpr_top_eco/src/model/cpr_model.sv",

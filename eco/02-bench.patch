@@ -155,39 +155,49 @@ diff -ru a/model/cpr_model.sv b/model/cpr_model.sv
 diff -ru a/sim/fakeram7_64x256.v b/sim/fakeram7_64x256.v
 --- a/sim/fakeram7_64x256.v
 +++ b/sim/fakeram7_64x256.v
-@@ -1,5 +1,11 @@
+@@ -1,5 +1,15 @@
  // Behavioural model of fakeram7_64x256
  
-+// Enabled cycles of each macro, by instance path, for the testbench
++// Enabled cycles of each macro, for a testbench that defines SRAM_PROBE
++`ifdef SRAM_PROBE
 +package sram_probe;
-+  int unsigned reads [string];
-+  int unsigned writes [string];
++  integer      macros = 0;
++  reg [1023:0] paths [0:15];
++  integer      reads [0:15];
++  integer      writes [0:15];
 +endpackage
++`endif
 +
  module fakeram7_64x256 (
    output reg [255:0] rd_out,
    input      [5:0]   addr_in,
-@@ -17,6 +23,7 @@
-   integer     stuck_value;
-   reg [1023:0] stuck_macro;
-   reg [1023:0] own_path;
-+  string       own_name = $sformatf("%m");
- 
-   initial begin
-     stuck_on    = 1'b0;
-@@ -74,6 +81,16 @@
+@@ -74,6 +84,30 @@
      end
    endfunction
  
 +  // count the enabled cycles
++`ifdef SRAM_PROBE
++  import sram_probe::*;
++
++  integer own_index;
++
++  initial begin
++    own_index = macros;
++    macros = macros + 1;
++    $sformat(paths[own_index], "%m");
++    reads[own_index] = 0;
++    writes[own_index] = 0;
++  end
++
 +  always @(posedge clk) begin
 +    if (ce_in) begin
 +      if (we_in)
-+        sram_probe::writes[own_name] = sram_probe::writes[own_name] + 1;
++        writes[own_index] = writes[own_index] + 1;
 +      else
-+        sram_probe::reads[own_name] = sram_probe::reads[own_name] + 1;
++        reads[own_index] = reads[own_index] + 1;
 +    end
 +  end
++`endif
 +
    always @(posedge clk) begin
      if (ce_in) begin
@@ -244,7 +254,7 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
  
    task automatic check_idcode(input string when);
      logic [63:0] value;
-@@ -746,6 +758,44 @@
+@@ -746,6 +758,45 @@
      end while (!result[13]);
    endtask
  
@@ -252,31 +262,14 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
 +  // March C- reads each of the 64 words five times and writes it five times. With every
 +  // lane off nothing else reads an SRAM, and nothing else writes a fine-line SRAM. The
 +  // coarse line can write once more as its gate opens, so its writes are not counted.
-+  int unsigned reads_before [string];
-+  int unsigned writes_before [string];
++  int reads_before [16];
++  int writes_before [16];
 +
 +  task automatic count_sram_accesses();
-+    reads_before = sram_probe::reads;
-+    writes_before = sram_probe::writes;
-+  endtask
-+
-+  task automatic check_march_accesses();
-+    int unsigned reads;
-+    int unsigned writes;
-+    int          macros = 0;
-+    foreach (sram_probe::reads[name]) begin
-+      reads = sram_probe::reads[name] - (reads_before.exists(name) ? reads_before[name] : 0);
-+      writes = (sram_probe::writes.exists(name) ? sram_probe::writes[name] : 0)
-+               - (writes_before.exists(name) ? writes_before[name] : 0);
-+      macros++;
-+      if (reads != 320)
-+        fail($sformatf("%s read %0d words in the BIST run, not 320", name, reads));
-+      if (is_fine_line(name) && writes != 320)
-+        fail($sformatf("%s wrote %0d words in the BIST run, not 320", name, writes));
++    for (int i = 0; i < sram_probe::macros; i++) begin
++      reads_before[i] = sram_probe::reads[i];
++      writes_before[i] = sram_probe::writes[i];
 +    end
-+    if (macros != 12)
-+      fail($sformatf("%0d SRAMs read in the BIST run, not 12", macros));
-+    note("every SRAM read 320 words in the BIST run, and every fine-line SRAM wrote 320");
 +  endtask
 +
 +  function automatic logic is_fine_line(input string name);
@@ -286,10 +279,28 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
 +    return 1'b0;
 +  endfunction
 +
++  task automatic check_march_accesses();
++    string name;
++    int    reads;
++    int    writes;
++    if (sram_probe::macros != 12)
++      fail($sformatf("%0d SRAM models, not 12", sram_probe::macros));
++    for (int i = 0; i < sram_probe::macros; i++) begin
++      name = $sformatf("%0s", sram_probe::paths[i]);
++      reads = sram_probe::reads[i] - reads_before[i];
++      writes = sram_probe::writes[i] - writes_before[i];
++      if (reads != 320)
++        fail($sformatf("%s read %0d words in the BIST run, not 320", name, reads));
++      if (is_fine_line(name) && writes != 320)
++        fail($sformatf("%s wrote %0d words in the BIST run, not 320", name, writes));
++    end
++    note("every SRAM read 320 words in the BIST run, and every fine-line SRAM wrote 320");
++  endtask
++
    task automatic run_bist(output logic [13:0] result, output longint started_cycle);
      tap_instruction(IR_BIST_START);
      started_cycle = cycle;
-@@ -757,6 +807,49 @@
+@@ -757,6 +808,49 @@
      apb_read(12'h024, value, error);
    endtask
  
@@ -339,7 +350,7 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
    // Common start
    task automatic start_up();
      note($sformatf("test %s, seed %0d, core period %0.6f ns", test_name, seed, core_period));
-@@ -773,6 +866,7 @@
+@@ -773,6 +867,7 @@
      checking = 1'b1;
      tap_logic_reset();
      expect_read(12'h000, 32'hffffffff, 32'h4C435052);
@@ -347,7 +358,7 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
    endtask
  
    task automatic all_lanes_on();
-@@ -798,6 +892,7 @@
+@@ -798,6 +893,7 @@
        return;
      note($sformatf("words checked against the model: %0d %0d %0d %0d",
                     exact_words[0], exact_words[1], exact_words[2], exact_words[3]));
@@ -355,7 +366,7 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
      $display("BENCH PASS");
      $finish;
    endtask
-@@ -825,7 +920,13 @@
+@@ -825,7 +921,13 @@
      @(negedge clk_core);
      start_time = $realtime;
      counting = 1'b1;
@@ -370,7 +381,7 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
      @(negedge clk_core);
      counting = 1'b0;
      gbps = real'(window_bits) / ($realtime - start_time);
-@@ -838,6 +939,8 @@
+@@ -838,6 +940,8 @@
        fail($sformatf("throughput %0.3f Gb/s under 576", gbps));
      report_evm(12.0);
      require_checked(3000);
@@ -379,7 +390,7 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
    endtask
  
    // Standby
-@@ -875,9 +978,75 @@
+@@ -875,9 +979,75 @@
          reset_core(8);
        end
      join
@@ -455,7 +466,7 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
    task automatic commit_during_reset(input int offset);
      logic        error;
      logic [31:0] status;
-@@ -901,6 +1070,7 @@
+@@ -901,6 +1071,7 @@
          reset_core(8);
        end
      join
@@ -463,7 +474,7 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
      wait_core(40);
      do
        read_status(status, status_error);
-@@ -988,6 +1158,8 @@
+@@ -988,6 +1159,8 @@
      for (int offset = 0; offset < 80; offset += 4)
        status_during_reset(offset);
  
@@ -472,7 +483,7 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
      note("traffic after the resets");
      write_ok(12'h028, 32'h00000003);
      all_lanes_on();
-@@ -1220,7 +1392,9 @@
+@@ -1220,7 +1393,9 @@
      logic [13:0] result;
      longint      started;
      note("BIST from reset with every lane off");
@@ -482,7 +493,7 @@ diff -ru a/tb/cpr_tb.sv b/tb/cpr_tb.sv
      if (result != 14'h3000)
        fail($sformatf("BIST result %h after reset, expected 3000", result));
      tap_instruction(IR_IDCODE);
-@@ -1260,7 +1434,9 @@
+@@ -1260,7 +1435,9 @@
      if (!$value$plusargs("bist_expect=%h", expected))
        fail("bist_fault needs +bist_expect");
      note($sformatf("BIST from reset, expecting fail bits %03h", expected));
