@@ -383,6 +383,11 @@ every shadow to the core at once.
      - read, write 1 to clear
      - 0x00000000
      - [0] ``core_reset_seen``, [1] ``commit_error``
+   * - 0x02C
+     - PHASE
+     - read-only, copied from the core
+     - 0x00000000
+     - [15:0] ``lo_phase``, [31:16] ``hi_phase``
 
 The fields mean the following.
 
@@ -413,9 +418,13 @@ The fields mean the following.
        domain in reset.
    * - ``commit_error``
      - Set when a COMMIT or STATUS access ends with PSLVERR.
+   * - ``lo_phase``, ``hi_phase``
+     - Bits [15:0] of the unwrapped phase u of the low and the high pilot's
+       estimator, one turn being 2^16, taken at the last COMMIT or STATUS
+       access (see Phase snapshot).
 
 Reads of a shadow return the value written, not the committed one. Reserved
-bits read 0 and ignore writes. Writes to ID and STATUS are ignored, a read of
+bits read 0 and ignore writes. Writes to ID, STATUS and PHASE are ignored, a read of
 COMMIT returns 0, and a write to COMMIT with bit 0 at 0 has no effect.
 ``apb_paddr[1:0]`` is ignored, so an unaligned address selects the register
 of its word. Every other address that is not in the table is unmapped.
@@ -434,8 +443,8 @@ PRDATA are valid in the cycle in which PREADY is 1.
      - PREADY
      - PSLVERR
      - PRDATA
-   * - Read or write of ID, CONTROL, COARSE, LANE0 to LANE3 or EVENTS, a read
-       of COMMIT, a write of STATUS, a write of COMMIT with bit 0 at 0
+   * - Read or write of ID, CONTROL, COARSE, LANE0 to LANE3, EVENTS or PHASE,
+       a read of COMMIT, a write of STATUS, a write of COMMIT with bit 0 at 0
      - in the first ACCESS cycle
      - 0
      - register value, or 0 for COMMIT
@@ -468,8 +477,10 @@ the shadows stay unchanged while it is high.
 2. The core synchronizes the request and acts on its rising edge. For COMMIT
    it loads every shadow (CONTROL, COARSE, LANE0 to LANE3) and makes the
    interpolator recapture its offsets at the next phase sample. For both it
-   captures STATUS into a held register. It then raises its acknowledge.
-3. The APB side sees the acknowledge and drops the request.
+   captures STATUS and the phase snapshot into held registers. It then raises
+   its acknowledge.
+3. The APB side sees the acknowledge, copies the snapshot into PHASE and
+   drops the request.
 4. The core sees the request low and drops the acknowledge.
 5. The APB side sees the acknowledge low and ends the access.
 
@@ -498,6 +509,55 @@ one idle cycle, read EVENTS, and commit again if ``core_reset_seen`` is set.
 A COMMIT that passes this check is lost only by a later core reset, which
 sets ``core_reset_seen`` again.
 
+Phase snapshot
+--------------
+
+PHASE lets you read the two pilot phases without stopping the pilot path.
+The core loads a 32-bit snapshot, ``{hi_phase, lo_phase}``, in the cycle in
+which it acts on the rising request of a COMMIT or STATUS access, the same
+cycle in which it captures STATUS. The request rises at the ``clk_apb`` edge
+that ends SETUP, and the core acts on it at the third ``clk_core`` edge after
+that one, or the fourth when the request synchronizer resolves late. The
+snapshot therefore holds the estimator outputs loaded at the second or the
+third edge. Each estimator output changes once in 16 cycles, so the two can
+differ, and the snapshot then holds either of them.
+
+The APB side copies the snapshot into PHASE in the cycle in which it sees the
+synchronized acknowledge, before the access ends. A PHASE read returns that
+copy. It starts no handshake and ends in its first ACCESS cycle with
+PSLVERR = 0, also while the core is in reset.
+
+The copy crosses safely although it is taken from ``clk_core`` registers. The
+core changes the snapshot only at a rising request, which arrives only while a
+COMMIT or STATUS access holds the bus, and the APB side copies it only after
+the acknowledge has crossed back, while the core holds the snapshot still and
+waits for the request to fall. PHASE itself is a ``clk_apb`` register, so a
+read of it never samples the other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - PHASE reads
+   * - After ``rst_apb_n``, before any COMMIT or STATUS access has ended with
+       PSLVERR = 0
+     - 0
+   * - After a COMMIT or STATUS access that ended with PSLVERR = 0
+     - the snapshot of that access
+   * - After a COMMIT or STATUS access that ended with PSLVERR = 1
+     - 0, because only a core reset gives PSLVERR
+   * - While the APB domain sees the core in reset
+     - 0
+   * - After a core reset, until a COMMIT or STATUS access ends with
+       PSLVERR = 0
+     - 0
+   * - After ``trst_n``
+     - unchanged
+
+The APB side clears PHASE in every ``clk_apb`` cycle in which its copy of the
+core reset is set, and the core clears its snapshot in reset too. The exact
+edges are given under Requests that meet.
+
 
 Requests that meet
 ==================
@@ -514,6 +574,23 @@ Requests that meet
    * - STATUS read and a change of lock or gate state
      - STATUS is a snapshot taken in one core cycle during the access. A change
        in that cycle may or may not be seen.
+   * - A COMMIT or STATUS access and a PHASE read
+     - They cannot overlap. PHASE is loaded before the COMMIT or STATUS access
+       ends, so a PHASE read after it returns its snapshot. Where an estimator
+       output changes between the two core edges given under Phase snapshot,
+       the read returns one of the two values.
+   * - A PHASE read and ``rst_core_n``, with the reset starting before or
+       during the read
+     - Count the ``clk_apb`` edges after ``rst_core_n`` falls, the first edge
+       after the fall being edge 1. A read whose SETUP ends at edge 1 or 2
+       returns the value held before the reset, one that ends at edge 3
+       returns that value or 0, and one that ends at edge 4 or later returns
+       0. A reset that starts after SETUP has ended does not change the read.
+       The read always ends in its first ACCESS cycle with PSLVERR = 0.
+   * - A COMMIT or STATUS access and ``rst_core_n``, and PHASE
+     - If the access ends with PSLVERR = 1, PHASE reads 0 afterwards. If a
+       reset that starts in its last cycle lets it end with PSLVERR = 0, PHASE
+       holds the new snapshot until the rule of the row above clears it.
    * - EVENTS clear and a new event in the same cycle
      - The event wins, and the bit stays set.
    * - COMMIT or STATUS and ``rst_core_n``
@@ -525,6 +602,10 @@ Requests that meet
      - It ends in its first ACCESS cycle with PSLVERR = 1 until the third
        ``clk_apb`` edge after the rise, and completes normally after that.
        Other accesses complete normally throughout.
+   * - A PHASE read in the first cycle after ``rst_core_n`` rises
+     - It returns 0, unless its SETUP ends at edge 1, 2 or 3 after the fall of
+       that reset, which a reset of the minimum length allows. The row on a
+       PHASE read and ``rst_core_n`` then gives the value.
    * - Any access and ``rst_apb_n``
      - The reset wins and the access is abandoned without a response. A COMMIT
        whose rising request the core had already seen is committed, and one
@@ -532,7 +613,12 @@ Requests that meet
        or the new configuration and never the shadows' reset values.
    * - An access in the first cycle after ``rst_apb_n`` rises
      - PREADY stays low for up to two cycles until the domain leaves reset,
-       and the access then completes normally.
+       and the access then completes normally. A PHASE read returns 0.
+   * - A PHASE read in the first cycle after ``rst_core_n`` and ``rst_apb_n``
+       have both risen
+     - It completes as after ``rst_apb_n`` alone and returns 0.
+   * - A COMMIT or STATUS access and ``rst_apb_n``, and PHASE
+     - PHASE reads 0 afterwards. A snapshot that the core took is not copied.
    * - A COMMIT and traffic on other subcarriers
      - Their outputs stay valid. The interpolator recaptures every offset at
        the next phase sample, which changes a subcarrier's phase only if the
@@ -609,7 +695,7 @@ elsewhere must not be checked. Capture-IR loads 0001.
      - 0001
      - identification
      - 32
-     - Selected after Test-Logic-Reset. Capture-DR loads 0x1C9A0001.
+     - Selected after Test-Logic-Reset. Capture-DR loads 0x2C9A0001.
    * - BIST_START
      - 0100
      - bypass
@@ -648,7 +734,7 @@ no boundary-scan register.
      - Value
    * - [31:28]
      - version
-     - 0x1
+     - 0x2
    * - [27:12]
      - part number
      - 0xC9A0

@@ -644,7 +644,8 @@ Clock crossings
 ---------------
 
 Configuration crosses from ``clk_apb`` to ``clk_core`` by a four-phase
-handshake with the data held, and status returns the same way. The BIST start
+handshake with the data held, and status and the phase snapshot return the
+same way. The BIST start
 and result cross between ``tck`` and ``clk_core`` through synchronizers.
 Every crossing is a two-flop synchronizer, or data held stable behind one. In
 the constraints each is bounded by ``set_max_delay -ignore_clock_latency`` with
@@ -688,11 +689,13 @@ the reset ports, so that capture sees a controllable reset.
    * - ``rst_core_n``
      - pilot path and lock, valid lines, committed configuration (every
        subcarrier off, every delay, alignment and weight 0), BIST controller
-       and its result, the core side of the handshake
+       and its result, the core side of the handshake with its STATUS and
+       phase snapshots, and PHASE, which the APB side clears while it sees the
+       core in reset
      - APB shadows, TAP state. EVENTS.core_reset_seen is set.
      - 8 ``clk_core`` cycles
    * - ``rst_apb_n``
-     - APB shadows, EVENTS, the APB side of the handshake
+     - APB shadows, EVENTS, PHASE, the APB side of the handshake
      - committed configuration and traffic, pilot lock, BIST, TAP state
      - 4 ``clk_apb`` cycles
    * - ``trst_n``

@@ -350,7 +350,7 @@ Update-IR.
      - IDCODE
      - identification
      - 32
-     - loads 0x1C9A0001
+     - loads 0x2C9A0001
      - none
      - clears ``test_mode`` and the BIST select. Also selected by
        Test-Logic-Reset and ``trst_n``.
@@ -395,7 +395,7 @@ Test-Logic-Reset. The done and started bits cross to ``tck`` through two-flop
 synchronizers, so a change reaches the result register two ``tck`` edges
 later.
 
-The IDCODE holds version 0x1 in bits [31:28], part number 0xC9A0 in bits
+The IDCODE holds version 0x2 in bits [31:28], part number 0xC9A0 in bits
 [27:12], manufacturer 0x000 in bits [11:1] and the fixed 1 in bit 0.
 
 TAP sequences
