@@ -191,6 +191,42 @@ foreach flop $flops {
 }
 puts "eco_patch: [llength $cells] gates, [llength $flops] flops and $tie_count tie cells made"
 
+# Buffer the released nets that the new cones read
+# A released net takes one buffer beside its driver, which drives its new loads, so that
+# the released net gains one pin and no long branch. In a first trial the new loads on
+# the apb_psel port buffer's net broke the slew limit, and the ECO stage leaves port cells
+# as they are.
+set leaf_loads [dict create]
+foreach inst $new_insts {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || ![$term isInputSignal] || [dict exists $new_nets [$net getName]]} continue
+    dict lappend leaf_loads [$net getName] $term
+  }
+}
+set leaf_buffers 0
+set fixed_places [dict create]
+dict for {name terms} $leaf_loads {
+  set buffer [new_inst BUFx2_ASAP7_75t_L eco_leaf_buffer_[incr leaf_buffers]]
+  set output [new_net eco_leaf_net_$leaf_buffers]
+  connect [$buffer findITerm A] [$block findNet $name]
+  connect [$buffer findITerm Y] $output
+  set driver_place ""
+  foreach term [[$block findNet $name] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver_place [[$term getInst] getLocation]
+    }
+  }
+  if {$driver_place eq ""} {
+    error "eco_patch: released net $name has no driving cell"
+  }
+  dict set fixed_places [$buffer getName] $driver_place
+  foreach term $terms {
+    connect $term $output
+  }
+}
+puts "eco_patch: $leaf_buffers released nets buffered for the new cones"
+
 # Reconnect the changed endpoints
 set old_nets {}
 foreach endpoint [dict get $patch endpoints] {
@@ -264,14 +300,15 @@ puts "eco_patch: [llength $removed] cells of the old cones removed"
 # Place the new cells
 # Each cell starts at the middle of the placed pins on its nets, repeated so that cells
 # joined only to new cells follow, and the legalizer then moves only the new cells into
-# free sites.
+# free sites. A buffer on a released net starts at that net's driver.
 set is_new [dict create]
 foreach inst $new_insts {
   dict set is_new [$inst getName] 1
 }
-set positions [dict create]
+set positions $fixed_places
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_insts {
+    if {[dict exists $fixed_places [$inst getName]]} continue
     set xs {}
     set ys {}
     foreach term [$inst getITerms] {
@@ -445,6 +482,32 @@ proc insert_element {chain index row inst input output} {
   dict set ::chains $chain [linsert [dict get $::chains $chain] [expr {$index + 1}] $row]
 }
 
+# Scan enable of a new flop
+# Each new flop takes the scan enable net of the nearest released scan flop whose net has
+# taken fewer than 4 new flops, so that no enable net gains a long branch or many loads.
+set enable_places {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $is_new [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend enable_places [list $x $y [[[$inst findITerm SE] getNet] getName]]
+}
+set enable_load [dict create]
+proc scan_enable_net {inst} {
+  lassign [$inst getLocation] x y
+  set ranked [lsort -real -index 0 [lmap place $::enable_places {
+    lassign $place px py name
+    list [expr {abs($px - $x) + abs($py - $y)}] $name
+  }]]
+  foreach entry $ranked {
+    set name [lindex $entry 1]
+    if {![dict exists $::enable_load $name] || [dict get $::enable_load $name] < 4} {
+      dict incr ::enable_load $name
+      return [$::block findNet $name]
+    }
+  }
+  error "eco_patch: no scan enable net for [$inst getName]"
+}
+
 # Stitch the new flops in placement order
 # Each flop follows the nearest scan flop of its own clock whose chain has taken fewer than
 # 13 new flops, which keeps every chain within 3% of the mean. The APB flops sit in chain 0
@@ -484,10 +547,8 @@ foreach name $ordered {
     }
   }
   set row [list flop [$inst getName] [[$inst getMaster] getName] $clock]
-  set se_from ""
   if {$best ne ""} {
     lassign $best chain index
-    set se_from [lindex [dict get $chains $chain] $index 1]
     insert_element $chain $index $row $inst SI [[$inst findITerm QN] getNet]
   } else {
     # start a chain without APB flops, nearest first
@@ -505,7 +566,6 @@ foreach name $ordered {
       error "eco_patch: no chain left for $name"
     }
     set chain $best
-    set se_from [lindex [dict get $chains $chain] 1 1]
     set latch_name scan_lockup_${chain}_domain
     set latch [new_inst [$lockup_master getName] $latch_name]
     dict set is_new $latch_name 1
@@ -519,7 +579,7 @@ foreach name $ordered {
     insert_element $chain 0 $row $inst SI [[$inst findITerm QN] getNet]
     puts "eco_patch: chain $chain starts with APB flops, lockup latch $latch_name"
   }
-  connect [$inst findITerm SE] [[[$block findInst $se_from] findITerm SE] getNet]
+  connect [$inst findITerm SE] [scan_enable_net $inst]
   dict incr added $chain
 }
 dict for {chain count} $added {
