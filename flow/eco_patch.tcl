@@ -191,11 +191,21 @@ foreach flop $flops {
 }
 puts "eco_patch: [llength $cells] gates, [llength $flops] flops and $tie_count tie cells made"
 
-# Buffer the released nets that the new cones read
-# A released net takes one buffer beside its driver, which drives its new loads, so that
-# the released net gains one pin and no long branch. In a first trial the new loads on
-# the apb_psel port buffer's net broke the slew limit, and the ECO stage leaves port cells
-# as they are.
+# Buffer the busier released nets that the new cones read
+# A port buffer's net, or a released net that gains four loads or more, takes one buffer
+# for its new loads. In a first trial the new loads on the apb_psel port buffer's net broke
+# the slew limit, and the ECO stage leaves port cells as they are. A second trial that
+# buffered every released net beside its driver left the router at 28 violations after
+# ten passes, where the first had routed clean in six.
+set port_nets [dict create]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+  foreach term [[$port getNet] getITerms] {
+    if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      dict set port_nets [[[[$term getInst] findITerm Y] getNet] getName] 1
+    }
+  }
+}
 set leaf_loads [dict create]
 foreach inst $new_insts {
   foreach term [$inst getITerms] {
@@ -205,22 +215,12 @@ foreach inst $new_insts {
   }
 }
 set leaf_buffers 0
-set fixed_places [dict create]
 dict for {name terms} $leaf_loads {
+  if {![dict exists $port_nets $name] && [llength $terms] < 4} continue
   set buffer [new_inst BUFx2_ASAP7_75t_L eco_leaf_buffer_[incr leaf_buffers]]
   set output [new_net eco_leaf_net_$leaf_buffers]
   connect [$buffer findITerm A] [$block findNet $name]
   connect [$buffer findITerm Y] $output
-  set driver_place ""
-  foreach term [[$block findNet $name] getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver_place [[$term getInst] getLocation]
-    }
-  }
-  if {$driver_place eq ""} {
-    error "eco_patch: released net $name has no driving cell"
-  }
-  dict set fixed_places [$buffer getName] $driver_place
   foreach term $terms {
     connect $term $output
   }
@@ -300,15 +300,14 @@ puts "eco_patch: [llength $removed] cells of the old cones removed"
 # Place the new cells
 # Each cell starts at the middle of the placed pins on its nets, repeated so that cells
 # joined only to new cells follow, and the legalizer then moves only the new cells into
-# free sites. A buffer on a released net starts at that net's driver.
+# free sites.
 set is_new [dict create]
 foreach inst $new_insts {
   dict set is_new [$inst getName] 1
 }
-set positions $fixed_places
+set positions [dict create]
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_insts {
-    if {[dict exists $fixed_places [$inst getName]]} continue
     set xs {}
     set ys {}
     foreach term [$inst getITerms] {
