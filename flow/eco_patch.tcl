@@ -652,12 +652,11 @@ puts $handle {[frozen]}
 puts $handle {start = "build/cpr_top/final.odb"}
 puts $handle {keep = ["pins", "pin_order", "outline", "placement"]}
 puts $handle "except = \["
-puts $handle "  'FILLER_*',"
 foreach name [lsort $removed] {
   puts $handle "  '$name',"
 }
 puts $handle "\]"
-puts $handle {reason = "fill is placed again around the new cells, and the gates of the changed registers' old input cones are removed, since the resynthesized cones replace them"}
+puts $handle {reason = "the gates of the changed registers' old input cones are removed, since the resynthesized cones replace them"}
 close $handle
 set handle [open $out/eco_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] \n]

@@ -123,9 +123,13 @@ to = ["u_lane*.scan_in"]
 reason = "scan data is not timed for setup outside shift, and with scan_en at 0 its only loads, the lanes' scan data pins, reach no register"
 
 # Size of the change
+# The patch itself holds 714 cells: 626 gates of the new cones, 71 flops, two lockup
+# latches and 15 buffers on released nets. Timing repair may add 5% to that. It changes
+# the pins of 1,023 nets, and the router may move the wires of up to half as many
+# neighbours again.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 750
 
 [[goal]]
 figure = "nets_rerouted"
