@@ -12,9 +12,10 @@ checks follow them.
 Chain balance
 =============
 
-``scripts/chain_balance.py`` reads ``build/cpr_top/scan_chains.tsv`` and
-``build/cpr_lane/scan_chains.tsv`` (or the files given with ``--top`` and
-``--lane``) and prints, for each of the 32 chains, its top flops, its lane
+``scripts/chain_balance.py`` reads the block's chain description
+(``build/cpr_top_eco/scan_chains.tsv``, which the release 1.1 ECO writes) and
+``build/cpr_lane/scan_chains.tsv``, or the files given with ``--top`` and
+``--lane``, and prints, for each of the 32 chains, its top flops, its lane
 segment, that segment's flops, the shift length and the deviation from the
 mean. It fails when any chain is more than 3% from the
 mean length of the 32.
@@ -42,8 +43,9 @@ Verilog and checks every chain::
    scripts/shift_sim.sh --bad                   # the failing cases
 
 For ``cpr_lane`` it simulates ``build/cpr_lane/STAGE.v`` alone. For
-``cpr_top`` it simulates ``build/cpr_top/STAGE.v`` with
-``build/cpr_lane/STAGE.v`` in the four lanes. STAGE is ``final`` unless you
+``cpr_top`` it simulates the block's netlist in ``TOP_DIR`` (by default
+``build/cpr_top_eco``, the release 1.1 ECO) with ``build/cpr_lane/STAGE.v``
+in the four lanes. STAGE is ``final`` unless you
 give ``--stage``. The SRAMs come from the model in ``sim/``, and the cells
 from the RVT models of the PDK, to which the LVT and SLVT cells are mapped.
 

@@ -108,7 +108,14 @@ $(ECO)/final.gds: $(ECO)/gds.hash | $(ECO)/final.odb $(BUILD)/cpr_lane/final.gds
 	  > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; echo "cpr_top_eco gds: FAILED"; exit 1; }; \
 	echo "cpr_top_eco gds: done in $$(( $$(date +%s) - start )) s"
 
-.PHONY: eco-synth eco-cones eco-patch eco-route eco-timing eco-final eco-gds
+# Layout picture of the ECO's routed top
+$(ECO)/routed.png: $(ECO)/final.odb flow/image_routed.tcl
+	@echo "cpr_top_eco routed image: writing $@"
+	@LEVEL=cpr_top BUILD_DIR=$(ECO) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_routed.tcl \
+	  > $(ECO)/routed_image.log 2>&1 || { tail -20 $(ECO)/routed_image.log; exit 1; }
+	@test -s $@
+
+.PHONY: eco-synth eco-cones eco-patch eco-route eco-timing eco-final eco-gds eco-routed-image
 eco-synth: $(ECO)/synth.v
 eco-cones: $(ECO)/patch.json
 eco-patch: $(ECO)/patch.odb
@@ -116,3 +123,4 @@ eco-route: $(ECO)/route.odb
 eco-timing: $(ECO)/eco.odb
 eco-final: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds
+eco-routed-image: $(ECO)/routed.png

@@ -2,7 +2,7 @@
 # Small layout pictures for runs/
 # usage: scripts/small_picture.sh            placed pictures of both levels (make lane-image top-image)
 #        scripts/small_picture.sh routed     routed pictures of the levels that have one
-#                                            (make lane-routed-image top-routed-image)
+#                                            (make lane-routed-image top-routed-image eco-routed-image)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,7 +14,9 @@ esac
 
 # shrink each level's picture to 1000 pixels and 64 colours
 written=0
-for level in cpr_lane cpr_top; do
+levels="cpr_lane cpr_top"
+[ "$stage" = routed ] && levels="$levels cpr_top_eco"
+for level in $levels; do
   source_png=build/$level/$stage.png
   if [ ! -s "$source_png" ]; then
     if [ "$stage" = placed ]; then
