@@ -182,10 +182,13 @@ tracing_off -file "*model/cpr_model.sv"
 tracing_off -file "*power_tb.sv"
 tracing_off -file "*cells.v"
 EOF
+# Compile with the bench's own defines
+# The release 1.1 bench counts SRAM accesses through a package that the SRAM model
+# declares under SRAM_PROBE, as the design file defines it for sign-off's bench.
 echo "standby_power: compiling the netlists with Verilator ($threads jobs), log $out/compile.log"
 start=$SECONDS
 if ! timeout "$time_limit" verilator --binary --timing --trace-saif --trace-underscore -fno-gate \
-    -Wno-fatal -Wno-lint -Wno-style -j "$threads" --timescale 1ns/1fs --top-module power_tb \
+    -Wno-fatal -Wno-lint -Wno-style -j "$threads" --timescale 1ns/1fs --top-module power_tb -DSRAM_PROBE \
     -Mdir "$out/obj" "$out/trace.vlt" "$out/cells.v" "$out/extra_cells.v" \
     "$sram_model" "$gate_model" "$lane_netlist" "$design_netlist" "$out/cpr_top_wrapper.v" \
     "$model" "$bench" "$power_bench" > "$out/compile.log" 2>&1; then
