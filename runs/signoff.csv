@@ -34,3 +34,21 @@ cpr_top,setup_slack_ns,0.005531
 cpr_top,synth_cells,44283
 cpr_top,timed_endpoints,54909
 cpr_top,wire_length_um,614652
+cpr_top_eco,bench_evm_pct,1.01
+cpr_top_eco,bench_pilot_latency_cycles,242
+cpr_top_eco,bench_throughput_gbps,576.001
+cpr_top_eco,bench_window_end_ns,5265
+cpr_top_eco,bench_window_start_ns,1709.4
+cpr_top_eco,cell_area_um2,8178.59
+cpr_top_eco,core_area_um2,95658.8
+cpr_top_eco,die_area_um2,97081.8
+cpr_top_eco,excepted_endpoints,38235
+cpr_top_eco,exceptions,10
+cpr_top_eco,hold_slack_ns,0.003388
+cpr_top_eco,max_delays_ns,35.8889
+cpr_top_eco,period_ns,0.888888
+cpr_top_eco,power_mw,163.586
+cpr_top_eco,setup_slack_ns,0.00516
+cpr_top_eco,synth_cells,43790
+cpr_top_eco,timed_endpoints,55310
+cpr_top_eco,wire_length_um,623896
