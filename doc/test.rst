@@ -175,7 +175,7 @@ shift order, are these.
      - SDFH
      - ``clk_apb`` or ``clk_core``
    * - Lockup latch where the segment changes from ``clk_apb`` to
-       ``clk_core``, in chains 0, 9 and 12
+       ``clk_core``, in chains 0, 11 and 12
      - DLLx1
      - clock of the flop ahead of it
 
@@ -191,7 +191,7 @@ The release 1.1 ECO adds 71 flops to the routed top without stitching it
 again. Each new flop follows the nearest scan flop of its own clock in a chain
 that has taken fewer than 13 new flops. Chain 0 holds every ``clk_apb`` flop
 of release 1.0, so the new ``clk_apb`` flops that it cannot take start chains
-9 and 12, after the lane segment and ahead of a new lockup latch into the
+11 and 12, after the lane segment and ahead of a new lockup latch into the
 ``clk_core`` flops, as chain 0 is built. Every top segment still ends on a
 ``clk_core`` flop.
 
@@ -539,7 +539,11 @@ On the RTL of commit cc2e83e and on the final netlists of run clean-3
 (``scripts/bist_sim.sh build/cpr_top/final.v build/cpr_lane/final.v``), all
 13 runs read the expected result, with done set at the second read, 1.36 us
 after BIST_START was loaded. The netlist run took 443 s with two runs at a
-time and ``SIM_TIMEOUT=900``. ``scripts/bist_sim.sh --bad`` runs the cases of
+time and ``SIM_TIMEOUT=900``. On the patched sources of release 1.1 and on the
+ECO's final netlists of run clean-4 (``scripts/bist_sim.sh
+build/cpr_top_eco/final.v build/cpr_lane/final.v``, which takes the bench
+from ``build/cpr_top_eco/src``), all 13 runs read the expected result again,
+with done set at the second read, in 633 s. ``scripts/bist_sim.sh --bad`` runs the cases of
 ``tests/cases/bist_sim_*.runs``, in which the stuck bit sits in another macro
 than the testbench expects, and passes only when the testbench reports the
 fail bit that it read.
@@ -649,7 +653,9 @@ The shift simulation reads the chains, ``test_setup``, the vectors of
 STIL file, the chain description and the simulation agree. On the final
 netlists of run clean-3 the file gives 32 chains of 523 to 525 flops in the
 top and 8 segments of 267 to 268 flops in the lane, and the shift simulation
-passes every chain of both levels from it.
+passes every chain of both levels from it. On the ECO's final netlists of run
+clean-4 it gives 32 chains of 523 to 538 flops, and the shift simulation
+passes every chain again.
 
 Not checked: no commercial ATPG or STIL tool has read the files, so their
 syntax is checked only by the project's own reader, which reads the subset

@@ -202,6 +202,29 @@ run used.
      - 0
      - 0 (router)
      - 8,114.0 standard cells, SRAMs not counted (63.5%)
+   * - eco-1
+     - 3589115 to 2798a1c
+     - release 1.1 ECO trials on clean-3's routed top: trial 1 routed clean
+       and broke slew on scan enable nets, trial 2 did not converge in the
+       router, trial 3 routed clean and needed no repair
+     - top +5.2 (trial 3, ECO stage, SS)
+     - 0
+     - top +3.4 (trial 3, ECO stage, FF)
+     - 0
+     - 0 (trial 3)
+     - 8,178.6 standard cells (63.6%, trial 3)
+   * - clean-4
+     - f035be6, then 8ca4131
+     - release 1.0 from a fresh clone (both ``final.odb`` identical to
+       clean-3's), then ``make signoff`` with the release 1.1 ECO: lane
+       SIGNOFF PASS, ECO's block 29 passed with ``ir`` open (tool row), 20
+       own checks passed (standby power after its fix)
+     - lane +10.5, block +5.2 (sign-off, SS)
+     - 0
+     - lane +4.2, block +3.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc checks passed)
+     - 8,178.6 standard cells, SRAMs not counted (63.6%)
    * - clean-3
      - cc2e83e
      - one ``make signoff`` from a fresh clone: both levels to GDS, views,
@@ -213,10 +236,33 @@ run used.
      - 0
      - 0 (sign-off's routing and drc checks passed)
      - 8,114.0 standard cells, SRAMs not counted (63.5%)
+   * - eco-1
+     - 3589115 to 2798a1c
+     - release 1.1 ECO trials on clean-3's routed top: trial 1 routed clean
+       and broke slew on scan enable nets, trial 2 did not converge in the
+       router, trial 3 routed clean and needed no repair
+     - top +5.2 (trial 3, ECO stage, SS)
+     - 0
+     - top +3.4 (trial 3, ECO stage, FF)
+     - 0
+     - 0 (trial 3)
+     - 8,178.6 standard cells (63.6%, trial 3)
+   * - clean-4
+     - f035be6, then 8ca4131
+     - release 1.0 from a fresh clone (both ``final.odb`` identical to
+       clean-3's), then ``make signoff`` with the release 1.1 ECO: lane
+       SIGNOFF PASS, ECO's block 29 passed with ``ir`` open (tool row), 20
+       own checks passed (standby power after its fix)
+     - lane +10.5, block +5.2 (sign-off, SS)
+     - 0
+     - lane +4.2, block +3.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc checks passed)
+     - 8,178.6 standard cells, SRAMs not counted (63.6%)
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
 `lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `lane-7 <lane-7.rst>`_,
-`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_ and `clean-3 <clean-3.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
+`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_, `clean-3 <clean-3.rst>`_, `eco-1 <eco-1.rst>`_ and `clean-4 <clean-4.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

@@ -8,137 +8,142 @@ edges, interpolates it to each subcarrier by frequency and dispersion delay,
 and returns the symbols derotated at 576 Gb/s. It is built on ASAP7 at
 1.125 GHz as a block (`cpr_top`) with four copies of one hardened partition
 (`cpr_lane`), 12 SRAMs (fakeram7_64x256), full scan, March C- memory BIST and
-an IEEE 1149.1 TAP.
+an IEEE 1149.1 TAP. Release 1.1 adds the PHASE register (0x02C), which holds
+both pilot phases as the core captured them with STATUS, and IDCODE version 2
+(0x2C9A0001). It is made as an ECO on the routed release 1.0 block
+(`doc/eco.rst`).
 
-![cpr_top routed](runs/cpr_top_routed.png)
+![cpr_top routed, release 1.1](runs/cpr_top_eco_routed.png)
 
-The block as routed in run clean-3 (supply straps hidden): pilot path in the
-west, the coarse SRAM pairs in the middle, the four lanes, placed by their
-abstracts, on the east side. `runs/cpr_top_placed.png` shows it as placed in
-runs top-4 and top-5.
+The block of release 1.1 as routed in run clean-4 (supply straps hidden):
+pilot path in the west, the coarse SRAM pairs in the middle, the four lanes,
+placed by their abstracts, on the east side. `runs/cpr_top_routed.png` shows
+release 1.0 from run clean-3.
 
-**Status: release 1.0. The lane is signed off; the top is not, because one
-sign-off item stays open as a fault of the command.** Run clean-3
-(`runs/clean-3.rst`) is one `make signoff THREADS=8` from a fresh clone of
-commit cc2e83e, with an empty build folder and HOME. It built both levels to
-GDS, ECOs included, with their views and STIL files, in 2 h 37 min 48 s:
+**Status: release 1.1 is commit @@RELEASE@@. The lane is signed off. The block
+is not, because one sign-off item stays open as a fault of the command.**
+Run clean-4 (`runs/clean-4.rst`) built everything from an empty build folder
+and HOME in a fresh clone, in two parts:
 
-- `cpr_lane`: SIGNOFF PASS (29 checks), byte-identical to runs lane-7,
-  clean-1 and clean-2.
-- `cpr_top`: SIGNOFF OPEN. 29 checks passed and only `ir` is open. Sign-off
-  takes each lane's whole current at one node and reads 3.47% (VDD) and
-  3.68% (VSS) against the top's 2.0%. This is the tool row in
-  `signoff/pending`. The project's flat check (`scripts/flat_ir.sh`), which
-  spreads each lane's current over its own layout, stands in and passes.
-- All 20 of the project's own checks passed, each bad case failing as it
-  should.
-- The top's `final.odb` is byte-identical to that of run top-9, which built
-  the same flow in three starts, so the flow repeats exactly at a pinned
-  thread count.
+- Release 1.0 from commit f035be6 in 2 h 25 min, byte for byte as in runs
+  clean-3 and top-9 (`cpr_top/final.odb` sha256 071a1b87...,
+  `cpr_lane/final.odb` 9908bc8a...).
+- `make signoff THREADS=8` at commit 8ca4131 in the same build, 1 h 38 min.
+  It found release 1.0 built, since no input of its stages differs between
+  the two commits, signed off the lane, made the ECO in 29 min, wrote the
+  views and STIL files and ran the ECO's sign-off with the own checks.
 
-The ECO repairs the four modes in turn and routes only the nets of the cells
-that it changed, keeping every other wire. It took the routed top from
--25.8 ps of setup and -11.3 ps of hold to +5.5 ps and +9.2 ps, and the route
-moved no repaired path by more than 0.6 ps. The lanes' clock pins moved -4.2
-to +9.6 ps between the tree stage and the final top, with no delay buffer
-after routing. Release 1.0 is commit b0a9042, tagged `v1.0`. The commits after
-cc2e83e change only documents and run records, so a clean `make signoff`
-there gives the figures below.
+What it gave:
+
+- `cpr_lane`: SIGNOFF PASS (29 checks).
+- `cpr_top_eco`, the ECO's sign-off configuration: in the run, 29 checks passed, `rebuilt`
+  failed because the committed block views were still release 1.0's, and
+  `ir` was open. The views were committed from the run (commit 664c9ad), and
+  the whole configuration ran again on the same build: SIGNOFF OPEN, 30
+  passed, only `ir` open, the tool row in `signoff/pending`.
+- The ECO's `final.odb` (sha256 c4ad4477...) is byte-identical to that of
+  trial 3 in run eco-1, which ran the same scripts by hand.
+- The ECO adds 714 cells (626 gates, 71 flops, two lockup latches and 15
+  buffers), removes 168, moves or resizes none and reroutes 1,370 nets,
+  within its goals of 750 and 1,500. No mode missed after the route, so the
+  timing stage changed nothing. The router met no pin without access.
+- All 20 own checks passed on the ECO's database, each bad case failing as
+  it should. Standby power and its bad case failed in the run, because the
+  release 1.1 bench needs the SRAM model's probe package, which the script
+  did not define. The script was fixed (commit 932b8fe) and both were run
+  again on the same build and passed.
+
+After 8ca4131 the commits add the block views and figures from the run, the
+standby power script's fix, the ECO's picture target, the run records and
+documents. No input of a flow stage changed. Release 1.0 is commit b0a9042,
+with the figures of run clean-3 in `runs/clean-3.rst`. No release is tagged
+in the repository.
 
 ## Targets and results
 
-Every figure comes from run clean-3 (commit cc2e83e): sign-off's reports and
-`runs/signoff.csv` for both levels, and the project's own checks on the same
-build, except where a row names another run. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty, and hold
-at the fast corner. Figures of the top rest on the lane's timing views and on
-the typical-only SRAM model, so they are estimates.
+Every figure comes from run clean-4 on the ECO's database for the block and
+on the unchanged lane: sign-off's reports and `runs/signoff.csv`, and the
+project's own checks on the same build, except where a row names another
+run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty, and hold at the fast corner. Figures of the
+block rest on the lane's timing views and on the typical-only SRAM model, so
+they are estimates.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | at least 576 Gb/s | 576 Gb/s | sign-off's bench, both levels | met |
-| Pilot path latency | at most 256 cycles | 243 cycles at the largest alignment | sign-off's bench | met |
+| Pilot path latency | at most 256 cycles | 242 cycles at the largest alignment | sign-off's bench | met |
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,207 routed | sign-off, `scripts/targets.sh` | reported |
-| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,283 synthesized, 57,116 routed | sign-off, final stage | over the estimate, under the ceiling |
-| Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | sign-off | met |
-| Top sign-off, all modes | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, `ir` open (tool row); frozen, antenna, faults and record not applicable; `--release`: SIGNOFF FAIL on `ir` alone, 30 passed | sign-off | open, tool row |
+| Cells, top's own | 18,000 estimate (ceiling 54,000) | 43,790 synthesized, 57,662 routed | sign-off, final stage | over the estimate, under the ceiling |
+| Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off | met |
+| Block sign-off, all modes | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, `ir` open (tool row); antenna, faults and record not applicable. This is the run again after the views were committed; in the run itself `rebuilt` failed on release 1.0's views | sign-off | open, tool row |
+| ECO size | at most 750 cells added and 1,500 nets rerouted (`signoff/cpr_top_eco.toml`) | 714 added, 168 removed, 0 moved or resized, 1,370 nets rerouted | sign-off's frozen check and goals | met |
+| Frozen against release 1.0 | pins, pin order, outline and placement kept | kept; the 168 removed cells are the listed exceptions | sign-off's frozen check | met |
 | Lane setup and hold | 0 | setup +10.5 ps (SS), hold +4.2 ps (FF) | sign-off | met |
-| Top setup and hold | 0 | sign-off: setup +5.5 ps (SS), hold +4.1 ps (FF, shift) and +7.6 ps (func); flat timing: +5.5 ps, +5.0 ps (func), +4.1 ps (shift) | sign-off, `scripts/flat_timing.sh` | met |
+| Block setup and hold | 0 | sign-off: setup +5.2 ps (SS), hold +3.4 ps (FF); flat timing: setup +5.2 ps in func, capture and mbist, hold +3.4 ps in every mode | sign-off, `scripts/flat_timing.sh` | met |
 | Lane utilization | 54% | 53.7% (core 194.832 x 48.6 um) | `scripts/targets.sh` | met |
 | Block outline | 2:1, at most 97,100 um2 | 440.64 x 220.32 um, 97,082 um2 | sign-off's goals | met |
 | Top channels | at most 12 um | 10.32 um widest | `scripts/targets.sh` | met |
-| Skew per domain | at most 100 ps | `clk_core` flat over top and lanes 98.5 ps (SS) and 60.1 ps (FF), inside one lane 48.4 ps; `clk_apb` 2.6 and 2.8 ps; `tck` 1.9 ps | `scripts/flat_timing.sh` | met, 1.5 ps inside at SS |
-| Port registers near their mean | within 44.4 ps (5% of the period) | both levels pass sign-off's clocks check in every mode and corner (lane 20 of 20, top 44 of 44 items) | sign-off | met |
-| Hold buffers | under 8% of cell area | lane 3.76%, top 5.99%, block 4.58% | `scripts/targets.sh` | met |
-| SLVT share | at most 25% of cells | lane 4.85%, top 4.20%, block 4.63% | `scripts/targets.sh` | met |
+| Skew per domain | at most 100 ps | `clk_core` flat over top and lanes 99.2 ps (SS) and 60.4 ps (FF), inside one lane 48.4 ps; `clk_apb` 10.9 and 8.5 ps; `tck` 1.9 ps | `scripts/flat_timing.sh` | met, 0.8 ps inside at SS; 0.7 ps wider than release 1.0 (see open items) |
+| Port registers near their mean | within 44.4 ps (5% of the period) | both levels pass sign-off's clocks check in every mode and corner (lane 20 of 20, block 44 of 44 items) | sign-off | met |
+| Hold buffers | under 8% of cell area | lane 3.76%, top 5.94%, block 4.56% | `scripts/targets.sh` | met |
+| SLVT share | at most 25% of cells | lane 4.85%, top 4.16%, block 4.62% | `scripts/targets.sh` | met |
 | Static IR drop, lane | 0.4% at the workload's power | 0.387% VDD, 0.377% VSS | sign-off | met |
-| Static IR drop, top | 2.0% at the workload's power | flat at the bump map with the lanes' own layouts: 1.917% VDD, 1.972% VSS; sign-off, which takes each lane's current at one node: 3.466% VDD, 3.684% VSS | `scripts/flat_ir.sh`, sign-off | met flat; sign-off's reading is the tool row |
-| Static IR drop, top and lane | 3% per rail at 1.25 times the workload's power | flat block 2.396% VDD, 2.465% VSS; the flat worst and the lane's sign-off drop summed 2.880% and 2.937%; with sign-off's lumped top reading summed 4.816% and 5.076% | `scripts/flat_ir.sh`, sign-off | met flat and summed; not met on sign-off's lumped reading (tool row) |
-| Standby power ratio | at most 18% | 13.50% (14.260 mW against 105.608 mW of standard cells, typical corner, final netlists) | `scripts/standby_power.sh` | met |
-| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 525 flops (mean 524.0) | `scripts/chain_balance.py` | met |
+| Static IR drop, block | 2.0% at the workload's power | flat at the bump map with the lanes' own layouts: 1.914% VDD, 1.971% VSS; sign-off, which takes each lane's current at one node: 3.47% VDD, 3.68% VSS | `scripts/flat_ir.sh`, sign-off | met flat; sign-off's reading is the tool row |
+| Static IR drop, block and lane | 3% per rail at 1.25 times the workload's power | flat block 2.393% VDD, 2.464% VSS; with the lane's own sign-off drop at 1.25 times added, 2.877% and 2.935% | `scripts/flat_ir.sh`, sign-off | met flat and summed; not met on sign-off's lumped reading (tool row) |
+| Standby power ratio | at most 18% | 13.57% (14.343 mW against 105.668 mW of standard cells, typical corner, final netlists) | `scripts/standby_power.sh`, run again after its fix | met |
+| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 538 flops (mean 526.2, limit 510.4 to 542.0) | `scripts/chain_balance.py` | met |
 | Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32, lengths and setup read from the STIL files | `scripts/shift_sim.sh` | met |
 | BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | `scripts/bist_sim.sh` | met |
-| Four-state reset | no control output unknown | 2 of 2 cases on the final netlists (with a 900 s limit a case) | `scripts/reset_x.sh` | met |
-| Scan data exception | proof or assertion | SE held at 0 on all 16,768 scan flops in func, capture and mbist, at 1 in shift | `scripts/scan_exception.sh` | met |
+| Four-state reset | no control output unknown | 2 of 2 cases on the final netlists; IDCODE reads 2C9A0001 and PHASE 0 after reset | `scripts/reset_x.sh` | met |
+| Scan data exception | proof or assertion | SE held at 0 on all 16,839 scan flops in func, capture and mbist, at 1 in shift | `scripts/scan_exception.sh` | met |
 | Block timing model | within bound of the block's own timing | 48 of 48 port figures | `scripts/block_model_check.sh` | met |
-| Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20; top 29/30 and 19/20 | sign-off's mutants check | met |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 98.7% lines and 95.9% branches | sign-off's coverage check | met |
+| Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20 (run clean-4); block 29/30 and 19/20 | sign-off's mutants check | met |
+| Coverage | 90% of lines and branches | lane 100% and 100%; block 98.7% lines and 95.9% branches | sign-off's coverage check | met |
 
 ## What is closed and what is open
 
-Closed: the specification, interface, test description, integration notes,
-clock tree notes and review table in `doc/`; the full-size RTL of both
-levels (frozen); the reference model and the self-checking testbench;
-mutants and coverage at both levels, coverage also in CI; constraints for all
-four modes at both levels; scan stitching in placement order with lockup
-latches, its STIL description and the shift simulation that reads it; one
-`make signoff` from a clean checkout that builds both levels to GDS, ECOs
-included, in 2 h 38 min (run clean-3); the lane from RTL to GDS at 53.7%
-utilization with SIGNOFF PASS, and SIGNOFF PASS under `--release`; the top
-from RTL to GDS with every sign-off check but `ir` passing; the ECO stage
-that routes only what it changed; the lanes' clock balance without a delay
-buffer after routing; the hand-off views of both levels (`make views`,
-committed under `views/`, held equal by sign-off's rebuilt check at both
-levels) and the check of the block's timing model by use; the flat static
-drop at the bump map; every own check of the project.
+Closed: release 1.1's change as patches in `eco/` on the frozen 1.0 sources,
+with the specification, interface and test documents, the reference model
+and the bench that checks PHASE in the workload and around every reset, and
+IDCODE 2; the ECO as make stages on the routed 1.0 top, which keep every
+released cell in place and every other wire; its own sign-off configuration
+with the same limits, a frozen table and size goals, and an `equiv` proof
+against the resynthesized RTL; one run that rebuilt release 1.0 byte for byte
+and made the ECO, the views and STIL files from it, with every own check
+passing on the ECO's database; the hand-off views of the block from the ECO
+(`views/cpr_top`, held equal by sign-off's rebuilt check); the lane, signed
+off and unchanged; CI on both releases' sources.
 
 Open:
-- The top is not signed off. Sign-off's `ir` check reads each lane's current
-  at one node (3.466% VDD, 3.684% VSS against 2.0%), which is the tool row
-  in `signoff/pending`. `scripts/flat_ir.sh` stands in: 1.917% and 1.972%
-  at the workload's power, and top and lane summed at 1.25 times the power
-  2.880% and 2.937% against 3%. Summed with sign-off's lumped reading, the
-  figures are 4.816% and 5.076%. For the same reason the top's
-  `signoff run --release` fails, since a release allows no open item.
-- The ECO's router stops on pins without access point (DRT-1231) on two
-  scan pins of the coarse line's registers, one per attempt. The stage then
-  takes those nets' wires up too and routes again, which cost 15.1 minutes
-  in run clean-3. Pin access finds an access point for every pin, so the
-  cause lies in the router's rip-up of kept nets beside its own violations
-  and is not known.
-- Tree balance on the top's own branches. The top's registers spread 70.0 ps
-  at the tree stage and 98.6 ps once routed, so `clk_core` is 1.5 ps inside
-  its 100 ps limit. Single trunk nets route longer or shorter than the
-  placement estimate and move whole branches by up to 25 ps, and the worst
-  setup path (+5.5 ps) is captured 69.8 ps early behind the CORDIC's
-  iteration gate, whose leaves routed 28 ps earlier than estimated. Balancing
-  the branches on routed delays in the tree stage is not done.
-- The steps of `flow/cts_top.tcl` after the tree builder have not been cut
-  back. `doc/clock_tree.rst` gives each step's reason and whether its effect
-  is still seen. One step is dormant and kept as a guard (the delay of both
-  trees for a late lane). The early-register step narrowed the tree stage's
-  spread (86.9 to 70.0 ps), but the routed spread was 85.7 ps on clean-2
-  without it and 98.6 ps on clean-3 with it. Neither routed end is the
-  register that it delays, so the difference comes from branches that route
-  long or short, not from the step itself. The script's comment on
-  clock-net resistance gives ohm/mm for ohm/um. The flow was kept unchanged
-  so that the release repeats run clean-3.
-- Mutant survivors that are equivalent at the block's ports, and so have no
-  test: the CIC's comb3 clock gate held open in `u_pilot_hi` (its register
-  is read only at the strobe, so only power changes), the interpolator's
-  reset held off (the priming samples flush the histories before the first
-  output), and the lane's `bist_ce_q` held at 1 (the extra SRAM cycles fall
-  where the controller overwrites or rereads the same word).
+- The block is not signed off. Sign-off's `ir` check reads each lane's
+  current at one node (3.47% VDD, 3.68% VSS against 2.0% on clean-4), which
+  is the tool row in `signoff/pending` for `cpr_top` and `cpr_top_eco`.
+  `scripts/flat_ir.sh` stands in and passes (table above).
+- The ECO widened the flat `clk_core` spread at SS from 98.5 to 99.2 ps,
+  still 0.8 ps inside the limit. The new flops hang on leaves whose registers
+  arrive near the median (392.5 ps) and are not at either end. Both ends
+  moved later: `coarse_active_reg` by 1.0 ps and `u_pilot_lo.cic_i[9]_reg`
+  by 0.5 ps. On the path to `coarse_active_reg` the trunk nets' capacitance
+  rose by 0.3 to 0.7 fF with no change to their own wires, from new and
+  rerouted signal wires beside them. The ECO does not keep new wires away
+  from the tree's trunk.
+- The comb3 clock-gate mutant in `u_pilot_hi` (gate held open) still
+  survives. The extra clock pulses reload `history_sum` with the value that
+  it holds, so no port or register differs, and sign-off's mutant runs
+  reject a bench that reaches into the design, where an assertion on the
+  gate's enable would have to look. The interpolator's reset mutant stays
+  listed for the reason given in release 1.0. The lane's `bist_ce_q` mutant
+  now has a test in the release 1.1 bench: it counts each SRAM's reads and
+  writes in a March C- run (320 each) and fails with the mutant (328 reads).
+  The lane's own sign-off keeps the frozen bench, so that count is judged
+  only in the block's bench runs and by hand on the mutant.
+- The release 1.0 flow's timing ECO still stops twice on DRT-1231 (run
+  clean-4 as clean-3, 15 minutes). The release 1.1 ECO's route met no such
+  stop in three trials and in clean-4, so its cause was not looked for
+  again. The release 1.0 items on the top's branch balance and the tree
+  stage's steps stand as written in `runs/clean-3.rst` and
+  `doc/clock_tree.rst`.
 
 ## Using the repository
 
@@ -148,24 +153,26 @@ ImageMagick, with the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`.
 
 The test command is `scripts/ci.sh` (called by `.ci/run`). It runs the
-function checks of both levels (with coverage and mutants), the reset and
-BIST simulations with their failing cases, the lane flow through repair with
-the flow check and its failing case, the floorplan and scan check and the
-early sign-off of both levels, the top's with the lane's committed views, and
-ends with a line `N passed, N failed`. The lane's flow and the top's
-synthesis run beside the function checks; the whole took 11 minutes on 8
-threads from a fresh clone of b0a9042 with an empty HOME (13 of 13 passed).
-`make signoff THREADS=8` takes about 2 h 40 min on 15 cores (run clean-3).
+function checks of the lane, of release 1.0's block and of release 1.1 on
+its patched sources (with coverage and mutants), the reset and BIST
+simulations of both releases with their failing cases, the lane flow
+through repair with the flow check and its failing case, the floorplan and
+scan check and the early sign-off of the lane and of both releases of the
+block, with the lane's committed views, and ends with a line
+`N passed, N failed`. It took 19.6 minutes on 8 threads from a fresh clone of
+commit 8ca4131 with an empty HOME, beside a sign-off run on the same machine
+(19 of 19 passed). `make signoff THREADS=8` from a clean checkout takes about
+4 h on 15 cores (run clean-4: 2 h 25 min to release 1.0's GDS, then 1 h 38
+min for the lane's sign-off, the ECO, the views and the block's sign-off with
+the own checks).
 
-The ECO stage (`flow/eco.sh` driving `flow/eco.tcl`, `make lane-eco` or
-`make top-eco`) runs on the routed database, one OpenROAD session for each
-mode, since `read_sdc` adds to the constraints already read. It extracts the
-wires, then repairs func, capture, mbist and shift in turn, each only where it
-misses (slew and capacitance with the test controls released in the first
-session, setup at the slow corner, hold at either corner), and routes only the
-nets of the cells that the mode changed, keeping every other wire. Every mode
-is then reported on the result, and a second round repairs what a report
-still misses.
+The ECO stage of release 1.0 (`flow/eco.sh` driving `flow/eco.tcl`, `make
+lane-eco` or `make top-eco`) runs on the routed database, one OpenROAD
+session for each mode, since `read_sdc` adds to the constraints already
+read. It extracts the wires, then repairs func, capture, mbist and shift in
+turn, each only where it misses, and routes only the nets of the cells that
+the mode changed, keeping every other wire. The release 1.1 ECO
+(`doc/eco.rst`) reuses its route and repair steps after its own patch stage.
 
 Flow targets, each restarting from the stage whose inputs changed:
 
@@ -177,11 +184,14 @@ Flow targets, each restarting from the stage whose inputs changed:
     make lane-image top-image && scripts/small_picture.sh
     make ci-flow ci-flow-bad check-floorplan check-floorplan-top check-floorplan-bad
     make check-gds-bad top-cts-bad
+    make eco-src eco-synth eco-cones eco-patch eco-route eco-timing eco-final eco-gds
+    make eco-routed-image && scripts/small_picture.sh routed
 
-`make signoff` builds both levels to GDS, signing off the lane beside the
-top's flow, writes the views and STIL files, and runs `signoff run` on
-`signoff/cpr_top.toml` beside the project's own checks (`scripts/signoff.sh`),
-each also on its bad input:
+`make signoff` builds release 1.0 to GDS, signing off the lane beside the
+top's flow, makes the release 1.1 ECO on the routed top (`make eco-gds`),
+writes the views and STIL files from the ECO's database, and runs
+`signoff run` on `signoff/cpr_top_eco.toml` beside the project's own checks
+on the ECO's database (`scripts/signoff.sh`), each also on its bad input:
 
 | Check | Script | Make target |
 |---|---|---|
@@ -199,12 +209,13 @@ each also on its bad input:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | RTL, one module per file |
+| `rtl/` | RTL of release 1.0, one module per file (frozen) |
+| `eco/` | release 1.1 as patches to RTL, bench, model and own tests, applied by `make eco-src` to a copy |
 | `sim/` | simulation models of the SRAM and the clock-gate cell |
 | `model/`, `tb/` | reference model and testbench |
 | `tests/` | own simulations; `tests/cases/` holds their inputs |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | Yosys and OpenROAD scripts, one for each stage |
+| `flow/` | Yosys and OpenROAD scripts, one for each stage, and the ECO's (`eco_*`) |
 | `designs/`, `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, production test, scan checks, design review, integration notes, the top's clock tree stage |
+| `doc/` | specification, interface, production test, scan checks, design review, integration notes, the top's clock tree stage, the release 1.1 ECO |
 | `runs/` | run table, run records and layout pictures |
