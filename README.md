@@ -20,7 +20,7 @@ pilot path in the west, the coarse SRAM pairs in the middle, the four lanes,
 placed by their abstracts, on the east side. `runs/cpr_top_routed.png` shows
 release 1.0 from run clean-3.
 
-**Status: release 1.1 is commit @@RELEASE@@. The lane is signed off. The block
+**Status: release 1.1 is commit 0ee3272. The lane is signed off. The block
 is not, because one sign-off item stays open as a fault of the command.**
 Run clean-4 (`runs/clean-4.rst`) built everything from an empty build folder
 and HOME in a fresh clone, in two parts:
