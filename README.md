@@ -159,9 +159,9 @@ simulations of both releases with their failing cases, the lane flow
 through repair with the flow check and its failing case, the floorplan and
 scan check and the early sign-off of the lane and of both releases of the
 block, with the lane's committed views, and ends with a line
-`N passed, N failed`. It took 19.6 minutes on 8 threads from a fresh clone of
-commit 8ca4131 with an empty HOME, beside a sign-off run on the same machine
-(19 of 19 passed). `make signoff THREADS=8` from a clean checkout takes about
+`N passed, N failed`. It took 11.3 minutes on 8 threads from a fresh clone of
+commit 5ea097f with an empty HOME (19 of 19 passed), and 19.6 minutes from
+commit 8ca4131 beside a sign-off run on the same machine. `make signoff THREADS=8` from a clean checkout takes about
 4 h on 15 cores (run clean-4: 2 h 25 min to release 1.0's GDS, then 1 h 38
 min for the lane's sign-off, the ECO, the views and the block's sign-off with
 the own checks).
