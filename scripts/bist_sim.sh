@@ -51,7 +51,7 @@ if [ ${#netlists[@]} -gt 0 ]; then
 else
   design="RTL"
 fi
-build=build/bist_sim/${design,,}
+build=${BIST_OUT:-build/bist_sim}/${design,,}
 mkdir -p "$build"
 
 # Map the netlist's LVT and SLVT cells to the RVT models of the kit, which has
@@ -69,6 +69,24 @@ if [ "$design" = "netlist" ]; then
     fi
     sources+=(-l "$cell_dir/$cell_file")
   done
+  # Name the levels, and count their spares
+  # A spare's flops stay unknown after reset, but its outputs drive nothing, so no port that
+  # the bench checks can see them.
+  spare_arguments=()
+  for netlist in "${netlists[@]}"; do
+    if grep -q "^module cpr_lane " "$netlist" 2>/dev/null; then
+      echo "bist_sim: lane netlist $netlist"
+      spare_arguments+=(--lane-netlist "$netlist")
+    elif grep -q "^module cpr_top " "$netlist" 2>/dev/null; then
+      echo "bist_sim: block netlist $netlist"
+      spare_arguments+=(--top-netlist "$netlist")
+    fi
+  done
+  if [ ${#spare_arguments[@]} -eq 4 ]; then
+    python3 scripts/spare_cells.py --tag bist_sim "${spare_arguments[@]}" || exit 1
+  else
+    echo "bist_sim: spares not counted, which needs the netlists of both levels"
+  fi
   index=0
   for netlist in "${netlists[@]}"; do
     if [ ! -s "$netlist" ]; then

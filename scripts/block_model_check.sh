@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 usage="usage: scripts/block_model_check.sh [--bad] [MODEL_DIR]
 MODEL_DIR holds cpr_top_{slow,typical,fast}.lib, build/views/cpr_top unless given. The block
-is read from TOP_DIR (build/cpr_top_eco unless given), and the bad case from TOP_DIR/src."
+is read from TOP_DIR (build/cpr_top_eco unless given), the lane's timing views from
+LANE_DIR/abstract (build/cpr_lane unless given), and the bad case from TOP_DIR/src."
 
 # read the options
 bad=0
@@ -20,6 +21,8 @@ for argument in "$@"; do
 done
 
 top_dir=${TOP_DIR:-build/cpr_top_eco}
+lane_dir=${LANE_DIR:-build/cpr_lane}
+echo "block_model: lane folder $lane_dir, block folder $top_dir"
 cases=${SOURCE_DIR:-$top_dir/src}/tests/cases
 out=${MODEL_OUT:-build/block_model}
 [ "$bad" -eq 1 ] && out=$out/bad
@@ -72,7 +75,7 @@ fi
 missing=0
 for corner in "${corners[@]}"; do
   for file in "$model_dir/cpr_top_${model_corner[$corner]}.lib" "$top_dir/final_$corner.spef" \
-      build/cpr_lane/abstract/cpr_lane_$corner.lib; do
+      "$lane_dir/abstract/cpr_lane_$corner.lib"; do
     [ -s "$file" ] || { echo "block_model: FAIL, missing $file"; missing=1; }
   done
 done
@@ -87,7 +90,7 @@ run_session() {
   local reports=$out/${side}_$corner
   mkdir -p "$reports"
   local start=$SECONDS
-  MODEL_SIDE=$side MODEL_CORNER=$corner MODEL_REPORTS=$reports MODEL_BLOCK_DIR=$top_dir \
+  MODEL_SIDE=$side MODEL_CORNER=$corner MODEL_REPORTS=$reports MODEL_BLOCK_DIR=$top_dir MODEL_LANE_DIR=$lane_dir \
     MODEL_LIB=$model_dir/cpr_top_${model_corner[$corner]}.lib \
     timeout "$time_limit" sta -no_init -no_splash -threads "$threads" -exit scripts/block_model_check.tcl \
     > "$reports/session.log" 2>&1
@@ -116,6 +119,7 @@ for corner in "${corners[@]}"; do
     fi
   done
   [ "$finished" -eq 1 ] || continue
+  grep -h "^block_model: .*spare cells" "$out/block_$corner/session.log"
 
   # Compare the figures of each port group
   printf "%-8s %-8s %-6s %12s %12s %11s %10s\n" corner group check "model (ps)" "block (ps)" "difference" "bound"

@@ -73,13 +73,18 @@ if {$side eq "model"} {
   link_design block_model
   puts "block_model: [llength $names] ports and buses around the model"
 } else {
-  set lane_lib build/cpr_lane/abstract/cpr_lane_$corner.lib
+  set lane_dir [expr {[info exists ::env(MODEL_LANE_DIR)] ? $::env(MODEL_LANE_DIR) : "build/cpr_lane"}]
+  set lane_lib $lane_dir/abstract/cpr_lane_$corner.lib
   set netlist $::env(MODEL_BLOCK_DIR)/final.v
   set spef $::env(MODEL_BLOCK_DIR)/final_$corner.spef
   puts "block_model: reading $lane_lib, $netlist and $spef"
   read_liberty $lane_lib
   read_verilog $netlist
   link_design cpr_top
+
+  # Count the spares, whose open outputs keep them off every port path
+  source scripts/spare_cells.tcl
+  puts "block_model: [spare_summary [find_spares]] in the top"
 }
 
 # Constraints of the functional mode

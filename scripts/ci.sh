@@ -64,6 +64,10 @@ step top-early signoff run signoff/cpr_top.toml --early build/cpr_top/synth.v -D
 step eco-synth make eco-synth THREADS="$threads"
 step eco-early signoff run signoff/cpr_top_eco.toml --early build/cpr_top_eco/synth.v -D lane_views=views/cpr_lane --out "$out/so_eco_early"
 
+# release 1.2 sign-off configurations, read without running a check
+step spare-configs bash -c "signoff validate signoff/cpr_lane_spare.toml && signoff validate signoff/cpr_top_spare.toml"
+step spare-early signoff run signoff/cpr_top_spare.toml --early build/cpr_top_eco/synth.v -D lane_views=views/spare/cpr_lane --out "$out/so_spare_early"
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

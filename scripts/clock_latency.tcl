@@ -9,14 +9,24 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
 set corner $::env(ABSTRACT_CORNER)
 set database $::env(BUILD_DIR)/final.odb
 set spef $::env(BUILD_DIR)/final_$corner.spef
-set lane_liberty build/cpr_lane/abstract/cpr_lane_$corner.lib
+set lane_dir [expr {[info exists ::env(LANE_DIR)] ? $::env(LANE_DIR) : "build/cpr_lane"}]
+puts "clock_latency: lane folder $lane_dir, block folder $::env(BUILD_DIR)"
+set lane_liberty $lane_dir/abstract/cpr_lane_$corner.lib
 foreach input [list $database $spef $lane_liberty] {
   if {![file exists $input]} {
     puts "clock_latency: FAIL, missing $input"
     exit 1
   }
 }
-source flow/setup.tcl
+
+# Read the lane's views from LANE_DIR
+# flow/setup.tcl reads those of build/cpr_lane, and stays as it is because every stage of
+# release 1.0 hashes it, so another lane folder goes through flow/spare_setup.tcl.
+if {[info exists ::env(LANE_DIR)]} {
+  source flow/spare_setup.tcl
+} else {
+  source flow/setup.tcl
+}
 
 # Read the routed block in func
 read_db $database

@@ -4,10 +4,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage="usage: scripts/flat_ir.sh [--bad]
-Reads the final layouts of TOP_DIR (build/cpr_top_eco unless given) and build/cpr_lane, the
-bump map of the block and the power lists of their last sign-off runs. The block's sign-off
-is the one named after TOP_DIR (build/signoff/cpr_top_eco), and the bad case is read from
-TOP_DIR/src/tests/cases."
+Reads the final layouts of TOP_DIR (build/cpr_top_eco unless given) and LANE_DIR
+(build/cpr_lane unless given), the bump map of the block and the power lists of their last
+sign-off runs. Those are read from TOP_SIGNOFF, by default the one named after TOP_DIR
+(build/signoff/cpr_top_eco), and from LANE_SIGNOFF (build/signoff/cpr_lane unless given).
+The bad case is read from TOP_DIR/src/tests/cases."
 
 # read the options
 bad=0
@@ -27,7 +28,11 @@ time_limit=${FLAT_IR_TIMEOUT:-5400}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 python=${PYTHON:-python3}
 top_dir=${TOP_DIR:-build/cpr_top_eco}
-top_signoff=build/signoff/$(basename "$top_dir")
+lane_dir=${LANE_DIR:-build/cpr_lane}
+top_signoff=${TOP_SIGNOFF:-build/signoff/$(basename "$top_dir")}
+lane_signoff=${LANE_SIGNOFF:-build/signoff/cpr_lane}
+echo "flat_ir: lane folder $lane_dir, block folder $top_dir"
+echo "flat_ir: lane sign-off $lane_signoff, block sign-off $top_signoff"
 case_stem=${SOURCE_DIR:-$top_dir/src}/tests/cases/flat_ir_one_bump
 
 for tool in openroad "$python" timeout /usr/bin/time; do
@@ -39,13 +44,13 @@ done
 
 # Check every input before starting
 top_def=$top_dir/final.def
-lane_def=build/cpr_lane/final.def
-lane_lef=build/cpr_lane/abstract/cpr_lane.lef
+lane_def=$lane_dir/final.def
+lane_lef=$lane_dir/abstract/cpr_lane.lef
 bumps=$top_dir/bumps.toml
 top_power=$top_signoff/power/instances.tsv
-lane_power=build/signoff/cpr_lane/power/instances.tsv
+lane_power=$lane_signoff/power/instances.tsv
 top_report=$top_signoff/report.json
-lane_report=build/signoff/cpr_lane/report.json
+lane_report=$lane_signoff/report.json
 limits=signoff/cpr_top.limits.toml
 missing=0
 for file in "$top_def" "$lane_def" "$lane_lef" "$bumps" "$top_power" "$lane_power" \

@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 usage="usage: scripts/flat_timing.sh [--bad] [TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF]
        scripts/flat_timing.sh [--bad] --estimate TOP_DB LANE_DB
 SPEF paths name their corner as {corner}, for example build/cpr_top_eco/final_{corner}.spef.
-The top's inputs default to TOP_DIR (build/cpr_top_eco unless given), and the bad case is
-read from TOP_DIR/src/tests/cases."
+The inputs default to TOP_DIR (build/cpr_top_eco unless given) and LANE_DIR (build/cpr_lane
+unless given), and the bad case is read from TOP_DIR/src/tests/cases."
 
 # read the options
 estimate=0
@@ -24,6 +24,8 @@ for argument in "$@"; do
 done
 
 top_dir=${TOP_DIR:-build/cpr_top_eco}
+lane_dir=${LANE_DIR:-build/cpr_lane}
+echo "flat_timing: lane folder $lane_dir, block folder $top_dir"
 cases=${SOURCE_DIR:-$top_dir/src}/tests/cases
 out=${FLAT_OUT:-build/flat_timing}
 [ "$bad" -eq 1 ] && out=$out/bad
@@ -57,7 +59,7 @@ if [ "$estimate" -eq 1 ]; then
       folder=$top_dir
     else
       database=${arguments[1]}
-      folder=build/$level
+      folder=$lane_dir
     fi
     if [ ! -s "$database" ]; then
       echo "flat_timing: FAIL, missing database $database"
@@ -85,9 +87,9 @@ elif [ ${#arguments[@]} -eq 4 ]; then
   parasitics="extracted"
 elif [ ${#arguments[@]} -eq 0 ]; then
   top_netlist=$top_dir/final.v
-  lane_netlist=build/cpr_lane/final.v
+  lane_netlist=$lane_dir/final.v
   top_spef="$top_dir/final_{corner}.spef"
-  lane_spef="build/cpr_lane/final_{corner}.spef"
+  lane_spef="$lane_dir/final_{corner}.spef"
   parasitics="extracted"
 else
   echo "$usage"

@@ -50,7 +50,7 @@ if [ ${#netlists[@]} -gt 0 ]; then
 else
   design="RTL"
 fi
-build=build/reset_x/${design,,}
+build=${RESET_X_OUT:-build/reset_x}/${design,,}
 mkdir -p "$build"
 
 # Map the netlist's LVT and SLVT cells to the RVT models of the kit, which has
@@ -68,6 +68,24 @@ if [ "$design" = "netlist" ]; then
     fi
     sources+=(-l "$cell_dir/$cell_file")
   done
+  # Name the levels, and count their spares
+  # A spare's flops stay unknown after reset, but its outputs drive nothing, so no port that
+  # the bench checks can see them.
+  spare_arguments=()
+  for netlist in "${netlists[@]}"; do
+    if grep -q "^module cpr_lane " "$netlist" 2>/dev/null; then
+      echo "reset_x: lane netlist $netlist"
+      spare_arguments+=(--lane-netlist "$netlist")
+    elif grep -q "^module cpr_top " "$netlist" 2>/dev/null; then
+      echo "reset_x: block netlist $netlist"
+      spare_arguments+=(--top-netlist "$netlist")
+    fi
+  done
+  if [ ${#spare_arguments[@]} -eq 4 ]; then
+    python3 scripts/spare_cells.py --tag reset_x "${spare_arguments[@]}" || exit 1
+  else
+    echo "reset_x: spares not counted, which needs the netlists of both levels"
+  fi
   index=0
   for netlist in "${netlists[@]}"; do
     if [ ! -s "$netlist" ]; then

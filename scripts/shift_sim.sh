@@ -5,9 +5,9 @@ cd "$(dirname "$0")/.."
 
 # read the options
 usage="usage: scripts/shift_sim.sh [--bad] [--stage STAGE] [cpr_lane] [cpr_top]
-The block is read from TOP_DIR (build/cpr_top_eco unless given). A run that takes in the
-block reads its bench and cases from TOP_DIR/src, a run of the lane alone from the checkout,
-and SOURCE_DIR replaces either."
+The block is read from TOP_DIR (build/cpr_top_eco unless given) and the lane from LANE_DIR
+(build/cpr_lane unless given). A run that takes in the block reads its bench and cases from
+TOP_DIR/src, a run of the lane alone from the checkout, and SOURCE_DIR replaces either."
 bad=0
 stage=final
 levels=()
@@ -36,14 +36,15 @@ fi
 # The release's test changes are patches applied to the copy of the sources beside the
 # block's database, so a run that takes in the block reads its bench from there.
 top_dir=${TOP_DIR:-build/cpr_top_eco}
-export TOP_DIR=$top_dir
+lane_dir=${LANE_DIR:-build/cpr_lane}
+export TOP_DIR=$top_dir LANE_DIR=$lane_dir
 if [ "$bad" -eq 1 ] || [[ " ${levels[*]} " == *" cpr_top "* ]]; then
   source_dir=${SOURCE_DIR:-$top_dir/src}
 else
   source_dir=${SOURCE_DIR:-.}
 fi
 bench_dir=$source_dir/tests/shift_sim
-echo "shift_sim: block from $top_dir, bench from $source_dir"
+echo "shift_sim: lane folder $lane_dir, block folder $top_dir, bench from $source_dir"
 build=${SHIFT_BUILD:-build/shift_sim}
 stil_dir=${STIL_DIR:-build/stil}
 mkdir -p "$build"
@@ -109,7 +110,7 @@ level_dir() {
   if [ "$1" = cpr_top ]; then
     echo "$top_dir"
   else
-    echo "build/$1"
+    echo "$lane_dir"
   fi
 }
 
@@ -173,7 +174,9 @@ run_bench() {
   fi
 }
 
-# Write the chain table of a level: level, folder, lane chains, top chains
+# Write the chain table of a level: level, folder, lane chains, top chains, then the lane
+# and top netlists whose scan flops must all be on the chains or be spares, or nothing for a
+# case that damages the descriptions alone
 write_table() {
   local level=$1
   local folder=$2
@@ -182,6 +185,11 @@ write_table() {
   local arguments=(--level "$level" --lane "$lane_chains" --table "$folder/chains.txt")
   if [ "$level" = cpr_top ]; then
     arguments+=(--top "$top_chains")
+  fi
+  if [ $# -ge 6 ]; then
+    arguments+=(--lane-netlist "$5" --top-netlist "$6")
+  else
+    arguments+=(--no-netlist)
   fi
   python3 scripts/chain_balance.py "${arguments[@]}" | sed 's/^/shift_sim: /'
   return "${PIPESTATUS[0]}"
@@ -210,24 +218,25 @@ if [ "$bad" -eq 0 ]; then
     ready=1
     map_netlist "$(level_dir "$level")/$stage.v" "$folder/netlist.v" && netlists+=("$folder/netlist.v") || ready=0
     if [ "$level" = cpr_top ]; then
-      map_netlist "build/cpr_lane/$stage.v" "$folder/lane_netlist.v" && netlists+=("$folder/lane_netlist.v") || ready=0
+      map_netlist "$lane_dir/$stage.v" "$folder/lane_netlist.v" && netlists+=("$folder/lane_netlist.v") || ready=0
     fi
 
     # The STIL files describe the final netlists. Another stage gets its own, written here.
     sources=("$(level_dir "$level")/$stage.v")
     if [ "$level" = cpr_top ]; then
-      sources+=("build/cpr_lane/$stage.v")
+      sources+=("$lane_dir/$stage.v")
     fi
     stil_file=$stil_dir/$level.stil
     if [ "$ready" -eq 1 ] && [ "$stage" != final ]; then
       stil_file=$folder/stil/$level.stil
-      python3 scripts/stil.py "$level" --lane-netlist "build/cpr_lane/$stage.v" --top-netlist "$top_dir/$stage.v" \
+      python3 scripts/stil.py "$level" --lane-netlist "$lane_dir/$stage.v" --top-netlist "$top_dir/$stage.v" \
         --out "$folder/stil" | grep -v -e '^stil: chain' -e '^stil: lane segment' | sed 's/^/shift_sim: /'
       [ "${PIPESTATUS[0]}" -eq 0 ] || ready=0
     fi
 
     if [ "$ready" -eq 1 ] \
-        && write_table "$level" "$folder" build/cpr_lane/scan_chains.tsv "$top_dir/scan_chains.tsv" \
+        && write_table "$level" "$folder" "$lane_dir/scan_chains.tsv" "$top_dir/scan_chains.tsv" \
+          "$lane_dir/$stage.v" "$top_dir/$stage.v" \
         && read_stil "$level" "$folder" "$stil_file" "${sources[@]}" \
         && compile_bench "$level" "$folder" "${netlists[@]}"; then
       run_bench "$folder" "$folder/chains.txt"
@@ -271,9 +280,9 @@ else
     level=""
     check=""
     plusargs=()
-    lane_chains=build/cpr_lane/scan_chains.tsv
+    lane_chains=$lane_dir/scan_chains.tsv
     top_chains=$top_dir/scan_chains.tsv
-    lane_netlist=build/cpr_lane/$stage.v
+    lane_netlist=$lane_dir/$stage.v
     top_netlist=$top_dir/$stage.v
     stil_file=""
     ready=1
@@ -320,6 +329,28 @@ else
             fi
           fi
           ;;
+        edit_netlist)
+          # an awk script of the case folder edits a copy of one level's netlist
+          edits=$((edits + 1))
+          script=$(dirname "$case_file")/$second
+          if [ "$first" = top ]; then
+            netlist_file=$top_netlist
+          else
+            netlist_file=$lane_netlist
+          fi
+          target=$folder/${first}_netlist_$edits.v
+          if [ -s "$script" ] && awk -f "$script" "$netlist_file" > "$target" 2> "$folder/edit_$edits.log"; then
+            sed 's/^/shift_sim: /' "$folder/edit_$edits.log"
+          else
+            echo "shift_sim: $script could not edit $netlist_file"
+            ready=0
+          fi
+          if [ "$first" = top ]; then
+            top_netlist=$target
+          else
+            lane_netlist=$target
+          fi
+          ;;
         stil_drop_cell|stil_opcode)
           if [ -z "$stil_file" ]; then
             echo "shift_sim: FAIL, $directive before the level in $case_file"
@@ -355,7 +386,8 @@ else
       run_status=125
     elif [ "$check" = balance ]; then
       echo "shift_sim: running scripts/chain_balance.py, log $log"
-      python3 scripts/chain_balance.py --top "$top_chains" --lane "$lane_chains" 2>&1 | tee "$log" | sed 's/^/  /'
+      python3 scripts/chain_balance.py --top "$top_chains" --lane "$lane_chains" \
+        --top-netlist "$top_netlist" --lane-netlist "$lane_netlist" 2>&1 | tee "$log" | sed 's/^/  /'
       run_status=${PIPESTATUS[0]}
     elif [ "$check" = stil ]; then
       echo "shift_sim: running scripts/stil.py, log $log"
@@ -371,7 +403,7 @@ else
       # The STIL file must come from the real netlists, which the case may have damaged.
       sources=("$(level_dir "$level")/$stage.v")
       if [ "$level" = cpr_top ]; then
-        sources+=("build/cpr_lane/$stage.v")
+        sources+=("$lane_dir/$stage.v")
       fi
       if [ "$ready" -eq 1 ] && write_table "$level" "$folder" "$lane_chains" "$top_chains" \
           && read_stil "$level" "$folder" "$stil_file" "${sources[@]}" \

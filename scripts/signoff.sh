@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Sign-off of both levels and the project's own checks
 # usage: scripts/signoff.sh [lane|top]
-# "lane" runs the lane's sign-off, which can go on beside the top's flow. "top" runs the
-# sign-off of the block's ECO database (TOP_DIR) with the project's own checks beside it,
-# in three queues. With no argument both parts run, the lane first.
+# "lane" runs the sign-off of the lane (LANE_DIR), which can go on beside the top's flow.
+# "top" runs the sign-off of the block (TOP_DIR) with the project's own checks beside it, in
+# three queues. With no argument both parts run, the lane first. Each level's configuration
+# is named after its folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,8 +16,14 @@ esac
 out=build/signoff_checks
 mkdir -p "$out"
 top_dir=${TOP_DIR:-build/cpr_top_eco}
+lane_dir=${LANE_DIR:-build/cpr_lane}
 top_config=signoff/$(basename "$top_dir").toml
-export TOP_DIR=$top_dir
+lane_config=signoff/$(basename "$lane_dir").toml
+# The flat drop reads the power lists of both sign-off runs, each named after its configuration.
+export TOP_DIR=$top_dir LANE_DIR=$lane_dir
+export LANE_SIGNOFF=${LANE_SIGNOFF:-build/signoff/$(basename "$lane_dir")}
+export TOP_SIGNOFF=${TOP_SIGNOFF:-build/signoff/$(basename "$top_dir")}
+echo "signoff: lane folder $lane_dir ($lane_config), block folder $top_dir ($top_config)"
 
 # run one check, record its result and time
 step() {
@@ -49,7 +56,7 @@ names=()
 if [ "$part" != top ]; then
   names+=(lane-signoff)
   rm -f "$out/lane-signoff.result"
-  step lane-signoff signoff run signoff/cpr_lane.toml -j 4 --record
+  step lane-signoff signoff run "$lane_config" -j 4 --record
 fi
 
 if [ "$part" != lane ]; then
@@ -62,10 +69,10 @@ if [ "$part" != lane ]; then
     chain-balance "python3 scripts/chain_balance.py"
     block-model "make -s block-model" block-model-bad "make -s block-model-bad")
   power_queue=(standby-power "make -s standby-power" standby-power-bad "make -s standby-power-bad")
-  simulation_queue=(reset-x "scripts/reset_x.sh $top_dir/final.v build/cpr_lane/final.v"
+  simulation_queue=(reset-x "scripts/reset_x.sh $top_dir/final.v $lane_dir/final.v"
     reset-x-bad "env SOURCE_DIR=$top_dir/src scripts/reset_x.sh --bad"
     stil "python3 scripts/stil.py" shift-sim "scripts/shift_sim.sh cpr_lane cpr_top" shift-sim-bad "scripts/shift_sim.sh --bad"
-    bist-sim "scripts/bist_sim.sh $top_dir/final.v build/cpr_lane/final.v"
+    bist-sim "scripts/bist_sim.sh $top_dir/final.v $lane_dir/final.v"
     bist-sim-bad "env SOURCE_DIR=$top_dir/src scripts/bist_sim.sh --bad")
   # The flat drop reads the power that the block's sign-off writes.
   names+=(top-signoff flat-ir flat-ir-bad)

@@ -5,9 +5,9 @@ cd "$(dirname "$0")/.."
 
 usage="usage: scripts/standby_power.sh [--bad] [TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF]
        scripts/standby_power.sh [--bad] --estimate TOP_DB LANE_DB
-The SPEF files are those of the typical corner. The top's inputs default to TOP_DIR
-(build/cpr_top_eco unless given), and the testbench, the model and the bad case are read
-from TOP_DIR/src."
+The SPEF files are those of the typical corner. The inputs default to TOP_DIR
+(build/cpr_top_eco unless given) and LANE_DIR (build/cpr_lane unless given), and the
+testbench, the model and the bad case are read from TOP_DIR/src."
 
 # read the options
 estimate=0
@@ -24,6 +24,8 @@ for argument in "$@"; do
 done
 
 top_dir=${TOP_DIR:-build/cpr_top_eco}
+lane_dir=${LANE_DIR:-build/cpr_lane}
+echo "standby_power: lane folder $lane_dir, block folder $top_dir"
 source_dir=${SOURCE_DIR:-$top_dir/src}
 out=${POWER_OUT:-build/standby_power}
 [ "$bad" -eq 1 ] && out=$out/bad
@@ -57,7 +59,7 @@ if [ "$estimate" -eq 1 ]; then
       folder=$top_dir
     else
       database=${arguments[1]}
-      folder=build/$level
+      folder=$lane_dir
     fi
     if [ ! -s "$database" ]; then
       echo "standby_power: FAIL, missing database $database"
@@ -86,9 +88,9 @@ elif [ ${#arguments[@]} -eq 4 ]; then
   parasitics="extracted, typical corner"
 elif [ ${#arguments[@]} -eq 0 ]; then
   top_netlist=$top_dir/final.v
-  lane_netlist=build/cpr_lane/final.v
+  lane_netlist=$lane_dir/final.v
   top_spef=$top_dir/final_typical.spef
-  lane_spef=build/cpr_lane/final_typical.spef
+  lane_spef=$lane_dir/final_typical.spef
   parasitics="extracted, typical corner"
 else
   echo "$usage"
@@ -256,6 +258,7 @@ for run in "${runs[@]}"; do
     echo "standby_power: FAIL, no power for $run, see $out/${run}_power.log"
     exit 1
   fi
+  grep -h "spare cells" "$out/${run}_power.log"
   read -r _ _ _ power _ _ total _ _ sram _ _ simulated _ pins <<< "$line"
   cell_power[$run]=$power
   coverage[$run]=$(awk -v a="$simulated" -v b="$pins" 'BEGIN {printf "%.1f", 100 * a / b}')

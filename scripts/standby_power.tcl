@@ -16,6 +16,7 @@ set lane_netlist $::env(POWER_LANE_NETLIST)
 set top_spef $::env(POWER_TOP_SPEF)
 set lane_spef $::env(POWER_LANE_SPEF)
 source scripts/flat_design.tcl
+source scripts/spare_cells.tcl
 
 # Functional constraints with the clock tree built
 set ::env(SIGNOFF_MODE) func
@@ -26,6 +27,30 @@ read_parasitics
 # Activity of the run's window
 puts "$tag: reading $::env(POWER_SAIF)"
 read_saif -scope dut $::env(POWER_SAIF)
+
+# Hold the spares still
+# A spare's clock and inputs are tied and its outputs open, so none of its pins toggles, and its
+# open outputs have no net for the simulation to trace. Pins on a tie-high net are high.
+set spares [find_spares]
+set spare_pins 0
+dict for {kind cells} $spares {
+  foreach cell $cells {
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      set duty 0
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ni {"" NULL}} {
+        set driver [lindex [net_ends $net] 0 0]
+        if {$driver ne "" && ![$driver is_top_level_port]
+            && [string match TIEHI* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set duty 1
+        }
+      }
+      set_power_activity -pins $pin -activity 0 -duty $duty
+      incr spare_pins
+    }
+  }
+}
+puts "$tag: [spare_summary $spares], activity 0 set on their $spare_pins pins"
 sta::redirect_string_begin
 report_activity_annotation
 set annotation [sta::redirect_string_end]

@@ -21,6 +21,7 @@ TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[b
                    re.S)
 
 TOP_DIR = os.environ.get("TOP_DIR", "build/cpr_top_eco")
+LANE_DIR = os.environ.get("LANE_DIR", "build/cpr_lane")
 
 # TMS in each TCK cycle, into Test-Logic-Reset and from there to Shift-IR
 TMS_RESET = [1, 1, 1, 1, 1]
@@ -690,6 +691,17 @@ def read_scan_mode_code(path):
     return match.group(1)
 
 
+def covered(level, directions, chained, name, element):
+    """Stop unless every scan flop of the level is on a chain or is a spare."""
+    from spare_cells import Spares, unchained_flops
+    spares = Spares(level, directions)
+    missing, lines = unchained_flops(spares, chained)
+    print(f"stil: {name}, {spares.summary()} exempted, {len(missing)} other scan flops on no {element}")
+    if missing:
+        raise StilError(f"{name} has {len(missing)} scan flop{'s' if len(missing) > 1 else ''} on no "
+                        f"{element}: {'; '.join(lines)}")
+
+
 def default_lefs():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     files = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -701,9 +713,9 @@ def main():
     parser = argparse.ArgumentParser(description="Write the STIL scan and test protocol of each level "
                                      "from its final netlist, checked against the stitch's chain description.")
     parser.add_argument("levels", nargs="*", metavar="LEVEL", help="cpr_lane, cpr_top or both (default)")
-    parser.add_argument("--lane-netlist", default="build/cpr_lane/final.v")
+    parser.add_argument("--lane-netlist", default=os.path.join(LANE_DIR, "final.v"))
     parser.add_argument("--top-netlist", default=os.path.join(TOP_DIR, "final.v"))
-    parser.add_argument("--lane-chains", default="build/cpr_lane/scan_chains.tsv")
+    parser.add_argument("--lane-chains", default=os.path.join(LANE_DIR, "scan_chains.tsv"))
     parser.add_argument("--top-chains", default=os.path.join(TOP_DIR, "scan_chains.tsv"))
     parser.add_argument("--tap-source", help="RTL of the TAP, for the SCAN_MODE code (default: the "
                         "patched copy under TOP_DIR/src with the block, else rtl/jtag_tap.v)")
@@ -718,6 +730,8 @@ def main():
     if tap_source is None:
         tap_source = os.path.join(TOP_DIR, "src", "rtl", "jtag_tap.v") if "cpr_top" in levels else "rtl/jtag_tap.v"
 
+    print(f"stil: lane folder {os.path.dirname(arguments.lane_netlist)}, "
+          f"block folder {os.path.dirname(arguments.top_netlist)}")
     try:
         lefs = arguments.lef or default_lefs()
         for lef in lefs:
@@ -743,6 +757,8 @@ def main():
             flops = sum(1 for element in elements if element["kind"] == "flop")
             print(f"stil: lane segment {segment}: {flops} flops, matches {arguments.lane_chains}"
                   f"{f', size or threshold changed on {resized}' if resized else ''}")
+        covered(lane, directions, {element["instance"] for elements, _ in segments.values()
+                                   for element in elements}, "cpr_lane", "lane segment")
         sources = {"cpr_lane": [(arguments.lane_netlist, file_hash(arguments.lane_netlist))]}
 
         for level in levels:
@@ -774,6 +790,8 @@ def main():
                     flops = sum(1 for element in elements if element["kind"] == "flop")
                     print(f"stil: chain {chain}: {flops} flops, matches {arguments.top_chains}"
                           f"{f', size or threshold changed on {resized}' if resized else ''}")
+                covered(top, directions, {element["instance"] for elements, _ in chains.values()
+                                          for element in elements}, "cpr_top", "chain")
                 sources["cpr_top"] = [(arguments.top_netlist, file_hash(arguments.top_netlist))] \
                     + sources["cpr_lane"]
             path = os.path.join(arguments.out, f"{level}.stil")

@@ -4,8 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage="usage: scripts/targets.sh [--bad] [LANE_DB TOP_DB]
-TOP_DB is TOP_DIR/final.odb (build/cpr_top_eco unless given) by default, and the bad case
-is read from TOP_DIR/src/tests/cases."
+LANE_DB is LANE_DIR/final.odb (build/cpr_lane unless given) and TOP_DB is TOP_DIR/final.odb
+(build/cpr_top_eco unless given) by default, and the bad case is read from
+TOP_DIR/src/tests/cases."
 bad=0
 arguments=()
 for argument in "$@"; do
@@ -20,13 +21,15 @@ if [ ${#arguments[@]} -eq 2 ]; then
   lane_db=${arguments[0]}
   top_db=${arguments[1]}
 elif [ ${#arguments[@]} -eq 0 ]; then
-  lane_db=build/cpr_lane/final.odb
+  lane_db=${LANE_DIR:-build/cpr_lane}/final.odb
   top_db=${TOP_DIR:-build/cpr_top_eco}/final.odb
 else
   echo "$usage"
   exit 2
 fi
 
+echo "targets: lane folder ${LANE_DIR:-build/cpr_lane}, block folder ${TOP_DIR:-build/cpr_top_eco}"
+echo "targets: lane $lane_db, block $top_db"
 cases=${SOURCE_DIR:-${TOP_DIR:-build/cpr_top_eco}/src}/tests/cases
 out=${TARGETS_OUT:-build/targets}
 mkdir -p "$out"

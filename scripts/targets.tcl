@@ -39,11 +39,99 @@ proc master_area {block master} {
   return [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
 }
 
+# Spare cells of a block
+# A spare has every signal input on a net that a tie cell drives and no output that drives a
+# pin or a port, and a tie cell is a spare when every load of its own is. Names play no part.
+proc net_ends {net} {
+  set drivers {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers port
+    } else {
+      lappend loads port
+    }
+  }
+  return [list $drivers $loads]
+}
+
+proc is_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set type [$mterm getIoType]
+    if {$type eq "INPUT"} {
+      if {$net eq "NULL"} {
+        return 0
+      }
+      lassign [net_ends $net] drivers
+      if {[llength $drivers] != 1 || $drivers eq "port"
+          || ![string match TIE* [[$drivers getMaster] getName]]} {
+        return 0
+      }
+    } elseif {$type eq "OUTPUT" && $net ne "NULL" && [llength [lindex [net_ends $net] 1]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc find_spares {block} {
+  set spares [dict create]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      lappend ties $inst
+    }
+  }
+  foreach tie $ties {
+    foreach iterm [$tie getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [lindex [net_ends [$iterm getNet]] 1] {
+        if {$load ne "port" && ![dict exists $spares $load] && ![[$load getMaster] isBlock] && [is_spare $load]} {
+          dict set spares $load 1
+        }
+      }
+    }
+  }
+  foreach tie $ties {
+    set loads {}
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend loads {*}[lindex [net_ends [$iterm getNet]] 1]
+      }
+    }
+    set all_spare [llength $loads]
+    foreach load $loads {
+      if {$load eq "port" || ![dict exists $spares $load]} {
+        set all_spare 0
+      }
+    }
+    if {$all_spare} {
+      dict set spares $tie 1
+    }
+  }
+  return $spares
+}
+
 # Sort every instance of a block into the groups the targets count.
-# Fill and decap are CORE SPACER in the kit's LEF, taps CORE WELLTAP.
+# Fill and decap are CORE SPACER in the kit's LEF, taps CORE WELLTAP. Spares count as cells.
+# Spare delay cells (HB) are no buffers of the hold repair, but they count in the hold
+# buffer area, since a metal fix would use them as such.
 proc cell_figures {block} {
   set figures [dict create cells 0 cell_area 0.0 tap_area 0.0 macro_area 0.0 \
-    hold_cells 0 hold_area 0.0 slvt_cells 0 spacers 0 taps 0 macros 0]
+    hold_cells 0 hold_area 0.0 slvt_cells 0 spacers 0 taps 0 macros 0 \
+    spare_cells 0 spare_area 0.0 spare_delay_cells 0 spare_delay_area 0.0]
+  set spares [find_spares $block]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [master_area $block $master]
@@ -63,6 +151,15 @@ proc cell_figures {block} {
       if {[regexp $::hold_pattern [$inst getName]]} {
         dict incr figures hold_cells
         dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
+      }
+      if {[dict exists $spares $inst]} {
+        dict incr figures spare_cells
+        dict set figures spare_area [expr {[dict get $figures spare_area] + $area}]
+        if {[string match HB* [$master getName]]} {
+          dict incr figures spare_delay_cells
+          dict set figures spare_delay_area [expr {[dict get $figures spare_delay_area] + $area}]
+          dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
+        }
       }
       if {[string match *$::slvt_suffix [$master getName]]} {
         dict incr figures slvt_cells
@@ -122,6 +219,9 @@ if {[dict get $figures cells] == 0} {
   puts "targets: FAIL, no standard cells in $database"
   exit 1
 }
+puts [format "targets: %d spare cells with tied inputs and open outputs, %.1f um2, %d of them delay cells of %.1f um2" \
+  [dict get $figures spare_cells] [dict get $figures spare_area] [dict get $figures spare_delay_cells] \
+  [dict get $figures spare_delay_area]]
 
 # Lane utilization
 if {$level eq "cpr_lane"} {
@@ -129,12 +229,13 @@ if {$level eq "cpr_lane"} {
   set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
   set used [expr {[dict get $figures cell_area] + [dict get $figures tap_area] + [dict get $figures macro_area]}]
   set utilization [percent $used $core_area]
+  set without [percent [expr {$used - [dict get $figures spare_area]}] $core_area]
   set low [expr {$utilization_target - $utilization_band}]
   set high [expr {$utilization_target + $utilization_band}]
   verdict lane_utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f%%, target %.0f%% +/- %.0f points (cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2; fill and decap excluded)" \
-      $utilization $utilization_target $utilization_band [dict get $figures cell_area] \
-      [dict get $figures tap_area] [dict get $figures macro_area] $core_area]
+    [format "%.1f%% with the spares, %.1f%% without, target %.0f%% +/- %.0f points (cells %.0f um2 with %.0f um2 of spares, taps %.0f um2, macros %.0f um2, core %.0f um2; fill and decap excluded)" \
+      $utilization $without $utilization_target $utilization_band [dict get $figures cell_area] \
+      [dict get $figures spare_area] [dict get $figures tap_area] [dict get $figures macro_area] $core_area]
 }
 
 # Top channels
@@ -228,13 +329,14 @@ if {$level eq "cpr_top"} {
 # Hold buffers and SLVT share of this level
 set hold_share [percent [dict get $figures hold_area] [dict get $figures cell_area]]
 verdict hold_buffer_area [expr {$hold_share < $hold_share_limit}] \
-  [format "%s %.2f%% of cell area, limit %.0f%% (%d buffers, %.1f um2 of %.1f um2; taps, fill and decap excluded)" \
-    $level $hold_share $hold_share_limit [dict get $figures hold_cells] \
+  [format "%s %.2f%% of cell area, limit %.0f%% (%d buffers and %d spare delay cells, %.1f um2 of %.1f um2; taps, fill and decap excluded)" \
+    $level $hold_share $hold_share_limit [dict get $figures hold_cells] [dict get $figures spare_delay_cells] \
     [dict get $figures hold_area] [dict get $figures cell_area]]
 set slvt_share [percent [dict get $figures slvt_cells] [dict get $figures cells]]
 verdict slvt_share [expr {$slvt_share <= $slvt_share_limit}] \
-  [format "%s %.2f%% of cells, limit %.0f%% (%d of %d; taps, fill and decap excluded)" \
-    $level $slvt_share $slvt_share_limit [dict get $figures slvt_cells] [dict get $figures cells]]
+  [format "%s %.2f%% of cells, limit %.0f%% (%d of %d with %d spares; taps, fill and decap excluded)" \
+    $level $slvt_share $slvt_share_limit [dict get $figures slvt_cells] [dict get $figures cells] \
+    [dict get $figures spare_cells]]
 
 # Block figures, counting each lane four times
 if {$level eq "cpr_top"} {
@@ -251,18 +353,19 @@ if {$level eq "cpr_top"} {
     } else {
       set lane [cell_figures $lane_block]
       set total [dict create]
-      foreach key {cells cell_area hold_cells hold_area slvt_cells} {
+      foreach key {cells cell_area hold_cells hold_area slvt_cells spare_cells spare_delay_cells} {
         dict set total $key [expr {[dict get $figures $key] + $lane_copies * [dict get $lane $key]}]
       }
       set hold_share [percent [dict get $total hold_area] [dict get $total cell_area]]
       verdict hold_buffer_area [expr {$hold_share < $hold_share_limit}] \
-        [format "block %.2f%% of cell area, limit %.0f%% (%d buffers, %.1f um2 of %.1f um2, top and %d lanes)" \
-          $hold_share $hold_share_limit [dict get $total hold_cells] [dict get $total hold_area] \
-          [dict get $total cell_area] $lane_copies]
+        [format "block %.2f%% of cell area, limit %.0f%% (%d buffers and %d spare delay cells, %.1f um2 of %.1f um2, top and %d lanes)" \
+          $hold_share $hold_share_limit [dict get $total hold_cells] [dict get $total spare_delay_cells] \
+          [dict get $total hold_area] [dict get $total cell_area] $lane_copies]
       set slvt_share [percent [dict get $total slvt_cells] [dict get $total cells]]
       verdict slvt_share [expr {$slvt_share <= $slvt_share_limit}] \
-        [format "block %.2f%% of cells, limit %.0f%% (%d of %d, top and %d lanes)" \
-          $slvt_share $slvt_share_limit [dict get $total slvt_cells] [dict get $total cells] $lane_copies]
+        [format "block %.2f%% of cells, limit %.0f%% (%d of %d with %d spares, top and %d lanes)" \
+          $slvt_share $slvt_share_limit [dict get $total slvt_cells] [dict get $total cells] \
+          [dict get $total spare_cells] $lane_copies]
     }
   }
 }
