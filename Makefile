@@ -15,12 +15,13 @@ PLACE_DENSITY ?= 0.50
 REPAIR_PASSES ?= 10
 
 BUILD := build
-# The own checks, views and STIL of the block read the release 1.1 ECO database.
-TOP_DIR ?= $(BUILD)/cpr_top_eco
+# The own checks read release 1.2's databases of both levels.
+TOP_DIR ?= $(BUILD)/cpr_top_spare
+LANE_DIR ?= $(BUILD)/cpr_lane_spare
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
-export THREADS ROUTE_THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES TOP_DIR
+export THREADS ROUTE_THREADS FLOW_HOME FLOW_MODE CLOCK_PERIOD_PS PLACE_DENSITY REPAIR_PASSES TOP_DIR LANE_DIR
 
 .PHONY: FORCE help clean ci ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
 	lane-synth lane-scan lane-floorplan lane-pdn lane-taps lane-place lane-stitch lane-repair \
@@ -276,19 +277,20 @@ include flow/stil.mk
 include flow/views.mk
 include flow/flat_ir.mk
 include flow/eco_functional.mk
+include flow/spare.mk
 
 # Own target checks on the final views of both levels
 .PHONY: targets targets-bad flat-timing flat-timing-bad standby-power standby-power-bad \
 	scan-exception scan-exception-bad signoff
-FLAT_INPUTS = $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v \
-	"$(TOP_DIR)/final_{corner}.spef" "$(BUILD)/cpr_lane/final_{corner}.spef"
-POWER_INPUTS = $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v \
-	$(TOP_DIR)/final_typical.spef $(BUILD)/cpr_lane/final_typical.spef
+FLAT_INPUTS = $(TOP_DIR)/final.v $(LANE_DIR)/final.v \
+	"$(TOP_DIR)/final_{corner}.spef" "$(LANE_DIR)/final_{corner}.spef"
+POWER_INPUTS = $(TOP_DIR)/final.v $(LANE_DIR)/final.v \
+	$(TOP_DIR)/final_typical.spef $(LANE_DIR)/final_typical.spef
 
 targets:
-	scripts/targets.sh $(BUILD)/cpr_lane/final.odb $(TOP_DIR)/final.odb
+	scripts/targets.sh $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
 targets-bad:
-	scripts/targets.sh --bad $(BUILD)/cpr_lane/final.odb $(TOP_DIR)/final.odb
+	scripts/targets.sh --bad $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
 flat-timing:
 	THREADS=4 JOBS=4 scripts/flat_timing.sh $(FLAT_INPUTS)
 flat-timing-bad:
@@ -298,29 +300,39 @@ standby-power:
 standby-power-bad:
 	THREADS=4 scripts/standby_power.sh --bad $(POWER_INPUTS)
 scan-exception:
-	JOBS=4 scripts/scan_exception.sh $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v
+	JOBS=4 scripts/scan_exception.sh $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 scan-exception-bad:
-	JOBS=4 scripts/scan_exception.sh --bad $(TOP_DIR)/final.v $(BUILD)/cpr_lane/final.v
+	JOBS=4 scripts/scan_exception.sh --bad $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 
-# Release 1.0 to GDS, the release 1.1 ECO on its block, then sign-off and the own checks
-# The top's synthesis runs beside the lane's flow, and the lane's sign-off beside the
-# top's flow. The ECO starts from the routed top once the lane's sign-off has ended. Each
-# stage prints its time, and the whole run its own.
+# Release 1.0 to GDS, the release 1.1 ECO on its block, release 1.2 on both, then sign-off
+# of release 1.2 and the own checks
+# The top's synthesis runs beside the lane's flow, and the 1.2 lane with its sign-off beside
+# the top's flow. The 1.2 block starts once the ECO and the 1.2 lane's views are built and
+# both start databases match their released sums. Each stage prints its time, and the whole
+# run its own.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) -j2 lane-gds lane-abstract top-synth; \
-	$(MAKE) $(BUILD)/views/cpr_lane/views.done; \
 	echo "signoff: lane built and top synthesized at $$(( $$(date +%s) - start )) s"; \
 	mkdir -p $(BUILD)/signoff_checks; \
-	scripts/signoff.sh lane > $(BUILD)/signoff_checks/lane.out 2>&1 & lane_pid=$$!; \
+	rm -f $(BUILD)/signoff_checks/lane_built; \
+	{ $(MAKE) spare-lane-gds spare-lane-abstract spare-lane-views \
+	  && touch $(BUILD)/signoff_checks/lane_built \
+	  && echo "signoff: 1.2 lane built at $$(( $$(date +%s) - start )) s" \
+	  && scripts/signoff.sh lane; } > $(BUILD)/signoff_checks/lane.out 2>&1 & lane_pid=$$!; \
 	top_status=0; $(MAKE) top-gds || top_status=$$?; \
 	echo "signoff: top built at $$(( $$(date +%s) - start )) s"; \
-	lane_status=0; wait $$lane_pid || lane_status=$$?; cat $(BUILD)/signoff_checks/lane.out; \
-	[ $$top_status -eq 0 ] || { echo "signoff: the top's flow FAILED"; exit 1; }; \
-	$(MAKE) eco-gds || { echo "signoff: the ECO FAILED"; exit 1; }; \
+	[ $$top_status -eq 0 ] || { echo "signoff: the top's flow FAILED"; wait $$lane_pid; exit 1; }; \
+	eco_status=0; $(MAKE) eco-gds || eco_status=$$?; \
 	echo "signoff: ECO built at $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) views stil; \
+	[ $$eco_status -eq 0 ] || { echo "signoff: the ECO FAILED"; wait $$lane_pid; exit 1; }; \
+	while [ ! -e $(BUILD)/signoff_checks/lane_built ] && kill -0 $$lane_pid 2>/dev/null; do sleep 10; done; \
+	[ -e $(BUILD)/signoff_checks/lane_built ] || { cat $(BUILD)/signoff_checks/lane.out; echo "signoff: the 1.2 lane FAILED"; exit 1; }; \
+	$(MAKE) spare-base && $(MAKE) spare-top-gds || { echo "signoff: the 1.2 block FAILED"; wait $$lane_pid; exit 1; }; \
+	echo "signoff: 1.2 block built at $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) spare-views stil spare-lane-image spare-top-image; \
 	echo "signoff: views and STIL written at $$(( $$(date +%s) - start )) s"; \
+	lane_status=0; wait $$lane_pid || lane_status=$$?; cat $(BUILD)/signoff_checks/lane.out; \
 	top_checks=0; scripts/signoff.sh top || top_checks=$$?; \
 	echo "signoff: done in $$(( $$(date +%s) - start )) s"; \
 	[ $$lane_status -eq 0 ] && [ $$top_checks -eq 0 ]
@@ -330,4 +342,4 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/cpr_lane $(BUILD)/cpr_top $(BUILD)/cpr_top_eco $(BUILD)/cases
+	rm -rf $(BUILD)/cpr_lane $(BUILD)/cpr_top $(BUILD)/cpr_top_eco $(BUILD)/cpr_lane_spare $(BUILD)/cpr_top_spare $(BUILD)/cases

@@ -4,7 +4,8 @@
 
 # The check reads the final layouts and the last sign-off runs, and names no stage, so make
 # never rebuilds the flow for it.
+FLAT_IR_RUNS = LANE_SIGNOFF=$(BUILD)/signoff/$(notdir $(LANE_DIR)) TOP_SIGNOFF=$(BUILD)/signoff/$(notdir $(TOP_DIR))
 flat-ir:
-	THREADS=4 scripts/flat_ir.sh
+	$(FLAT_IR_RUNS) THREADS=4 scripts/flat_ir.sh
 flat-ir-bad:
-	THREADS=4 scripts/flat_ir.sh --bad
+	$(FLAT_IR_RUNS) THREADS=4 scripts/flat_ir.sh --bad

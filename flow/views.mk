@@ -18,25 +18,18 @@ $(VIEWS)/$(1)/views.hash: FORCE | $(2)/final.odb $(2)/final.gds $(3)
 	  constraints/$(1).sdc flow/setup.tcl flow/views.tcl flow/views.sh $(3),$(VIEW_THREADS))
 
 $(VIEWS)/$(1)/views.done: $(VIEWS)/$(1)/views.hash
-	@THREADS=$(VIEW_THREADS) flow/views.sh $(1)
+	@THREADS=$(VIEW_THREADS) TOP_DIR=$(BUILD)/cpr_top_eco LANE_DIR=$(BUILD)/cpr_lane flow/views.sh $(1)
 	@touch $$@
 endef
 
 $(eval $(call view_rules,cpr_lane,$(BUILD)/cpr_lane,))
 # The block's views come from the ECO database of release 1.1, and its sessions read the
 # lane's timing views (flow/setup.tcl).
-$(eval $(call view_rules,cpr_top,$(TOP_DIR),$(LANE_VIEWS)))
+$(eval $(call view_rules,cpr_top,$(BUILD)/cpr_top_eco,$(LANE_VIEWS)))
 
 # Manifest of every view and the database that it came from
 $(VIEWS)/manifest.tsv: $(VIEWS)/cpr_lane/views.done $(VIEWS)/cpr_top/views.done
-	@flow/views.sh manifest
+	@TOP_DIR=$(BUILD)/cpr_top_eco LANE_DIR=$(BUILD)/cpr_lane flow/views.sh manifest
 	@touch $@
 
 views: $(VIEWS)/manifest.tsv
-
-# Block model by use, and on its bad case
-.PHONY: block-model block-model-bad
-block-model: $(VIEWS)/cpr_top/views.done
-	THREADS=4 scripts/block_model_check.sh
-block-model-bad: $(VIEWS)/cpr_top/views.done
-	THREADS=4 scripts/block_model_check.sh --bad

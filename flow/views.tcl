@@ -5,7 +5,7 @@
 if {[info exists ::env(VIEWS_CORNER)]} {
   set ::env(ABSTRACT_CORNER) $::env(VIEWS_CORNER)
 }
-source flow/setup.tcl
+source flow/spare_setup.tcl
 set views $::env(VIEWS_DIR)
 set database $out/final.odb
 read_db $database
