@@ -192,3 +192,92 @@ gaps, align, bist, tap) or by one of the project's own runs.
        ``scan_inputs`` item prove.
      - the four-state reset simulation; the shift simulation; sign-off's
        clocks and slack checks
+
+
+Release 1.2 plan
+================
+
+The plan of release 1.2, which adds spare cells to both levels and restores
+``clk_core`` skew margin for fixes in metal only, was reviewed in the same
+way, from the requirements and the plan alone, and then fixed. The spare plan
+is given in the Luanda-CPR spare plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The spares could use up the last 0.8 ps of ``clk_core`` skew. The
+       flat spread is 99.2 ps at SS in release 1.1. Its late end, the
+       root-gate enable flops at 446.7 ps, is clocked through the south-west
+       control region, where the densest groups go, and the new wires of
+       release 1.1 moved it by 1.0 ps without rerouting a clock net. Another
+       1.0 ps gives 100.2 ps, and release 1.3's clock loads would have
+       nothing left.
+     - serious
+     - No spare lies within 0.3 um of a clock shape on M1 to M4, and the tie
+       nets are routed with every released net held as fixed special wiring,
+       so no trunk gains a neighbour. A scripted clock change brings in both
+       ends of the spread, to at most 95 ps at SS, and is listed among the
+       frozen check's exceptions.
+     - flat skew of the 1.2 block before and after the clock change, in the
+       run record
+   * - H2
+     - Writing the 1.2 lane's views over ``build/cpr_lane`` rebuilds the 1.0
+       top. Every top stage hashes the lane's abstract, so the 1.0 top and the
+       1.1 ECO run again (about 2.5 h more), or the 1.0 top is built on the
+       1.2 lane and the frozen check passes against a start that was never
+       released. A separate folder that the own checks do not name leaves
+       them judging the 1.0 lane.
+     - serious
+     - The 1.2 lane is built in its own folder (``build/cpr_lane_spare``),
+       and the 1.2 block, its sign-off configuration and every own check
+       name that folder. ``make signoff`` stops if the 1.0 lane or the 1.1
+       block database differs from the released sha256.
+     - ``make signoff`` log; the input lists of the own checks
+   * - H3
+     - The spares cannot hold a fix of the size this block has needed.
+       About 860 spares in groups of 15 give about 57 groups, and a 30 um
+       coverage grid takes 25 to 50 of them. That leaves at most 64 flops and
+       about 350 gates near the control logic, against 71 flops and about 640
+       gates in release 1.1's register change.
+     - serious
+     - About 1.8% of the top's own cells (about 1,050), with control groups
+       of 20 cells around ``u_apb``, ``u_core_config``, the TAP and the BIST
+       controller. The spare plan states the largest fix that each region
+       holds, at least a 16-bit readable register with its read path and
+       chain links in the APB region.
+     - the spare plan (Largest fix in each region) against the placed
+       groups of run spare-1
+   * - H4
+     - A spare flop cannot join a chain in metal without a lockup latch or
+       hold cells. Chains 0, 11 and 12 hold 536 to 538 flops against 542.0,
+       so a 32-bit APB register opens ``clk_apb`` segments in other chains,
+       each with a lockup latch. Its links join leaves up to 60 ps apart at
+       FF, where shift hold has +3.4 ps, and the mix has no delay cell.
+     - moderate
+     - Control groups also hold a lockup latch of the chains' type and two
+       of the delay cells that hold repair uses. The spare plan gives the
+       method by which a flop added in metal joins a chain within the 3%
+       band.
+     - the method in the spare plan (Joining a scan chain); the chain
+       balance check and shift simulation of release 1.3, so the case stays
+       open until then
+   * - H5
+     - Exempting spares by name hides an unscanned functional flop. A fix
+       in metal keeps instance names, so a ``spare_*`` flop that becomes a
+       register bit with SE and SI still tied passes the chain check and the
+       scan enable proof, and the shift simulation never reaches it.
+     - moderate
+     - A flop is a spare only while D, SI, SE and CLK are on tie nets and
+       its outputs drive nothing. Every other scan flop must be on a chain
+       and hold SE at its mode's value.
+     - the failing cases ``shift_sim_used_spare`` (chain check),
+       ``shift_sim_stil_used_spare`` (STIL writer) and
+       ``scan_exception_used_spare`` (scan enable proof), each with a used
+       spare left off the chains
