@@ -16,6 +16,23 @@ cpr_lane,setup_slack_ns,0.010499
 cpr_lane,synth_cells,25526
 cpr_lane,timed_endpoints,18778
 cpr_lane,wire_length_um,155205
+cpr_lane_spare,bench_evm_pct,1
+cpr_lane_spare,bench_pilot_latency_cycles,243
+cpr_lane_spare,bench_throughput_gbps,576.001
+cpr_lane_spare,bench_window_end_ns,5234.8
+cpr_lane_spare,bench_window_start_ns,1679.2
+cpr_lane_spare,cell_area_um2,3549.56
+cpr_lane_spare,core_area_um2,9468.84
+cpr_lane_spare,die_area_um2,9999.31
+cpr_lane_spare,excepted_endpoints,0
+cpr_lane_spare,exceptions,6
+cpr_lane_spare,hold_slack_ns,0.004178
+cpr_lane_spare,period_ns,0.888888
+cpr_lane_spare,power_mw,20.5316
+cpr_lane_spare,setup_slack_ns,0.010499
+cpr_lane_spare,synth_cells,25526
+cpr_lane_spare,timed_endpoints,18778
+cpr_lane_spare,wire_length_um,155498
 cpr_top,bench_evm_pct,1
 cpr_top,bench_pilot_latency_cycles,243
 cpr_top,bench_throughput_gbps,576.001
