@@ -122,7 +122,14 @@ puts [format "spare_trial: %s on leaf %s, %.1f um from its buffer" [$flop getNam
 # Wire a toggle flop
 # QN feeds the XOR, whose other input stays low, and the XOR drives D, so the flop toggles
 # on every clk_core edge. SI and SE stay on the tie net.
+# The spares are dont_touch, which guards them against the flow's repairs, so the fix clears it
+foreach cell [list $flop $xor] {
+  $cell setDoNotTouch 0
+}
 set tie_net [[$flop findITerm CLK] getNet]
+foreach net [list $tie_net $leaf_net] {
+  $net setDoNotTouch 0
+}
 set changed [list [$leaf_net getName] [$tie_net getName]]
 [$flop findITerm CLK] disconnect
 [$flop findITerm CLK] connect $leaf_net

@@ -367,7 +367,7 @@ def placer_figures(path):
             text = handle.read()
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
-    pitches = re.findall(r"spare_plan: (?:grid pitch|\d+ grid groups at a pitch of) ([0-9.]+) um", text)
+    pitches = re.findall(r"spare_plan: (?:grid pitch|\d+ grid groups at a pitch of) ([0-9.]+(?: by [0-9.]+)?) um", text)
     pitch = pitches[-1] if pitches else None
     total = re.search(r"spare_place: total: (\d+) groups, (\d+) cells .*?, ([0-9.]+) um2, "
                       r"utilization ([0-9.]+)% without spares and ([0-9.]+)% with them, "

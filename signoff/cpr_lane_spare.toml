@@ -87,6 +87,8 @@ except = ["spare_*_flop_*", "spare_*_latch_*"]
 reason = "spare flops and latches are new cells whose clock pin is on their group's tie-low net, so the check counts them as added to the clock tree; no released sink, buffer or wire of the tree changes"
 
 # Size of the change
+# The plan puts about 1.5% of the lane's 28,207 cells into spare groups, 420 cells, and each
+# group adds two tie nets, 28 groups at most. No released net is routed again.
 [[goal]]
 figure = "cells_added"
 max = 420

@@ -128,6 +128,9 @@ to = ["u_lane*.scan_in"]
 reason = "scan data is not timed for setup outside shift, and with scan_en at 0 its only loads, the lanes' scan data pins, reach no register"
 
 # Size of the change
+# The plan puts about 1.8% of the block's 57,662 cells into spare groups, 1,050 cells, and the
+# packing of 15- and 20-cell groups may add up to 30. Each group adds two tie nets, 63 groups
+# at most, and the clock change's own nets come on top. No other released net is routed again.
 [[goal]]
 figure = "cells_added"
 max = 1080
