@@ -3,12 +3,13 @@
 # usage: scripts/small_picture.sh            placed pictures of both levels (make lane-image top-image)
 #        scripts/small_picture.sh routed     routed pictures of the levels that have one
 #                                            (make lane-routed-image top-routed-image eco-routed-image)
+#        scripts/small_picture.sh spares     spare maps of release 1.2 (make spare-lane-image spare-top-image)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 stage=${1:-placed}
 case "$stage" in
-  placed|routed) ;;
+  placed|routed|spares) ;;
   *) echo "small_picture: unknown stage $stage"; exit 2 ;;
 esac
 
@@ -18,6 +19,7 @@ levels="cpr_lane cpr_top"
 [ "$stage" = routed ] && levels="$levels cpr_top_eco"
 for level in $levels; do
   source_png=build/$level/$stage.png
+  [ "$stage" = spares ] && source_png=build/${level}_spare/spares.png
   if [ ! -s "$source_png" ]; then
     if [ "$stage" = placed ]; then
       echo "small_picture: $source_png is missing (run make ${level#cpr_}-image)"
