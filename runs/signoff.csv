@@ -69,3 +69,21 @@ cpr_top_eco,setup_slack_ns,0.00516
 cpr_top_eco,synth_cells,43790
 cpr_top_eco,timed_endpoints,55310
 cpr_top_eco,wire_length_um,623896
+cpr_top_spare,bench_evm_pct,1.01
+cpr_top_spare,bench_pilot_latency_cycles,242
+cpr_top_spare,bench_throughput_gbps,576.001
+cpr_top_spare,bench_window_end_ns,5265
+cpr_top_spare,bench_window_start_ns,1709.4
+cpr_top_spare,cell_area_um2,8308.97
+cpr_top_spare,core_area_um2,95658.8
+cpr_top_spare,die_area_um2,97081.8
+cpr_top_spare,excepted_endpoints,38235
+cpr_top_spare,exceptions,10
+cpr_top_spare,hold_slack_ns,0.003388
+cpr_top_spare,max_delays_ns,35.8889
+cpr_top_spare,period_ns,0.888888
+cpr_top_spare,power_mw,163.588
+cpr_top_spare,setup_slack_ns,0.007083
+cpr_top_spare,synth_cells,43790
+cpr_top_spare,timed_endpoints,55310
+cpr_top_spare,wire_length_um,624606
