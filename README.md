@@ -19,7 +19,8 @@ the block's `clk_core` spread (`doc/spares.rst`).
 
 The block of release 1.2 with its 61 spare groups marked (the control groups
 around the APB registers, the configuration, the TAP and the BIST controller,
-and the coverage grid), from run clean-5. `runs/cpr_lane_spares.png` shows the
+and the coverage grid), drawn from run spare-1's rehearsal, whose databases
+equal run clean-5's byte for byte. `runs/cpr_lane_spares.png` shows the
 lane's 26 groups, `runs/cpr_top_eco_routed.png` the routed block of release
 1.1.
 
@@ -170,10 +171,10 @@ simulations of both releases with their failing cases, the lane flow
 through repair with the flow check and its failing case, the floorplan and
 scan check, the early sign-off of the lane and of the 1.0, 1.1 and 1.2
 blocks with the lane's committed views, and reads both release 1.2
-configurations, and ends with a line `N passed, N failed`. It took 20.7
-minutes on 8 threads from a fresh clone of commit 52fbb14 with an empty HOME
-(21 of 21 passed), beside run clean-5's block sign-off on the same machine;
-release 1.1's 19 steps took 11.3 minutes on an idle machine. `make signoff
+configurations, and ends with a line `N passed, N failed`. It took 14.2
+minutes on 8 threads from a fresh clone of commit 3d22337 with an empty HOME
+on an idle machine (21 of 21 passed), and 20.7 minutes from commit 52fbb14
+beside run clean-5's block sign-off. `make signoff
 THREADS=8` from a clean checkout takes about 4 h on 15 cores (run
 clean-5: 2 h 46 min to release 1.0's GDS and the 1.1 ECO, then 1 h 14 min
 for both 1.2 levels, their views and sign-off and the own checks).
