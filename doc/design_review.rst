@@ -253,7 +253,7 @@ is given in the Luanda-CPR spare plan.
        holds, at least a 16-bit readable register with its read path and
        chain links in the APB region.
      - the spare plan (Largest fix in each region) against the placed
-       groups of run spare-1
+       groups of run spare-2
    * - H4
      - A spare flop cannot join a chain in metal without a lockup latch or
        hold cells. Chains 0, 11 and 12 hold 536 to 538 flops against 542.0,

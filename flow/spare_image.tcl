@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # its colour is that layer's. These obstructions exist in this session only.
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set layer_of {grid M8 apb M9 control M9 config Pad input Pad tap M7 bist V8}
+set layer_of {grid M8 channel V7 apb M9 control M9 config Pad input Pad tap M7 bist V8}
 set handle [open $spare_list]
 set boxes [dict create]
 set marked 0

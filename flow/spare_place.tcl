@@ -23,7 +23,9 @@ puts "spare_place: [dict size $released] released instances"
 
 # Spare group contents
 # Each entry is a short name, its master and its count. Control groups add a lockup latch
-# of the chains' type and the delay cell of the block's hold repair.
+# of the chains' type and the delay cell of the block's hold repair. Channel groups, which
+# the plan puts only where a standard group finds no room within reach, hold the standard
+# group's cells without its flops.
 set standard_group {
   flop SDFHx1_ASAP7_75t_L 2  nand2 NAND2x1_ASAP7_75t_L 2  nor2 NOR2x1_ASAP7_75t_L 1
   inv INVx1_ASAP7_75t_L 2  ao21 AO21x1_ASAP7_75t_L 1  aoi21 AOI21x1_ASAP7_75t_L 1
@@ -227,6 +229,9 @@ foreach {short master count} [concat $standard_group $control_extra] {
 foreach {short master count} $standard_group {
   puts $handle [join [list content standard $short $count] \t]
   puts $handle [join [list content control $short $count] \t]
+  if {$short ne "flop"} {
+    puts $handle [join [list content channel $short $count] \t]
+  }
 }
 foreach {short master count} $control_extra {
   puts $handle [join [list content control $short $count] \t]

@@ -19,6 +19,7 @@ M2_CLEARANCE_X = 0.07
 M2_CLEARANCE_Y = 0.036
 M2_PITCH = 36
 MAX_EXTRA_GROUPS = 24
+MAX_CHANNEL_GROUPS = 24
 
 # Window shapes tried for a group, in rows and sites, smallest first
 WINDOWS = [(3, 70), (4, 60), (4, 80), (5, 80), (4, 110), (6, 100), (6, 140), (8, 160)]
@@ -408,6 +409,7 @@ def main():
         sites.integral()
         pitch, points, pitch_y = grid_points(grid_count)
         number = 0
+        channel = 0
         for point in points:
             if add_group("grid", number, point, max(pitch, pitch_y) * dbu / 2, "standard") is not None:
                 number += 1
@@ -421,40 +423,53 @@ def main():
                 break
             before = sites.usable.copy()
             group = add_group("grid", number, tuple(cells[worst]), 10 * dbu, "standard")
-            if group is None or coverage(cells[worst:worst + 1], [group["box"]])[0] > COVERAGE_LIMIT * dbu:
-                # No room for a group within reach of this cell (a narrow channel, or rows
-                # whose M2 is taken): the group is dropped, and the cells around it are
-                # judged from the other groups alone.
+            if group is not None and coverage(cells[worst:worst + 1], [group["box"]])[0] <= COVERAGE_LIMIT * dbu:
+                number += 1
+                extra += 1
+                continue
+            if group is not None:
+                groups.pop()
+                sites.usable[:] = before
+                sites.integral()
+            # No room for a standard group within reach of this cell: its two flops need
+            # sites clear of released M2, which the read-out channels and the rows between
+            # the lanes seldom have. A channel group holds the standard group's gates and
+            # tie cells without the flops.
+            if channel < MAX_CHANNEL_GROUPS:
+                group = add_group("channel", channel, tuple(cells[worst]), 10 * dbu, "channel")
+                if group is not None and \
+                        coverage(cells[worst:worst + 1], [group["box"]])[0] <= COVERAGE_LIMIT * dbu:
+                    channel += 1
+                    continue
                 if group is not None:
                     groups.pop()
                     sites.usable[:] = before
                     sites.integral()
-                unreachable |= np.abs(cells - cells[worst]).sum(axis=1) < 5 * dbu
-                continue
-            number += 1
-            extra += 1
+            # No room for either: the cells around it are judged from the other groups alone.
+            unreachable |= np.abs(cells - cells[worst]).sum(axis=1) < 5 * dbu
         distance = coverage(cells, [group["box"] for group in groups])
         total = sum(len(group["cells"]) for group in groups)
         print(f"spare_plan: grid pitch {pitch:.2f} by {pitch_y:.2f} um, {number - extra} grid points and {extra} groups "
-              f"added for coverage, {total} cells, largest distance {distance.max() / dbu:.1f} um")
+              f"added for coverage, {channel} channel groups, {total} cells, "
+              f"largest distance {distance.max() / dbu:.1f} um")
         open_worst = distance[~unreachable].max()
         # a total above the target counts twice as far from it as one below
         miss = total - data["target"]
         attempts.append(((2 * miss if miss > 0 else -miss) + (1e6 if open_worst > COVERAGE_LIMIT * dbu else 0),
                          attempt, list(groups), sites.usable.copy(), (pitch, pitch_y), distance, extra,
-                         number, unreachable.copy()))
+                         number, unreachable.copy(), channel))
         if abs(total - data["target"]) <= 15:
             break
         grid_count = max(1, grid_count + round(0.7 * (data["target"] - total) / 15) or
                          (1 if total < data["target"] else -1))
-    score, attempt, chosen, usable, (pitch, pitch_y), distance, extra, number, unreachable = min(
+    score, attempt, chosen, usable, (pitch, pitch_y), distance, extra, number, unreachable, channel = min(
         attempts, key=lambda a: a[:2])
     groups[:] = chosen
     sites.usable[:] = usable
     worst_distance = float(distance.max()) / dbu
     open_distance = float(distance[~unreachable].max()) / dbu
     print(f"spare_plan: {number} grid groups at a pitch of {pitch:.2f} by {pitch_y:.2f} um, {extra} of them "
-          f"added for coverage, "
+          f"added for coverage, {channel} channel groups, "
           f"largest distance from a cell to a group {open_distance:.1f} um, {worst_distance:.1f} um with the "
           f"{int(unreachable.sum())} cells that no group can reach within {COVERAGE_LIMIT:.0f} um")
 

@@ -283,10 +283,24 @@ run used.
      - 0
      - 0 (sign-off's routing and drc checks passed)
      - 8,309.0 standard cells with 1,030 spares, SRAMs not counted (63.7%)
+   * - spare-2
+     - the channel-group commit
+     - channel groups in the block's spare plan, built and signed off in a
+       working build with the released 1.0 lane and 1.1 block: lane SIGNOFF
+       PASS (30, lane byte for byte as in clean-5), block 29 passed with
+       ``ir`` open (tool row) and ``levels`` passing alone after the lane's
+       run, the 20 own steps beside the block's sign-off passed, 7 cells
+       beyond 30 um of a group (505 before)
+     - block +7.1 (sign-off, SS)
+     - 0
+     - block +3.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc checks passed)
+     - 8,306.8 standard cells with 1,024 spares, SRAMs not counted (63.7%)
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
 `lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `lane-7 <lane-7.rst>`_,
-`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_, `clean-3 <clean-3.rst>`_, `eco-1 <eco-1.rst>`_, `clean-4 <clean-4.rst>`_, `spare-1 <spare-1.rst>`_ and `clean-5 <clean-5.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
+`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_, `clean-3 <clean-3.rst>`_, `eco-1 <eco-1.rst>`_, `clean-4 <clean-4.rst>`_, `spare-1 <spare-1.rst>`_, `clean-5 <clean-5.rst>`_ and `spare-2 <spare-2.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

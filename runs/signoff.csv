@@ -74,7 +74,7 @@ cpr_top_spare,bench_pilot_latency_cycles,242
 cpr_top_spare,bench_throughput_gbps,576.001
 cpr_top_spare,bench_window_end_ns,5265
 cpr_top_spare,bench_window_start_ns,1709.4
-cpr_top_spare,cell_area_um2,8308.97
+cpr_top_spare,cell_area_um2,8306.78
 cpr_top_spare,core_area_um2,95658.8
 cpr_top_spare,die_area_um2,97081.8
 cpr_top_spare,excepted_endpoints,38235
@@ -86,4 +86,4 @@ cpr_top_spare,power_mw,163.588
 cpr_top_spare,setup_slack_ns,0.007083
 cpr_top_spare,synth_cells,43790
 cpr_top_spare,timed_endpoints,55310
-cpr_top_spare,wire_length_um,624606
+cpr_top_spare,wire_length_um,624598

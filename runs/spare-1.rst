@@ -33,9 +33,12 @@ frozen placement, and the stage's own comparison found no released net whose
 wire changed.
 
 The block's grid found no room for a group within 30 um of 860 standard cells,
-in the read-out channels east of the coarse SRAM pairs and between the lanes,
-because released M2 wires cross every free site there. 505 cells stay farther
-than 30 um from a group, at most 53.8 um. This is an open item of release 1.2.
+in the read-out channels east of the coarse SRAM pairs and between the lanes.
+505 cells stay farther than 30 um from a group, at most 53.8 um. This record
+first gave the cause as released M2 wires crossing every free site there,
+which was wrong: run spare-2 found 1,348 free sites with no released M2 wire
+within 30 um of those cells, and showed that the standard group's two flops,
+which need sites clear of released M2, were what did not fit.
 
 Clock change
 ============

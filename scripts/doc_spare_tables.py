@@ -29,6 +29,9 @@ CONTROL_EXTRA = {
     "HB4xp67_ASAP7_75t_R": 2,
 }
 CONTROL_GROUP = collections.Counter(STANDARD_GROUP) + collections.Counter(CONTROL_EXTRA)
+# a channel group is the standard group without its flops
+CHANNEL_GROUP = collections.Counter({cell: count for cell, count in STANDARD_GROUP.items()
+                                     if not cell.startswith("SDF")})
 
 # function classes, most specific pattern first
 CLASSES = [
@@ -262,7 +265,7 @@ def read_spares(path):
 
 
 def group_kinds(spares, path):
-    """Check each group against the standard or control mix and name its kind."""
+    """Check each group against the standard, channel or control mix and name its kind."""
     contents = collections.defaultdict(collections.Counter)
     for spare in spares:
         contents[spare["group"]][spare["cell"]] += 1
@@ -272,8 +275,10 @@ def group_kinds(spares, path):
             kinds[group] = "standard"
         elif counts == CONTROL_GROUP:
             kinds[group] = "control"
+        elif counts == CHANNEL_GROUP:
+            kinds[group] = "channel"
         else:
-            fail(f"{path}: group {group} holds neither the standard nor the control mix")
+            fail(f"{path}: group {group} holds none of the standard, channel and control mixes")
     return kinds
 
 
@@ -399,10 +404,11 @@ def placed_tables(levels, run):
         regions["all"] = spares
         for region, members in regions.items():
             groups = {spare["group"] for spare in members}
-            control = sum(1 for group in groups if kinds[group] == "control")
+            by_kind = collections.Counter(kinds[group] for group in groups)
             counts = collections.Counter(spare["cell"] for spare in members)
             bits, gates = region_capacity(counts)
-            region_rows.append([f"``{level}``", region, f"{len(groups) - control} and {control}",
+            region_rows.append([f"``{level}``", region,
+                                f"{by_kind['standard']}, {by_kind['channel']} and {by_kind['control']}",
                                 str(len(members)), str(counts["SDFHx1_ASAP7_75t_L"]), str(bits),
                                 str(gates), str(counts["DLLx1_ASAP7_75t_L"]),
                                 str(counts["HB4xp67_ASAP7_75t_R"])])
@@ -412,8 +418,9 @@ def placed_tables(levels, run):
         if abs(worst - float(figures["distance"])) > 0.1:
             progress(f"{level}: the log gives {figures['distance']} um as the largest distance, "
                      f"the spare list {worst:.1f} um")
-        count_rows.append([f"``{level}``", f"{len(kinds) - sum(1 for kind in kinds.values() if kind == 'control')}",
-                           f"{sum(1 for kind in kinds.values() if kind == 'control')}", f"{len(spares):,}",
+        level_kinds = collections.Counter(kinds.values())
+        count_rows.append([f"``{level}``", str(level_kinds["standard"]), str(level_kinds["channel"]),
+                           str(level_kinds["control"]), f"{len(spares):,}",
                            str(sum(1 for spare in spares if spare["cell"] == "SDFHx1_ASAP7_75t_L")),
                            f"{100.0 * len(spares) / own:.2f}%"])
         figure_columns.append([f"{len(spares):,} in {len(kinds)} groups",
@@ -425,7 +432,7 @@ def placed_tables(levels, run):
                  f"{100.0 * len(spares) / own:.2f}% of {own} released cells, {beyond} of {cell_count} "
                  f"cells beyond 30 um of a group, largest {worst:.1f} um")
     regions = list_table(f"from the spare lists of run {run}",
-                         ["Level", "Region", "Standard and control groups", "Cells", "Flops",
+                         ["Level", "Region", "Standard, channel and control groups", "Cells", "Flops",
                           "Readable register bits", "Decode gates", "Lockup latches", "Delay cells"],
                          region_rows)
     labels = ["Spare cells", "Share of released cells", "Spare area", "Grid pitch",
@@ -435,7 +442,7 @@ def placed_tables(levels, run):
     figures = list_table(f"from the spare lists and placement logs of run {run} and the released final logs",
                          ["Figure"] + [f"``{level}``" for level, *_ in levels], figure_rows)
     counts = list_table(f"from the spare lists of run {run} and the released final logs",
-                        ["Level", "Standard groups", "Control groups", "Spare cells", "Spare flops",
+                        ["Level", "Standard groups", "Channel groups", "Control groups", "Spare cells", "Spare flops",
                          "Share of released cells"], count_rows)
     return regions, figures, counts
 

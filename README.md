@@ -19,55 +19,49 @@ the block's `clk_core` spread (`doc/spares.rst`).
 
 The block of release 1.2 with its 61 spare groups marked (the control groups
 around the APB registers, the configuration, the TAP and the BIST controller,
-and the coverage grid), drawn from run spare-1's rehearsal, whose databases
-equal run clean-5's byte for byte. `runs/cpr_lane_spares.png` shows the
-lane's 26 groups, `runs/cpr_top_eco_routed.png` the routed block of release
-1.1.
+the coverage grid and three channel groups), drawn from run spare-2.
+`runs/cpr_lane_spares.png` shows the lane's 26 groups,
+`runs/cpr_top_eco_routed.png` the routed block of release 1.1.
 
-**Status: release 1.2 is commit d3d9f21. The lane is signed off. The block
-is not, because one sign-off item stays open as a fault of the command.**
-Run clean-5 (`runs/clean-5.rst`) built everything from an empty build folder
-and HOME in a fresh clone, in two parts:
+**Status: release 1.2 is the commit that adds channel groups to the block's
+spares (`runs/spare-2.rst`); the README commit after it names it. The lane
+is signed off. The block is not, because one sign-off item stays open as a
+fault of the command. One uninterrupted `make signoff` of this commit from a
+fresh clone has not run yet.**
 
-- Release 1.0 and the 1.1 ECO from commit a6e895e in 2 h 46 min, byte for
-  byte as released (`cpr_top/final.odb` sha256 071a1b87...,
-  `cpr_lane/final.odb` 9908bc8a..., `cpr_top_eco/final.odb` c4ad4477...).
-- `make signoff THREADS=8` started at commit 708a7ba in the same build,
-  1 h 14 min, exit 0. It found release 1.0 and 1.1 built, since no input of their
-  stages differs, checked both start databases against their released sums,
-  built the 1.2 lane and signed it off beside the 1.2 block's stages, wrote
-  the views and STIL files and ran the block's sign-off with the own checks.
-  Before the block's sign-off began, the checkout was moved to commit 52fbb14,
-  which changes only `signoff/pending` (the `ir` tool row of the 1.2 block),
-  a run record and the pictures.
+- Run spare-2 (`runs/spare-2.rst`) built this commit's 1.2 lane and block in
+  a working build that holds the released 1.0 lane and 1.1 block, and ran
+  both sign-offs and every own check on them. The lane's `final.odb` is byte
+  for byte that of run clean-5 (4eba7b0e...); the block's is 583f9f6c....
 
-What it gave:
+What run spare-2 gave on this commit's databases:
 
 - `cpr_lane` of release 1.2: SIGNOFF PASS (30 checks), with the spares'
   latches allowed by name and the spare flops and latches listed as the
   frozen clock tree's exceptions.
-- `cpr_top_spare`, the 1.2 block: SIGNOFF OPEN, 30 passed, only `ir` open,
-  the tool row in `signoff/pending` (3.4659% VDD and 3.6837% VSS with each
-  lane's current at one node). `rebuilt` passed on the committed 1.2 views and
+- `cpr_top_spare`, the 1.2 block: 29 checks passed, `ir` open as the tool row
+  in `signoff/pending` (3.4659% VDD and 3.6837% VSS with each lane's current
+  at one node), and `levels` failed because the working build's lane report
+  was an older one; after the lane's sign-off ran again, `levels` passed
+  alone (`--only levels`). `rebuilt` passed on the committed 1.2 views and
   frozen table.
-- All 21 own steps passed on the 1.2 databases with the 1.2 lane, each bad
-  case failing as it should.
-- Both 1.2 databases equal those of the rehearsal in run spare-1 byte for
-  byte (lane 4eba7b0e..., block 0c073519...).
-- The block's flat `clk_core` spread at SS fell from 99.2 to 82.8 ps (57.9 ps
-  at FF) with one clock buffer's threshold swapped, and setup rose from +5.2
-  to +7.1 ps.
+- The 20 own steps beside the block's sign-off passed on the 1.2 databases
+  with the 1.2 lane, each bad case failing as it should.
+- The spares now reach every standard cell of the block within 30 um but 7
+  (505 before the channel groups), which stand in the channels between the
+  lanes with no free site within 30 um.
+- The block's flat `clk_core` spread at SS is 82.8 ps (57.9 ps at FF), down
+  from 99.2 ps in release 1.1, with one clock buffer's threshold swapped, and
+  setup rose from +5.2 to +7.1 ps.
 
-Commit d3d9f21 adds the run records and documents to 52fbb14, and the README
-commit after it names the release; no input of a flow stage and no committed
-view changed after 708a7ba, and no input of a check but the pending list after
-it. Releases 1.1 (commit
-0ee3272) and 1.0 (commit b0a9042) keep their figures in `runs/clean-4.rst` and
+Release 1.2's first form, commit d3d9f21 without channel groups, was built by
+run clean-5 in two parts (`runs/clean-5.rst`). Releases 1.1 (commit 0ee3272)
+and 1.0 (commit b0a9042) keep their figures in `runs/clean-4.rst` and
 `runs/clean-3.rst`. No release is tagged in the repository.
 
 ## Targets and results
 
-Every figure comes from run clean-5 on the 1.2 databases of both levels:
+Every figure comes from run spare-2 on the 1.2 databases of both levels:
 sign-off's reports and `runs/signoff.csv`, and the project's own checks on the
 same build, except where a row names another run. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty,
@@ -79,15 +73,15 @@ views and on the typical-only SRAM model, so they are estimates.
 | Throughput | at least 576 Gb/s | 576 Gb/s | sign-off's bench, both levels | met |
 | Pilot path latency | at most 256 cycles | 242 cycles at the largest alignment | sign-off's bench | met |
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,617 routed with 410 spares | sign-off, `scripts/targets.sh` | reported |
-| Cells, top's own | 18,000 estimate (ceiling 54,000) | 43,790 synthesized, 58,692 routed with 1,030 spares | sign-off, final stage | over the estimate, under the ceiling |
+| Cells, top's own | 18,000 estimate (ceiling 54,000) | 43,790 synthesized, 58,686 routed with 1,024 spares | sign-off, final stage | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off | met |
-| Block sign-off, all modes | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, `ir` open (tool row); antenna, faults and record not applicable | sign-off | open, tool row |
-| Spare population | about 1.5% of the lane's cells and 1.8% of the top's, every standard cell within about 30 um of a group | lane 410 cells (1.45%) in 26 groups, every cell within 28.1 um; top 1,030 cells (1.79%) in 61 groups, 505 of 57,627 cells 30 to 53.8 um from a group | `flow/spare_place.tcl`, `doc/spares.rst` | lane met; block coverage not met |
+| Block sign-off, all modes | SIGNOFF PASS | 29 passed, `ir` open (tool row), `levels` failed on the working build's older lane report and passed alone after the lane's sign-off ran again; antenna, faults and record not applicable | sign-off | open, tool row |
+| Spare population | about 1.5% of the lane's cells and 1.8% of the top's, every standard cell within about 30 um of a group | lane 410 cells (1.45%) in 26 groups, every cell within 28.1 um; top 1,024 cells (1.78%) in 61 groups (3 of them channel groups without flops), 7 of 57,627 cells 35.0 to 51.5 um from a group, with no free site within 30 um of them | `flow/spare_place.tcl`, `scripts/spare_room.py`, `doc/spares.rst` | lane met; block not met for 7 cells (`signoff/pending`) |
 | APB region's fix | at least a 16-bit readable register with read path and chain links | 10 control groups: 20 flops, 20 AO22, 20 AO21, 10 lockup latches, 20 delay cells | `doc/spares.rst` | met by count; not yet wired (release 1.3) |
-| Size of the change | lane at most 420 cells added and 60 nets rerouted; block 1,080 and 150 | lane 410 and 52; block 1,030 added, 1 resized, 0 moved or removed, 122 rerouted | sign-off's frozen check and goals | met |
+| Size of the change | lane at most 420 cells added and 60 nets rerouted; block 1,080 and 150 | lane 410 and 52; block 1,024 added, 1 resized, 0 moved or removed, 122 rerouted | sign-off's frozen check and goals | met |
 | Frozen against the released databases | pins, pin order, outline, placement and clock tree kept | kept; the spare flops and latches and the swapped buffer are the listed exceptions | sign-off's frozen check | met |
 | Released wires | none changed | 0 of 28,428 lane nets and 0 of 60,119 block nets changed | the tie stage's comparison | met |
-| Metal-only fix on the spares | trial with the base layers kept | a spare flop and XOR wired as a toggle, 4 nets routed, sign-off's frozen check passed with `base_layers` (run spare-1) | `make spare-trial` | shown |
+| Metal-only fix on the spares | trial with the base layers kept | a spare flop and XOR wired as a toggle, 4 nets routed, sign-off's frozen check passed with `base_layers` (run spare-2) | `make spare-trial` | shown |
 | Lane setup and hold | 0 | setup +10.5 ps (SS), hold +4.2 ps (FF) | sign-off | met |
 | Block setup and hold | 0 | sign-off: setup +7.1 ps (SS), hold +3.4 ps (FF); flat timing: setup +7.1 ps in func, capture and mbist, hold +3.4 ps in every mode | sign-off, `scripts/flat_timing.sh` | met |
 | Lane utilization | 54% plus or minus 2 points, spares counted | 54.2% (53.7% without the spares) | `scripts/targets.sh` | met |
@@ -98,14 +92,14 @@ views and on the typical-only SRAM model, so they are estimates.
 | Hold buffers | under 8% of cell area | lane 3.73%, top 5.90%, block 4.53%, spare delay cells counted | `scripts/targets.sh` | met |
 | SLVT share | at most 25% of cells | lane 4.78%, top 4.09%, block 4.55%, spares counted | `scripts/targets.sh` | met |
 | Static IR drop, lane | 0.4% at the workload's power | 0.387% VDD, 0.377% VSS | sign-off | met |
-| Static IR drop, block | 2.0% at the workload's power | flat at the bump map with the lanes' own layouts: 1.914% VDD, 1.971% VSS; sign-off, which takes each lane's current at one node: 3.466% VDD, 3.684% VSS | `scripts/flat_ir.sh`, sign-off | met flat; sign-off's reading is the tool row |
-| Static IR drop, block | 3% per rail at 1.25 times the workload's power | flat 2.393% VDD, 2.464% VSS | `scripts/flat_ir.sh` | met flat |
+| Static IR drop, block | 2.0% at the workload's power | flat at the bump map with the lanes' own layouts: 1.914% VDD, 1.964% VSS; sign-off, which takes each lane's current at one node: 3.466% VDD, 3.684% VSS | `scripts/flat_ir.sh`, sign-off | met flat; sign-off's reading is the tool row |
+| Static IR drop, block | 3% per rail at 1.25 times the workload's power | flat 2.393% VDD, 2.455% VSS | `scripts/flat_ir.sh` | met flat |
 | Standby power ratio | at most 18% | 13.57% (14.343 mW against 105.670 mW of standard cells, typical corner, final netlists) | `scripts/standby_power.sh` | met |
 | Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 538 flops (mean 526.2, limit 510.4 to 542.0); every scan flop off the chains is a spare by its pins | `scripts/chain_balance.py` | met |
 | Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32, lengths and setup read from the STIL files | `scripts/shift_sim.sh` | met |
 | BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | `scripts/bist_sim.sh` | met |
 | Four-state reset | no control output unknown | 2 of 2 cases on the final netlists | `scripts/reset_x.sh` | met |
-| Scan data exception | proof or assertion | SE held at 0 on all 16,839 scan flops in func, capture and mbist, at 1 in shift; 330 spare flops exempted by their pins | `scripts/scan_exception.sh` | met |
+| Scan data exception | proof or assertion | SE held at 0 on all 16,839 scan flops in func, capture and mbist, at 1 in shift; 324 spare flops exempted by their pins | `scripts/scan_exception.sh` | met |
 | Block timing model | within bound of the block's own timing | 48 of 48 port figures | `scripts/block_model_check.sh` | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20; block 29/30 and 19/20 | sign-off's mutants check | met |
 | Coverage | 90% of lines and branches | lane 100% and 100%; block 98.7% lines and 95.9% branches | sign-off's coverage check | met |
@@ -114,7 +108,8 @@ views and on the typical-only SRAM model, so they are estimates.
 
 Closed: the spare population of both levels as make stages on the released
 databases, which check both start databases against their released sums,
-place the groups on free sites off the clock nets and off released M2, and
+place the groups on free sites off the clock nets and off released M2, with
+channel groups of gates where a standard group's flops find no room, and
 route the tie nets with every released wire held; the block's clock change,
 chosen by arrival, which brought the flat `clk_core` spread from 99.2 to
 82.8 ps; the 1.2 lane built in a folder of its own and named explicitly by the
@@ -135,10 +130,11 @@ Open:
   counts each lane at 0 W and passes (1.996% on release 1.1), which is no
   reading of the block either (run spare-1). `scripts/flat_ir.sh` stands in
   and passes.
-- 505 of the block's 57,627 standard cells are 30 to 53.8 um from a spare
-  group, against the plan's about 30 um. They stand in the read-out channels
-  east of the coarse SRAM pairs and between the lanes, where released M2
-  wires cross every free site, and a spare flop's pins are on M2.
+- 7 of the block's 57,627 standard cells are 35.0 to 51.5 um from a spare
+  group, against the plan's about 30 um (`spare_coverage` in
+  `signoff/pending`). They stand in the 4.3 um channels between the lanes,
+  and `scripts/spare_room.py` finds no free site within 30 um of them, so no
+  group can stand nearer without moving a released cell.
 - The clock change moved only the early end of the `clk_core` spread: one
   threshold swap reached 82.8 ps, and the next candidate for the late end
   (`coarse_active_reg`, 446.7 ps) would have put an SLVT cell into the tree
@@ -149,10 +145,8 @@ Open:
   described in the spare plan and is proved only when release 1.3 does it.
   The trial's toggle flop was off the chains, and only the frozen check was
   run on it.
-- Run clean-5 ran in two parts, with the checkout moved from 708a7ba to
-  52fbb14 (the pending row alone among the files that a check reads) before
-  the block's sign-off. One uninterrupted `make signoff` of the release
-  commit from a fresh clone has not been run; it would take about 4 h.
+- One uninterrupted `make signoff` of this commit from a fresh clone has not
+  run; it takes about 4 h.
 - The comb3 clock-gate mutant in `u_pilot_hi`, the release 1.0 flow's
   DRT-1231 stops and the top's branch balance stand as written for releases
   1.0 and 1.1 (`runs/clean-3.rst`, `runs/clean-4.rst`).
