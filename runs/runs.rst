@@ -284,7 +284,7 @@ run used.
      - 0 (sign-off's routing and drc checks passed)
      - 8,309.0 standard cells with 1,030 spares, SRAMs not counted (63.7%)
    * - spare-2
-     - the channel-group commit
+     - c08a60e
      - channel groups in the block's spare plan, built and signed off in a
        working build with the released 1.0 lane and 1.1 block: lane SIGNOFF
        PASS (30, lane byte for byte as in clean-5), block 29 passed with

@@ -23,9 +23,8 @@ the coverage grid and three channel groups), drawn from run spare-2.
 `runs/cpr_lane_spares.png` shows the lane's 26 groups,
 `runs/cpr_top_eco_routed.png` the routed block of release 1.1.
 
-**Status: release 1.2 is the commit that adds channel groups to the block's
-spares (`runs/spare-2.rst`); the README commit after it names it. The lane
-is signed off. The block is not, because one sign-off item stays open as a
+**Status: release 1.2 is commit c08a60e, which adds channel groups to the
+block's spares (`runs/spare-2.rst`). The lane is signed off. The block is not, because one sign-off item stays open as a
 fault of the command. One uninterrupted `make signoff` of this commit from a
 fresh clone has not run yet.**
 
