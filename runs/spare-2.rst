@@ -87,9 +87,10 @@ Placement of the block
      - 0.301 um, 0.229 um
      - 0.301 um, 0.229 um
 
-The three channel groups stand in the read-out channels east of the coarse
-SRAM pairs. The 7 cells left are in the 4.3 um channels between the lanes
-(x from 265 to 282 um, at y 56, 111 and 166 um)::
+The three channel groups stand in the channels between the coarse SRAM pairs
+(x from 140 to 177 um, at y 56, 109 and 164 um). The 7 cells left are in the
+4.3 um channels between the lanes (x from 265 to 282 um, at y 56, 111 and 166
+um)::
 
    spare_room: 61 groups, 57627 standard cells, 7 farther than 30 um from a group, at most 51.5 um
    spare_room: free sites within the limit of those cells, clear of clock shapes, by released M2 slots taken over the site (of 8):
