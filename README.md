@@ -31,7 +31,17 @@ fresh clone has not run yet.**
 - Run spare-2 (`runs/spare-2.rst`) built this commit's 1.2 lane and block in
   a working build that holds the released 1.0 lane and 1.1 block, and ran
   both sign-offs and every own check on them. The lane's `final.odb` is byte
-  for byte that of run clean-5 (4eba7b0e...); the block's is 583f9f6c....
+  for byte that of runs clean-5 and clean-6 (4eba7b0e...); the block's is
+  583f9f6c....
+- Run clean-6 (`runs/clean-6.rst`) is one uninterrupted `make signoff
+  THREADS=8` from a fresh clone with an empty build folder and HOME, of
+  commit 4479b8c, the form of release 1.2 before the channel groups. It
+  exited 0 in 3 h 58 min: every `final.odb` byte for byte as before (release
+  1.0 071a1b87... and 9908bc8a..., release 1.1 c4ad4477...), the 1.2 lane
+  SIGNOFF PASS (30), the 1.2 block SIGNOFF OPEN with 30 passed and only the
+  `ir` tool row open, and 21 of 21 own steps passed. Commit c08a60e builds
+  the same release 1.0 and 1.1 databases and the same 1.2 lane; only its 1.2
+  block differs, by the channel groups.
 
 What run spare-2 gave on this commit's databases:
 
@@ -54,7 +64,8 @@ What run spare-2 gave on this commit's databases:
   setup rose from +5.2 to +7.1 ps.
 
 Release 1.2's first form, commit d3d9f21 without channel groups, was built by
-run clean-5 in two parts (`runs/clean-5.rst`). Releases 1.1 (commit 0ee3272)
+run clean-5 in two parts (`runs/clean-5.rst`) and, as commit 4479b8c, by
+run clean-6 in one. Releases 1.1 (commit 0ee3272)
 and 1.0 (commit b0a9042) keep their figures in `runs/clean-4.rst` and
 `runs/clean-3.rst`. No release is tagged in the repository.
 
@@ -144,8 +155,9 @@ Open:
   described in the spare plan and is proved only when release 1.3 does it.
   The trial's toggle flop was off the chains, and only the frozen check was
   run on it.
-- One uninterrupted `make signoff` of this commit from a fresh clone has not
-  run; it takes about 4 h.
+- One uninterrupted `make signoff` of commit c08a60e from a fresh clone has
+  not run; it takes about 4 h. Run clean-6 ran it uninterrupted for commit
+  4479b8c, whose stages differ only in the 1.2 block's spare plan.
 - The comb3 clock-gate mutant in `u_pilot_hi`, the release 1.0 flow's
   DRT-1231 stops and the top's branch balance stand as written for releases
   1.0 and 1.1 (`runs/clean-3.rst`, `runs/clean-4.rst`).
@@ -169,8 +181,9 @@ minutes on 8 threads from a fresh clone of commit 3d22337 with an empty HOME
 on an idle machine (21 of 21 passed), and 20.7 minutes from commit 52fbb14
 beside run clean-5's block sign-off. `make signoff
 THREADS=8` from a clean checkout takes about 4 h on 15 cores (run
-clean-5: 2 h 46 min to release 1.0's GDS and the 1.1 ECO, then 1 h 14 min
-for both 1.2 levels, their views and sign-off and the own checks).
+clean-6: 2 h 56 min to release 1.0's GDS and the 1.1 ECO, then 1 h 2 min
+for the 1.2 block, the views and sign-off and the own checks, with the 1.2
+lane and its sign-off beside the top's flow).
 
 The ECO stage of release 1.0 (`flow/eco.sh` driving `flow/eco.tcl`, `make
 lane-eco` or `make top-eco`) runs on the routed database, one OpenROAD
