@@ -176,10 +176,9 @@ simulations of both releases with their failing cases, the lane flow
 through repair with the flow check and its failing case, the floorplan and
 scan check, the early sign-off of the lane and of the 1.0, 1.1 and 1.2
 blocks with the lane's committed views, and reads both release 1.2
-configurations, and ends with a line `N passed, N failed`. It took 14.2
-minutes on 8 threads from a fresh clone of commit 3d22337 with an empty HOME
-on an idle machine (21 of 21 passed), and 20.7 minutes from commit 52fbb14
-beside run clean-5's block sign-off. `make signoff
+configurations, and ends with a line `N passed, N failed`. It took 14.1
+minutes on 8 threads from a fresh clone of commit f23eaac with an empty HOME
+on an idle machine (21 of 21 passed). `make signoff
 THREADS=8` from a clean checkout takes about 4 h on 15 cores (run
 clean-6: 2 h 56 min to release 1.0's GDS and the 1.1 ECO, then 1 h 2 min
 for the 1.2 block, the views and sign-off and the own checks, with the 1.2
