@@ -24,9 +24,10 @@ the coverage grid and three channel groups), drawn from run spare-2.
 `runs/cpr_top_eco_routed.png` the routed block of release 1.1.
 
 **Status: release 1.2 is commit c08a60e, which adds channel groups to the
-block's spares (`runs/spare-2.rst`). The lane is signed off. The block is not, because one sign-off item stays open as a
-fault of the command. One uninterrupted `make signoff` of this commit from a
-fresh clone has not run yet.**
+block's spares (`runs/spare-2.rst`). The lane is signed off. The block is
+not, because one sign-off item stays open as a fault of the command. One
+uninterrupted `make signoff` of this commit from a fresh clone has not run
+yet.**
 
 - Run spare-2 (`runs/spare-2.rst`) built this commit's 1.2 lane and block in
   a working build that holds the released 1.0 lane and 1.1 block, and ran
