@@ -311,9 +311,23 @@ run used.
      - 0 (sign-off's routing and drc checks passed)
      - 8,309.0 standard cells with 1,030 spares, SRAMs not counted (63.7%)
 
+   * - clean-7
+     - 2104f31
+     - one uninterrupted ``make signoff`` from a fresh clone, of release 1.2
+       (c08a60e with README and run-record commits): 3 h 55 min, exit 0;
+       every ``final.odb`` byte for byte as before; lane SIGNOFF PASS (30),
+       block 30 passed with ``ir`` open (tool row), 21 own steps passed,
+       flat ``clk_core`` spread 82.8 ps
+     - lane +10.5, block +7.1 (sign-off, SS)
+     - 0
+     - lane +4.2, block +3.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc checks passed)
+     - 8,306.8 standard cells with 1,024 spares, SRAMs not counted (63.7%)
+
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
 `lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `lane-7 <lane-7.rst>`_,
-`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_, `clean-3 <clean-3.rst>`_, `eco-1 <eco-1.rst>`_, `clean-4 <clean-4.rst>`_, `spare-1 <spare-1.rst>`_, `clean-5 <clean-5.rst>`_, `spare-2 <spare-2.rst>`_ and `clean-6 <clean-6.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
+`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_, `clean-3 <clean-3.rst>`_, `eco-1 <eco-1.rst>`_, `clean-4 <clean-4.rst>`_, `spare-1 <spare-1.rst>`_, `clean-5 <clean-5.rst>`_, `spare-2 <spare-2.rst>`_, `clean-6 <clean-6.rst>`_ and `clean-7 <clean-7.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

@@ -184,7 +184,8 @@ Not run
 =======
 
 - ``make signoff`` from a fresh clone of the commit with the channel groups
-  (about 4 h) was not run.
+  (about 4 h) was not run in this build. Run clean-7 (``runs/clean-7.rst``)
+  ran it uninterrupted and built this run's databases byte for byte.
 - Only ``frozen`` was run on the metal-only trial, below.
 
 Metal-only trial

@@ -24,42 +24,39 @@ the coverage grid and three channel groups), drawn from run spare-2.
 `runs/cpr_top_eco_routed.png` the routed block of release 1.1.
 
 **Status: release 1.2 is commit c08a60e, which adds channel groups to the
-block's spares (`runs/spare-2.rst`). The lane is signed off. The block is
-not, because one sign-off item stays open as a fault of the command. One
-uninterrupted `make signoff` of this commit from a fresh clone has not run
-yet.**
+block's spares (`runs/spare-2.rst`). One uninterrupted `make signoff` of its
+stage inputs from a fresh clone, run clean-7 of commit 2104f31
+(`runs/clean-7.rst`), gave the lane SIGNOFF PASS and the block SIGNOFF OPEN
+with only `ir`, the tool row, open. The block is not signed off, because that
+one sign-off item stays open as a fault of the command.**
 
-- Run spare-2 (`runs/spare-2.rst`) built this commit's 1.2 lane and block in
-  a working build that holds the released 1.0 lane and 1.1 block, and ran
-  both sign-offs and every own check on them. The lane's `final.odb` is byte
-  for byte that of runs clean-5 and clean-6 (4eba7b0e...); the block's is
-  583f9f6c....
-- Run clean-6 (`runs/clean-6.rst`) is one uninterrupted `make signoff
-  THREADS=8` from a fresh clone with an empty build folder and HOME, of
-  commit 4479b8c, the form of release 1.2 before the channel groups. It
-  exited 0 in 3 h 58 min: every `final.odb` byte for byte as before (release
-  1.0 071a1b87... and 9908bc8a..., release 1.1 c4ad4477...), the 1.2 lane
-  SIGNOFF PASS (30), the 1.2 block SIGNOFF OPEN with 30 passed and only the
-  `ir` tool row open, and 21 of 21 own steps passed. Commit c08a60e builds
-  the same release 1.0 and 1.1 databases and the same 1.2 lane; only its 1.2
-  block differs, by the channel groups.
+- Run clean-7 is one uninterrupted `make signoff THREADS=8` from a fresh
+  clone with an empty build folder and HOME, of commit 2104f31: commit
+  c08a60e with later commits that change only the README and the run records,
+  so every stage input and committed view is that of c08a60e. It exited 0 in
+  3 h 55 min, and every `final.odb` is byte for byte as built before: release
+  1.0 071a1b87... and 9908bc8a..., release 1.1 c4ad4477..., the 1.2 lane
+  4eba7b0e... and the 1.2 block 583f9f6c... (that of run spare-2).
+- Run spare-2 (`runs/spare-2.rst`) built the same commit's 1.2 lane and block
+  in a working build and holds the cause of the channel groups and the
+  metal-only trial.
+- Run clean-6 (`runs/clean-6.rst`) ran the same path uninterrupted for
+  commit 4479b8c, the form of release 1.2 before the channel groups.
 
-What run spare-2 gave on this commit's databases:
+What run clean-7 gave on release 1.2:
 
 - `cpr_lane` of release 1.2: SIGNOFF PASS (30 checks), with the spares'
   latches allowed by name and the spare flops and latches listed as the
   frozen clock tree's exceptions.
-- `cpr_top_spare`, the 1.2 block: 29 checks passed, `ir` open as the tool row
-  in `signoff/pending` (3.4659% VDD and 3.6837% VSS with each lane's current
-  at one node), and `levels` failed because the working build's lane report
-  was an older one; after the lane's sign-off ran again, `levels` passed
-  alone (`--only levels`). `rebuilt` passed on the committed 1.2 views and
-  frozen table.
-- The 20 own steps beside the block's sign-off passed on the 1.2 databases
-  with the 1.2 lane, each bad case failing as it should.
-- The spares now reach every standard cell of the block within 30 um but 7
-  (505 before the channel groups), which stand in the channels between the
-  lanes with no free site within 30 um.
+- `cpr_top_spare`, the 1.2 block: SIGNOFF OPEN, 30 checks passed and `ir`
+  open as the tool row in `signoff/pending` (3.4659% VDD and 3.6837% VSS with
+  each lane's current at one node). `rebuilt` passed on the committed 1.2
+  views and frozen table, and `levels` on the lane's report of the same run.
+- The 21 own steps passed on the 1.2 databases with the 1.2 lane, each bad
+  case failing as it should.
+- The spares reach every standard cell of the block within 30 um but 7 (505
+  before the channel groups), which stand in the channels between the lanes
+  with no free site within 30 um.
 - The block's flat `clk_core` spread at SS is 82.8 ps (57.9 ps at FF), down
   from 99.2 ps in release 1.1, with one clock buffer's threshold swapped, and
   setup rose from +5.2 to +7.1 ps.
@@ -72,7 +69,7 @@ and 1.0 (commit b0a9042) keep their figures in `runs/clean-4.rst` and
 
 ## Targets and results
 
-Every figure comes from run spare-2 on the 1.2 databases of both levels:
+Every figure comes from run clean-7 on the 1.2 databases of both levels:
 sign-off's reports and `runs/signoff.csv`, and the project's own checks on the
 same build, except where a row names another run. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty,
@@ -86,8 +83,8 @@ views and on the typical-only SRAM model, so they are estimates.
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,617 routed with 410 spares | sign-off, `scripts/targets.sh` | reported |
 | Cells, top's own | 18,000 estimate (ceiling 54,000) | 43,790 synthesized, 58,686 routed with 1,024 spares | sign-off, final stage | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off | met |
-| Block sign-off, all modes | SIGNOFF PASS | 29 passed, `ir` open (tool row), `levels` failed on the working build's older lane report and passed alone after the lane's sign-off ran again; antenna, faults and record not applicable | sign-off | open, tool row |
-| Spare population | about 1.5% of the lane's cells and 1.8% of the top's, every standard cell within about 30 um of a group | lane 410 cells (1.45%) in 26 groups, every cell within 28.1 um; top 1,024 cells (1.78%) in 61 groups (3 of them channel groups without flops), 7 of 57,627 cells 35.0 to 51.5 um from a group, with no free site within 30 um of them | `flow/spare_place.tcl`, `scripts/spare_room.py`, `doc/spares.rst` | lane met; block not met for 7 cells (`signoff/pending`) |
+| Block sign-off, all modes | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, `ir` open (tool row); antenna, faults and record not applicable | sign-off | open, tool row |
+| Spare population | about 1.5% of the lane's cells and 1.8% of the top's, every standard cell within about 30 um of a group | lane 410 cells (1.45%) in 26 groups, every cell within 28.1 um; top 1,024 cells (1.78%) in 61 groups (3 of them channel groups without flops), 7 of 57,627 cells 35.0 to 51.5 um from a group, with no free site within 30 um of them (run spare-2) | `flow/spare_place.tcl`, `scripts/spare_room.py`, `doc/spares.rst` | lane met; block not met for 7 cells (`signoff/pending`) |
 | APB region's fix | at least a 16-bit readable register with read path and chain links | 10 control groups: 20 flops, 20 AO22, 20 AO21, 10 lockup latches, 20 delay cells | `doc/spares.rst` | met by count; not yet wired (release 1.3) |
 | Size of the change | lane at most 420 cells added and 60 nets rerouted; block 1,080 and 150 | lane 410 and 52; block 1,024 added, 1 resized, 0 moved or removed, 122 rerouted | sign-off's frozen check and goals | met |
 | Frozen against the released databases | pins, pin order, outline, placement and clock tree kept | kept; the spare flops and latches and the swapped buffer are the listed exceptions | sign-off's frozen check | met |
@@ -135,7 +132,7 @@ to the base layers; review findings H1 to H5 in `doc/design_review.rst`.
 
 Open:
 - The block is not signed off. Sign-off's `ir` check reads each lane's
-  current at one node (3.466% VDD, 3.684% VSS against 2.0% in run clean-5),
+  current at one node (3.466% VDD, 3.684% VSS against 2.0% in run clean-7),
   the tool row of `cpr_top`, `cpr_top_eco` and `cpr_top_spare` in
   `signoff/pending`. Run without a lane sign-off in the build, the same check
   counts each lane at 0 W and passes (1.996% on release 1.1), which is no
@@ -156,9 +153,6 @@ Open:
   described in the spare plan and is proved only when release 1.3 does it.
   The trial's toggle flop was off the chains, and only the frozen check was
   run on it.
-- One uninterrupted `make signoff` of commit c08a60e from a fresh clone has
-  not run; it takes about 4 h. Run clean-6 ran it uninterrupted for commit
-  4479b8c, whose stages differ only in the 1.2 block's spare plan.
 - The comb3 clock-gate mutant in `u_pilot_hi`, the release 1.0 flow's
   DRT-1231 stops and the top's branch balance stand as written for releases
   1.0 and 1.1 (`runs/clean-3.rst`, `runs/clean-4.rst`).
@@ -181,7 +175,7 @@ configurations, and ends with a line `N passed, N failed`. It took 14.1
 minutes on 8 threads from a fresh clone of commit f23eaac with an empty HOME
 on an idle machine (21 of 21 passed). `make signoff
 THREADS=8` from a clean checkout takes about 4 h on 15 cores (run
-clean-6: 2 h 56 min to release 1.0's GDS and the 1.1 ECO, then 1 h 2 min
+clean-7: 2 h 42 min to release 1.0's GDS and the 1.1 ECO, then 1 h 13 min
 for the 1.2 block, the views and sign-off and the own checks, with the 1.2
 lane and its sign-off beside the top's flow).
 
