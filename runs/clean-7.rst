@@ -5,8 +5,8 @@ clean-7
 One uninterrupted ``make signoff THREADS=8`` of commit 2104f31 from a fresh
 clone, with an empty build folder and an empty HOME, on 15 cores (the top's
 route at its default of 12 threads). Commit 2104f31 is release 1.2, commit
-c08a60e, with five later commits that change only the README and the run
-records: every stage input and every committed view is that of c08a60e. No
+c08a60e, with five later commits that change only documentation (the
+README, ``doc/`` and ``runs/``): every stage input and every committed view is that of c08a60e. No
 other flow ran on the machine during the run, except one ``signoff run
 --only ir`` of 636 s near its start, in another build (see below).
 

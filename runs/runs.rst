@@ -314,7 +314,7 @@ run used.
    * - clean-7
      - 2104f31
      - one uninterrupted ``make signoff`` from a fresh clone, of release 1.2
-       (c08a60e with README and run-record commits): 3 h 55 min, exit 0;
+       (c08a60e with documentation commits): 3 h 55 min, exit 0;
        every ``final.odb`` byte for byte as before; lane SIGNOFF PASS (30),
        block 30 passed with ``ir`` open (tool row), 21 own steps passed,
        flat ``clk_core`` spread 82.8 ps

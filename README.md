@@ -32,8 +32,8 @@ one sign-off item stays open as a fault of the command.**
 
 - Run clean-7 is one uninterrupted `make signoff THREADS=8` from a fresh
   clone with an empty build folder and HOME, of commit 2104f31: commit
-  c08a60e with later commits that change only the README and the run records,
-  so every stage input and committed view is that of c08a60e. It exited 0 in
+  c08a60e with later commits that change only documentation (README, `doc/`
+  and `runs/`), so every stage input and committed view is that of c08a60e. It exited 0 in
   3 h 55 min, and every `final.odb` is byte for byte as built before: release
   1.0 071a1b87... and 9908bc8a..., release 1.1 c4ad4477..., the 1.2 lane
   4eba7b0e... and the 1.2 block 583f9f6c... (that of run spare-2).
