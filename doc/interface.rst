@@ -248,7 +248,7 @@ included. The budgets are derived in the specification's Port budgets.
      - in
      - 1
      - ``clk_core``, synchronized core reset
-     - input 40%
+     - input 70%
    * - ``lane_on``
      - in
      - 1
@@ -314,17 +314,17 @@ included. The budgets are derived in the specification's Port budgets.
      - in
      - 1
      - shift clock
-     - input 40% in shift
+     - input 70%
    * - ``scan_in``
      - in
      - 8
      - shift clock
-     - input 60% in shift
+     - input 70%
    * - ``scan_out``
      - out
      - 8
      - shift clock
-     - output 40% in shift
+     - output 25%
 
 The data inputs and ``phase_data`` enter on the lane's west edge, and
 ``sym_out_data`` and ``sym_out_valid`` leave on its east edge.
@@ -434,7 +434,8 @@ APB transfers
 =============
 
 Every transfer has a SETUP cycle and at least one ACCESS cycle. PSLVERR and
-PRDATA are valid in the cycle in which PREADY is 1.
+PRDATA are valid in the cycle in which PREADY is 1. A read returns the
+register as it stood in the SETUP cycle.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +448,7 @@ PRDATA are valid in the cycle in which PREADY is 1.
        a read of COMMIT, a write of STATUS, a write of COMMIT with bit 0 at 0
      - in the first ACCESS cycle
      - 0
-     - register value, or 0 for COMMIT
+     - register value on a read (0 for COMMIT), 0 on a write
    * - Unmapped address
      - in the first ACCESS cycle
      - 1
@@ -489,8 +490,8 @@ The APB domain follows the core reset through a reset synchronizer on
 flop is set at the first ``clk_apb`` edge after ``rst_core_n`` falls and
 cleared at the third edge after it rises, so even a pulse shorter than a
 ``clk_apb`` period is seen. A COMMIT or STATUS access whose SETUP cycle ends
-while the flop is set raises no request and ends in its first ACCESS cycle
-with PSLVERR = 1. If the flop is set while the access waits for the
+while the synchronizer shows the core reset or the flop is set raises no
+request and ends in its first ACCESS cycle with PSLVERR = 1. If the flop is set while the access waits for the
 acknowledge, or the synchronizer shows the reset at the edge at which the
 access would otherwise complete, the request is dropped and the access ends
 in the next cycle with PSLVERR = 1. In each case PRDATA is 0,
@@ -629,14 +630,16 @@ Requests that meet
        stays low. Symbols still in the lane are lost.
    * - A COMMIT that turns subcarrier k on, and its traffic
      - ``sym_out_valid[k]`` stays low until the delay lines have refilled and
-       two new phase samples have arrived. With the pilots locked and
+       two new phase samples (specification, Phase upsampler) have arrived. With the pilots locked and
        ``sym_in_valid`` high, it rises no later than T_k + 48 cycles after the
        access ends. The first valid words can be symbols that entered before
        the access, if another subcarrier was on and kept the coarse line full.
    * - A COMMIT that changes a delay, alignment or weight of a subcarrier that
        is on
-     - Its outputs in the next T_k cycles can mix the old and the new
-       settings. A change of ``coarse_delay`` affects every subcarrier.
+     - Its outputs until T_k cycles after the access ends can mix the old and
+       the new settings. Each such word is delayed with either setting and
+       derotated from phase samples that are each formed wholly with one of
+       them. A change of ``coarse_delay`` affects every subcarrier.
    * - Symbols and ``rst_core_n``
      - Symbols are dropped and every output valid bit is low. Because a core
        reset turns every subcarrier off, symbols in the first cycle after it
@@ -654,7 +657,10 @@ Requests that meet
      - BIST wins. Symbols are dropped and every output valid bit is low while
        it runs. Traffic resumes with the symbols that enter after done is set.
    * - BIST start and ``rst_core_n``
-     - The reset wins. The start is discarded, and started and done stay 0.
+     - The reset wins. The start is discarded, and started and done stay 0. A
+       start request that rises less than one ``clk_core`` cycle before
+       ``rst_core_n`` rises, or later, is taken, and one that rises earlier in
+       the reset is refused.
    * - ``rst_core_n`` while BIST runs
      - The reset wins. BIST stops and its result is cleared.
    * - A BIST start while BIST runs
@@ -666,7 +672,9 @@ Requests that meet
    * - ``trst_n``, Test-Logic-Reset or an instruction other than BIST_START
        and BIST_RESULT, while BIST runs
      - The BIST select falls and the run stops. ``bist_mode`` falls, done
-       stays 0 and started stays 1, and traffic resumes.
+       stays 0 and started stays 1, and traffic resumes. The words that were in
+       flight when the run started are dropped, and the first valid words are
+       symbols that entered after the stop.
    * - ``trst_n`` or ``rst_core_n``, and the BIST start request
      - Neither reset ever starts BIST.
    * - TAP operations in the first TCK cycles after ``trst_n`` rises
@@ -720,7 +728,12 @@ elsewhere must not be checked. Capture-IR loads 0001.
      - Capture-DR loads 0.
 
 The instruction register, ``test_mode`` and the BIST select change on the
-rising TCK edge that leaves Update-IR. The BIST select stays set while the
+rising TCK edge that leaves Update-IR. In Test-Logic-Reset they are cleared
+at the first rising TCK edge in that state. These two edges are the TAP's
+departures from IEEE Std 1149.1, which updates the instruction on the falling
+edge in Update-IR and resets it on the falling edge in Test-Logic-Reset. No
+port shows the difference, since the block has no boundary-scan register. The
+BIST select stays set while the
 instruction is BIST_START or BIST_RESULT. The BIST select and ``test_mode``
 are cleared by the update of any other instruction, in Test-Logic-Reset and
 by ``trst_n``, and the fall of the BIST select stops a BIST run. The block has
@@ -744,6 +757,8 @@ no boundary-scan register.
    * - [0]
      - fixed
      - 1
+
+The manufacturer field 0x000 is a placeholder, not an assigned JEP106 code.
 
 BIST result
 -----------

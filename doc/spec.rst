@@ -397,6 +397,10 @@ phase sample is loaded at edge 424.
 A commit pulses ``relock`` in the core. The first sample that leaves the
 estimators at or after the edge at which ``relock`` is sampled captures the
 offsets again, and it is also the first to use the new alignment and weight.
+The core loads the weights one edge after the alignments, with ``relock``,
+because the interpolator reads the weight one stage after the alignment. Each
+phase sample is therefore formed wholly with the alignment, weight and offset
+of one commit.
 
 Phase upsampler
 ---------------
@@ -409,9 +413,13 @@ position s (0 to 3), with j = 4c + s, the phase is
 
    phi(j) = (p[n] + ((step * j) >>> 6)) mod 2^16
 
-A segment is valid (``seg_valid``) when both of its samples arrived while
-``lane_on`` stayed high, so it needs two phase samples after ``lane_on``
-rises. A core reset or ``lane_on`` = 0 clears it. If the next sample is late,
+A segment is valid (``seg_valid``) when both of its samples are new phase
+samples that arrived while ``lane_on`` stayed high. A new phase sample is one
+formed with the committed alignment and weight. The lane counts samples from
+the fourth ``clk_core`` edge after its input register takes ``lane_on`` = 1,
+because samples formed before the core acted are still in the interpolator's
+four stages and the lane's input register until then. A core reset or
+``lane_on`` = 0 clears the count at once. If the next sample is late,
 the ramp goes on past j = 63 with the same formula.
 
 Rotation generator
@@ -460,9 +468,10 @@ saturation in the second.
 Valid bits and enables
 ======================
 
-The top's valid line loads 0 while the core is in reset, while BIST runs and
-while no subcarrier is on. A lane's valid line loads 0 while its ``lane_on``
-is 0 and while BIST runs. The output valid of subcarrier k is
+The top's valid line loads 0 while no subcarrier is on, and is cleared whole
+while the core is in reset and while BIST runs. A lane's valid line loads 0
+while its ``lane_on`` is 0, and is cleared whole while the core is in reset
+and while BIST runs. The output valid of subcarrier k is
 
 ::
 
@@ -503,11 +512,16 @@ When you switch a subcarrier off:
    and empties. The line is empty at most 136 cycles after the output valid
    falls.
 3. The gate closes, and STATUS reports ``lane_active[k]`` = 0.
+   ``lane_active[k]`` falls at the 256th ``clk_core`` edge after the core
+   loads ``lane_on_k`` = 0.
 
 When the last subcarrier goes off, the coarse gate likewise stays open for
 512 more cycles, past the end of every lane's flush, while the top's 256-flop
-valid line empties, and then closes. Each flush counter restarts while its
-subcarrier, or for the coarse gate any subcarrier, is on.
+valid line empties, and then closes. ``coarse_active`` falls at the 512th
+``clk_core`` edge after the core loads the last ``lane_on_k`` = 0. Each flush
+counter restarts while its subcarrier, or for the coarse gate any subcarrier,
+is on. After a core reset every gate closes at once, since the reset has
+emptied the valid lines.
 
 When you switch a subcarrier on:
 
@@ -515,13 +529,16 @@ When you switch a subcarrier on:
    the lane's own input register sees ``lane_on``.
 2. The lane's valid line fills with the symbols that arrive from the coarse
    line. If every subcarrier was off, the coarse line refills first.
-3. ``seg_valid_k`` rises once two new phase samples have arrived.
+3. ``seg_valid_k`` rises once two new phase samples (see Phase upsampler)
+   have arrived.
 4. ``sym_out_valid[k]`` rises with the first symbol that is valid at the
    derotator while ``seg_valid_k`` is 1.
 
 The delays, alignments and weights are applied as soon as they are committed.
-If you change them while a subcarrier is on, its outputs in the next T_k
-cycles can mix the old and the new settings. A change of c affects all four
+If you change them while a subcarrier is on, its outputs until T_k cycles
+after the access ends can mix the old and the new settings. Each such word is
+delayed with either setting and derotated from phase samples that are each
+formed wholly with one of them. A change of c affects all four
 subcarriers. To avoid this, change them while the subcarriers concerned are
 off.
 
@@ -632,9 +649,8 @@ delay of 70%, which leaves the lane 266.7 ps for the wire over its SRAM and
 the setup of its edge register. A functional output gets an output delay of
 70%, which leaves the lane 266.7 ps for clock-to-output and its output
 buffers, and the top 266.7 ps for the 12 um strip to the block's port ahead of
-the 40% outside. The synchronized reset fans out to every register of the
-lane, so it gets an input delay of 40% and leaves the lane 533.3 ps for its
-buffer tree. The lane's ``scan_in`` comes from the block's port, and gets the
+the 40% outside. The synchronized reset is registered at the lane's edge like
+every other input, so it also gets 70% (622.2 ps). The lane's ``scan_in`` comes from the block's port, and gets the
 70% of any input. Its ``scan_out`` comes from the lane's own lockup latch,
 which opens at the falling edge, for the first flop of a top segment at the
 next rising edge. It therefore gets an output delay of 25%, which leaves the
@@ -700,12 +716,13 @@ the reset ports, so that capture sees a controllable reset.
      - 4 ``clk_apb`` cycles
    * - ``trst_n``
      - TAP controller (Test-Logic-Reset), instruction register (IDCODE),
-       ``test_mode``, BIST select
-     - the core, its traffic and a BIST run under way, the APB domain
+       ``test_mode``, BIST select. A BIST run under way stops.
+     - the core, its traffic, the APB domain
      - 1 ``tck`` cycle
 
 While the core is in reset, symbol and pilot inputs are dropped, every output
-valid bit is low, and every root gate is open. After a core reset the pilot
+valid bit is low, and every root gate is open. Every output valid bit is low
+from the second ``clk_core`` edge after ``rst_core_n`` falls. After a core reset the pilot
 path must prime again (24 decimated samples) before ``pilot_locked`` returns,
 and you must commit the configuration again. The request that crosses to the
 core is a level, and the core acts only on its rising edge. Its edge history
@@ -996,11 +1013,16 @@ ships only an empty stub of fakeram7_64x256, so the project has its own
 behavioural model, with a stuck-bit injection that only the BIST fault
 simulation uses.
 
-While BIST runs, every root gate is open, the symbol inputs are dropped, every
-output valid bit is low and the valid lines load zeros. A run lasts longer
-than the 256-cycle valid line, so the lines are empty when it ends and the
-traffic resumes with the symbols that enter afterwards. A start while the
-core is in reset is refused and leaves done low. The BIST select crosses to
+While BIST runs, every root gate is open, the symbol inputs are dropped and
+every output valid bit is low, from the 6th ``clk_core`` edge after the TCK
+edge that leaves Update-IR, or the 7th, until done. ``bist_mode`` holds both
+valid lines empty, because the run overwrites the words whose valid bits they
+hold. The words in flight when a run starts are therefore dropped, whether
+the run ends or is stopped, and the traffic resumes with the symbols that
+enter afterwards. A start while the core is in reset is refused and leaves
+done low. A start request that rises less than one ``clk_core`` cycle before
+``rst_core_n`` rises, or later, is taken, and one that rises earlier in the
+reset is refused. The BIST select crosses to
 the core as well, and its fall (another instruction, Test-Logic-Reset or
 ``trst_n``) stops a run. ``bist_mode`` then falls, done stays 0 and started
 stays 1. The result format is given in the Luanda-CPR interface document.
