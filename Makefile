@@ -15,9 +15,9 @@ PLACE_DENSITY ?= 0.50
 REPAIR_PASSES ?= 10
 
 BUILD := build
-# The own checks read release 1.2's databases of both levels.
-TOP_DIR ?= $(BUILD)/cpr_top_spare
-LANE_DIR ?= $(BUILD)/cpr_lane_spare
+# The own checks read release 1.3's databases of both levels.
+TOP_DIR ?= $(BUILD)/cpr_top_fix
+LANE_DIR ?= $(BUILD)/cpr_lane_fix
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
@@ -278,6 +278,7 @@ include flow/views.mk
 include flow/flat_ir.mk
 include flow/eco_functional.mk
 include flow/spare.mk
+include flow/fix.mk
 
 # Own target checks on the final views of both levels
 .PHONY: targets targets-bad flat-timing flat-timing-bad standby-power standby-power-bad \
@@ -304,21 +305,25 @@ scan-exception:
 scan-exception-bad:
 	JOBS=4 scripts/scan_exception.sh --bad $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 
-# Release 1.0 to GDS, the release 1.1 ECO on its block, release 1.2 on both, then sign-off
-# of release 1.2 and the own checks
-# The top's synthesis runs beside the lane's flow, and the 1.2 lane with its sign-off beside
-# the top's flow. The 1.2 block starts once the ECO and the 1.2 lane's views are built and
-# both start databases match their released sums. Each stage prints its time, and the whole
-# run its own.
+# Release 1.0 to GDS, the release 1.1 ECO on its block, releases 1.2 and 1.3 on both, then
+# sign-off of release 1.3 and the own checks
+# The top's synthesis runs beside the lane's flow, and the 1.2 and 1.3 lanes with the 1.3
+# lane's sign-off beside the top's flow. The 1.2 block starts once the ECO and the 1.2 lane's
+# views are built, and the 1.3 block once the 1.2 block and the 1.3 lane's views are. Every
+# start database must match its released sum. Each stage prints its time, and the whole run
+# its own.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) -j2 lane-gds lane-abstract top-synth; \
 	echo "signoff: lane built and top synthesized at $$(( $$(date +%s) - start )) s"; \
 	mkdir -p $(BUILD)/signoff_checks; \
-	rm -f $(BUILD)/signoff_checks/lane_built; \
-	{ $(MAKE) spare-lane-gds spare-lane-abstract spare-lane-views \
-	  && touch $(BUILD)/signoff_checks/lane_built \
+	rm -f $(BUILD)/signoff_checks/lane_spare_built $(BUILD)/signoff_checks/lane_built; \
+	{ $(MAKE) spare-lane-gds spare-lane-abstract \
+	  && touch $(BUILD)/signoff_checks/lane_spare_built \
 	  && echo "signoff: 1.2 lane built at $$(( $$(date +%s) - start )) s" \
+	  && $(MAKE) fix-lane-gds fix-lane-abstract fix-lane-views \
+	  && touch $(BUILD)/signoff_checks/lane_built \
+	  && echo "signoff: 1.3 lane built at $$(( $$(date +%s) - start )) s" \
 	  && scripts/signoff.sh lane; } > $(BUILD)/signoff_checks/lane.out 2>&1 & lane_pid=$$!; \
 	top_status=0; $(MAKE) top-gds || top_status=$$?; \
 	echo "signoff: top built at $$(( $$(date +%s) - start )) s"; \
@@ -326,11 +331,15 @@ signoff:
 	eco_status=0; $(MAKE) eco-gds || eco_status=$$?; \
 	echo "signoff: ECO built at $$(( $$(date +%s) - start )) s"; \
 	[ $$eco_status -eq 0 ] || { echo "signoff: the ECO FAILED"; wait $$lane_pid; exit 1; }; \
-	while [ ! -e $(BUILD)/signoff_checks/lane_built ] && kill -0 $$lane_pid 2>/dev/null; do sleep 10; done; \
-	[ -e $(BUILD)/signoff_checks/lane_built ] || { cat $(BUILD)/signoff_checks/lane.out; echo "signoff: the 1.2 lane FAILED"; exit 1; }; \
+	while [ ! -e $(BUILD)/signoff_checks/lane_spare_built ] && kill -0 $$lane_pid 2>/dev/null; do sleep 10; done; \
+	[ -e $(BUILD)/signoff_checks/lane_spare_built ] || { cat $(BUILD)/signoff_checks/lane.out; echo "signoff: the 1.2 lane FAILED"; exit 1; }; \
 	$(MAKE) spare-base && $(MAKE) spare-top-gds || { echo "signoff: the 1.2 block FAILED"; wait $$lane_pid; exit 1; }; \
 	echo "signoff: 1.2 block built at $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) spare-views stil spare-lane-image spare-top-image; \
+	while [ ! -e $(BUILD)/signoff_checks/lane_built ] && kill -0 $$lane_pid 2>/dev/null; do sleep 10; done; \
+	[ -e $(BUILD)/signoff_checks/lane_built ] || { cat $(BUILD)/signoff_checks/lane.out; echo "signoff: the 1.3 lane FAILED"; exit 1; }; \
+	$(MAKE) fix-base && $(MAKE) fix-top-gds || { echo "signoff: the 1.3 block FAILED"; wait $$lane_pid; exit 1; }; \
+	echo "signoff: 1.3 block built at $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) fix-views stil fix-lane-image fix-top-image; \
 	echo "signoff: views and STIL written at $$(( $$(date +%s) - start )) s"; \
 	lane_status=0; wait $$lane_pid || lane_status=$$?; cat $(BUILD)/signoff_checks/lane.out; \
 	top_checks=0; scripts/signoff.sh top || top_checks=$$?; \
@@ -342,4 +351,5 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/cpr_lane $(BUILD)/cpr_top $(BUILD)/cpr_top_eco $(BUILD)/cpr_lane_spare $(BUILD)/cpr_top_spare $(BUILD)/cases
+	rm -rf $(BUILD)/cpr_lane $(BUILD)/cpr_top $(BUILD)/cpr_top_eco $(BUILD)/cpr_lane_spare $(BUILD)/cpr_top_spare \
+	  $(BUILD)/cpr_lane_fix $(BUILD)/cpr_top_fix $(BUILD)/cases

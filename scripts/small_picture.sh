@@ -4,12 +4,13 @@
 #        scripts/small_picture.sh routed     routed pictures of the levels that have one
 #                                            (make lane-routed-image top-routed-image eco-routed-image)
 #        scripts/small_picture.sh spares     spare maps of release 1.2 (make spare-lane-image spare-top-image)
+#        scripts/small_picture.sh fix        routed pictures of release 1.3 (make fix-lane-image fix-top-image)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 stage=${1:-placed}
 case "$stage" in
-  placed|routed|spares) ;;
+  placed|routed|spares|fix) ;;
   *) echo "small_picture: unknown stage $stage"; exit 2 ;;
 esac
 
@@ -20,6 +21,7 @@ levels="cpr_lane cpr_top"
 for level in $levels; do
   source_png=build/$level/$stage.png
   [ "$stage" = spares ] && source_png=build/${level}_spare/spares.png
+  [ "$stage" = fix ] && source_png=build/${level}_fix/routed.png
   if [ ! -s "$source_png" ]; then
     if [ "$stage" = placed ]; then
       echo "small_picture: $source_png is missing (run make ${level#cpr_}-image)"
@@ -28,8 +30,10 @@ for level in $levels; do
     echo "small_picture: no $source_png, skipped"
     continue
   fi
-  convert "$source_png" -resize 1000x -colors 64 "PNG8:runs/${level}_${stage}.png"
-  echo "small_picture: wrote runs/${level}_${stage}.png"
+  name=${level}_${stage}
+  [ "$stage" = fix ] && name=${level}_fix_routed
+  convert "$source_png" -resize 1000x -colors 64 "PNG8:runs/$name.png"
+  echo "small_picture: wrote runs/$name.png"
   written=$((written + 1))
 done
 if [ "$written" -eq 0 ]; then
