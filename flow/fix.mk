@@ -103,10 +103,12 @@ $(FIX_SESSION)/ready:
 # Patch, route, timing and final database of one level: folder, level, start folder, settings,
 # session folder, threads of the route and timing stages
 define fix_level_rules
-$(1)/patch.hash: $(1)/cones.hash FORCE
-	$$(call stamp,$(1)/cones.hash flow/setup.tcl flow/spare_setup.tcl flow/fix_patch.tcl constraints/$(2).sdc,$(THREADS) $(4))
+# The patch stage stamps the patch itself, so that a change of the cones' script that
+# writes the same patch leaves the layout as it is.
+$(1)/patch.hash: $(1)/patch.json FORCE
+	$$(call stamp,$(1)/patch.json $(3)/final.odb $(3)/scan_chains.tsv flow/setup.tcl flow/spare_setup.tcl flow/fix_patch.tcl constraints/$(2).sdc,$(THREADS) $(4))
 
-$(1)/patch.odb: $(1)/patch.hash | $(1)/patch.json
+$(1)/patch.odb: $(1)/patch.hash
 	$$(call check_released,$(3)/final.odb,$$(if $$(filter cpr_lane,$(2)),$(SPARE_LANE_SHA256),$(SPARE_TOP_SHA256)))
 	$$(call fix_openroad,$(1),patch,flow/fix_patch.tcl,LEVEL=$(2) LANE_DIR=$(FIX_LANE) $(4) \
 	  ECO_START=$(3)/final.odb ECO_PATCH=$(1)/patch.json ECO_CHAINS=$(3)/scan_chains.tsv)

@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import hashlib
 import json
+import re
 import sys
 import threading
 
@@ -14,6 +15,23 @@ import eco_netlist  # noqa: E402
 
 # Scan outputs leave lockup latches in the routed netlist and are tied in the RTL.
 SCAN_ENDPOINTS = ("port:scan_out*",)
+RANGE = re.compile(r"\.(\w+)\(\s*(\\?[^\s(){},\[]+)\s*\[(\d+):(\d+)\]\s*\)")
+
+
+class Netlist(eco_netlist.Netlist):
+    """A netlist whose bus ranges on pins are taken bit by bit
+
+    Synthesis connects a whole port slice to a lane's bus pin as a range (for example
+    sym_out_data[127:0]), which the released parser reads as one net.
+    """
+
+    def _parse(self, text):
+        def bits(match):
+            pin, name, high, low = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
+            step = -1 if high >= low else 1
+            items = " , ".join(f"{name}[{index}]" for index in range(high, low + step, step))
+            return f".{pin}({{ {items} }})"
+        super()._parse(RANGE.sub(bits, text))
 
 
 def signatures(netlist, functions, passes):
@@ -155,8 +173,8 @@ def main():
     directions = eco_netlist.liberty_directions(
         eco_netlist.kit_liberty_files(arguments.flow_home, arguments.liberty), functions)
     print(f"fix_cones: reading {arguments.routed} and {arguments.changed}")
-    frozen = eco_netlist.Netlist(arguments.routed, directions)
-    changed = eco_netlist.Netlist(arguments.changed, directions)
+    frozen = Netlist(arguments.routed, directions)
+    changed = Netlist(arguments.changed, directions)
 
     # Compare the endpoints over several passes
     # Scan pins exist only in the routed netlist, so only endpoints of both are compared.

@@ -747,21 +747,23 @@ diff -ruN a/tb/cpr_tb.sv b/tb/cpr_tb.sv
    endtask
  
    // BIST during traffic
-@@ -1388,6 +1653,89 @@
+@@ -1388,6 +1653,96 @@
      gap_every = 0;
    endtask
  
 +  // BIST stopped before done
 +  // The run overwrites the SRAM words, so no word that was in the delay lines when it started
 +  // may leave valid after the stop. Each lane resumes with the symbols that enter after it.
-+  // The stop begins stop_after cycles after BIST_START. Test-Logic-Reset then takes four TCK
-+  // cycles and BYPASS ten.
++  // The stop begins at the core edge stop_after cycles after BIST_START, and trst_n falls
++  // phase of a cycle later. Test-Logic-Reset then takes four TCK cycles and BYPASS ten.
 +  localparam int STOP_TRST = 0;
 +  localparam int STOP_RESET_STATE = 1;
 +  localparam int STOP_BYPASS = 2;
 +
-+  task automatic bist_stopped(input int method, input int stop_after);
++  task automatic bist_stopped(input int method, input int stop_after, input real phase = 0.25);
 +    int          delay = 4 * config_coarse + 14 + config_fine[0];
++    real         loaded;
++    real         stop_time;
 +    longint      started;
 +    longint      stopped = 64'sh3fff_ffff_ffff_ffff;
 +    longint      resumed [4] = '{-1, -1, -1, -1};
@@ -770,15 +772,17 @@ diff -ruN a/tb/cpr_tb.sv b/tb/cpr_tb.sv
 +    wait_settled(4'hf, 50);
 +    tap_instruction(IR_BIST_START);
 +    bist_running = 1'b1;
++    loaded = $realtime;
 +    started = cycle;
 +    fork
 +      begin
 +        wait_core(stop_after);
 +        case (method)
 +          STOP_TRST: begin
-+            #(core_period / 4.0) trst_n = 1'b0;
++            #(phase * core_period) trst_n = 1'b0;
 +            bist_running = 1'b0;
 +            stopped = cycle;
++            stop_time = $realtime;
 +            tap_tms = 1'b1;
 +            #25.0 trst_n = 1'b1;
 +          end
@@ -786,14 +790,17 @@ diff -ruN a/tb/cpr_tb.sv b/tb/cpr_tb.sv
 +            repeat (4) tap_step(1'b1, 1'b0, unused);
 +            bist_running = 1'b0;
 +            stopped = cycle;
++            stop_time = $realtime;
 +          end
 +          default: begin
 +            tap_instruction(IR_BYPASS);
 +            bist_running = 1'b0;
 +            stopped = cycle;
++            stop_time = $realtime;
 +          end
 +        endcase
-+        note($sformatf("BIST stopped %0d cycles after BIST_START", stopped - started));
++        note($sformatf("BIST stopped %0.2f cycles after BIST_START, with %0d core edges between",
++                       (stop_time - loaded) / core_period, stopped - started));
 +        tap_logic_reset();
 +        tap_instruction(IR_BIST_RESULT);
 +        read_bist(result);
@@ -837,7 +844,7 @@ diff -ruN a/tb/cpr_tb.sv b/tb/cpr_tb.sv
    // Memory BIST through the TAP
    task automatic test_bist();
      logic [13:0] result;
-@@ -1412,6 +1760,17 @@
+@@ -1412,6 +1767,24 @@
      bist_in_traffic(13);
      wait_settled(4'hf, 100);
  
@@ -851,6 +858,13 @@ diff -ruN a/tb/cpr_tb.sv b/tb/cpr_tb.sv
 +    bist_stopped(STOP_RESET_STATE, 20);
 +    bist_stopped(STOP_BYPASS, 40);
 +    bist_stopped(STOP_TRST, 290);
++
++    // Sweep trst_n over the first three cycles of a run in quarter-cycle steps. The start
++    // request then covers one, two or three core edges, so bist_mode is high for as many
++    // cycles, and the first four runs last exactly one.
++    note("BIST stopped by trst_n within its first three cycles");
++    for (int step = 0; step < 12; step++)
++      bist_stopped(STOP_TRST, 1 + step / 4, (real'(step % 4) + 0.5) / 4.0);
 +
      note("BIST start during core reset");
      @(posedge clk_core);
