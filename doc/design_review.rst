@@ -266,8 +266,9 @@ is given in the Luanda-CPR spare plan.
        method by which a flop added in metal joins a chain within the 3%
        band.
      - the method in the spare plan (Joining a scan chain); the chain
-       balance check and shift simulation of release 1.3, so the case stays
-       open until then
+       balance check and shift simulation of the first fix that adds a flop in
+       metal, so the case stays open until then. Release 1.3's four flops take
+       new sites (Release 1.3 fix), one in each of four lane segments.
    * - H5
      - Exempting spares by name hides an unscanned functional flop. A fix
        in metal keeps instance names, so a ``spare_*`` flop that becomes a

@@ -418,8 +418,11 @@ samples that arrived while ``lane_on`` stayed high. A new phase sample is one
 formed with the committed alignment and weight. The lane counts samples from
 the fourth ``clk_core`` edge after its input register takes ``lane_on`` = 1,
 because samples formed before the core acted are still in the interpolator's
-four stages and the lane's input register until then. A core reset or
-``lane_on`` = 0 clears the count at once. If the next sample is late,
+four stages and the lane's input register until then. When the lane's gate
+was closed, its input register takes ``lane_on`` one edge later, and a new
+sample that arrives in that edge is not counted, so the first segment starts
+one sample later, still within the turn-on bound. A core reset or ``lane_on``
+= 0 clears the count at once. If the next sample is late,
 the ramp goes on past j = 63 with the same formula.
 
 Rotation generator
