@@ -86,6 +86,11 @@ restarts only when the content of its inputs changes. Every folder is under
    * - ``fix-lane-timing``, ``fix-top-timing``
      - ``flow/eco.sh``
      - ``eco.odb``, repaired only in a mode that misses
+   * - ``fix-top-electrical``
+     - ``flow/fix_electrical.tcl``, then ``flow/eco.tcl`` (route, extract
+       and report steps)
+     - ``electrical.odb``, with a slew or capacitance miss that sizing could
+       not mend split by a buffer, its nets routed and every mode reported
    * - ``fix-lane-final``, ``fix-top-final``
      - ``flow/spare_final.tcl``
      - ``final.odb``, netlists, SPEF and DEF, with fill placed again
@@ -141,7 +146,11 @@ The new loads are then buffered by their places. A port buffer's net, or a
 released net that gains four new loads or more, drives its new loads through
 buffers of their own, and so does a new net with more than 12 loads. The loads
 are halved across their wider spread until each group holds 12 at most, and
-each group's BUFx4 stands at the group's centre.
+each group's BUFx4 stands at the group's centre. The group buffers hang on the
+released driver. Where the timing stage cannot size that driver (a port cell,
+which it leaves as routed, or a register at its largest size), their inputs
+can miss the slew limit, and the electrical stage then moves the far half of
+that net's loads behind a BUFx8 beside the driver.
 
 Each new flop hangs on a ``clk_core`` leaf near the clock's median arrival,
 takes the scan enable of the nearest scan flop and follows the nearest scan
@@ -169,16 +178,18 @@ change: the cells added and the nets routed again.
      - ``cpr_top``
    * - Endpoints with a new function
      - 134
-     - BLOCK_ENDPOINTS
+     - 336
    * - New gates, flops and buffers
      - 141, 4 and 24
-     - BLOCK_CELLS
+     - 487, 0 and 82, and 2 of the electrical stage
    * - Nets taken from the routed netlist
      - 71
-     - BLOCK_REUSED
+     - 134
    * - Cells of the old cones removed
      - 148
-     - BLOCK_REMOVED
+     - 551
    * - Nets whose pins changed
      - 387
-     - BLOCK_NETS
+     - 1,176
+
+The figures are those of run fix-1.

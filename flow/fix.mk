@@ -14,7 +14,7 @@ SPARE_TOP_SHA256 := 583f9f6cb4bf1a4d57d32b3d875dfff82e69ed84bddaf66bb874d64d7d61
 
 .PHONY: fix-src fix-base fix-lane-synth fix-lane-cones fix-lane-patch fix-lane-route fix-lane-timing \
 	fix-lane-final fix-lane-gds fix-lane-abstract fix-lane-image fix-top-synth fix-top-cones \
-	fix-top-patch fix-top-route fix-top-timing fix-top-final fix-top-gds fix-top-image \
+	fix-top-patch fix-top-route fix-top-timing fix-top-electrical fix-top-final fix-top-gds fix-top-image \
 	fix-lane-views fix-top-views fix-views
 
 # One OpenROAD session of a 1.3 stage: folder, stage, script, settings of its own
@@ -101,7 +101,7 @@ $(FIX_SESSION)/ready:
 	@touch $@
 
 # Patch, route, timing and final database of one level: folder, level, start folder, settings,
-# session folder, threads of the route and timing stages
+# session folder, threads of the route and timing stages, the stage before the final one
 define fix_level_rules
 # The patch stage stamps the patch itself, so that a change of the cones' script that
 # writes the same patch leaves the layout as it is.
@@ -135,16 +135,47 @@ $(1)/eco.odb: $(1)/eco.hash | $(1)/route.odb $(5)
 	  OPENROAD="$(OPENROAD)" sh flow/eco.sh
 	@touch $$@
 
-$(1)/final.hash: $(1)/eco.hash FORCE
-	$$(call stamp,$(1)/eco.hash flow/spare_setup.tcl flow/spare_final.tcl constraints/$(2).sdc,$(THREADS) $(FLOW_MODE))
+$(1)/final.hash: $(1)/$(7).hash FORCE
+	$$(call stamp,$(1)/$(7).hash flow/spare_setup.tcl flow/spare_final.tcl constraints/$(2).sdc,$(THREADS) $(FLOW_MODE))
 
-$(1)/final.odb: $(1)/final.hash | $(1)/eco.odb
-	$$(call fix_openroad,$(1),final,flow/spare_final.tcl,LEVEL=$(2) LANE_DIR=$(FIX_LANE) SPARE_INPUT=$(1)/eco.odb)
+$(1)/final.odb: $(1)/final.hash | $(1)/$(7).odb
+	$$(call fix_openroad,$(1),final,flow/spare_final.tcl,LEVEL=$(2) LANE_DIR=$(FIX_LANE) SPARE_INPUT=$(1)/$(7).odb)
 	@grep -e "^final:" -e "^timing" $(1)/final.log | sed 's/^/$(notdir $(1)) /'
 endef
 # The lane's route and timing take four threads, since they run beside the block's flow.
-$(eval $(call fix_level_rules,$(FIX_LANE),cpr_lane,$(SPARE_LANE),FIX_CHAIN_CAP=1,,4))
-$(eval $(call fix_level_rules,$(FIX_TOP),cpr_top,$(SPARE_TOP),FIX_CHAIN_CAP=13,$(FIX_SESSION)/ready,$(ROUTE_THREADS)))
+$(eval $(call fix_level_rules,$(FIX_LANE),cpr_lane,$(SPARE_LANE),FIX_CHAIN_CAP=1,,4,eco))
+$(eval $(call fix_level_rules,$(FIX_TOP),cpr_top,$(SPARE_TOP),FIX_CHAIN_CAP=13,$(FIX_SESSION)/ready,$(ROUTE_THREADS),electrical))
+
+# Slew and capacitance repair of the block by splitting loads
+# A driver that the timing stage cannot size (a port cell, or a register at its largest size)
+# keeps a slew or capacitance miss. Its farthest loads then take a buffer, the changed nets are
+# routed with every other wire kept, and every mode is reported again.
+$(FIX_TOP)/electrical.hash: $(FIX_TOP)/eco.hash FORCE
+	$(call stamp,$(FIX_TOP)/eco.hash flow/setup.tcl flow/fix_electrical.tcl flow/eco.tcl constraints/cpr_top.sdc,$(ROUTE_THREADS) $(FLOW_MODE))
+
+$(FIX_TOP)/electrical.odb: $(FIX_TOP)/electrical.hash | $(FIX_TOP)/eco.odb $(FIX_SESSION)/ready
+	@echo "cpr_top_fix electrical: running flow/fix_electrical.tcl, log $(FIX_TOP)/electrical.log"
+	@cd $(FIX_SESSION) && THREADS=$(ROUTE_THREADS) LEVEL=cpr_top BUILD_DIR=$(abspath $(FIX_TOP)) \
+	  FIX_INPUT=$(abspath $(FIX_TOP))/eco.odb FIX_SPEF=$(abspath $(FIX_TOP))/eco.spef \
+	  FIX_OUTPUT=$(abspath $(FIX_TOP))/electrical_placed.odb $(OPENROAD) flow/fix_electrical.tcl \
+	  > $(abspath $(FIX_TOP))/electrical.log 2>&1 || { tail -20 $(abspath $(FIX_TOP))/electrical.log; echo "cpr_top_fix electrical: FAILED"; exit 1; }
+	@grep "^fix_electrical:" $(FIX_TOP)/electrical.log | sed 's/^/cpr_top_fix /'
+	@if grep -q "^fix_electrical: 0 buffers inserted" $(FIX_TOP)/electrical.log; then \
+	  cp $(FIX_TOP)/eco.odb $@; cp $(FIX_TOP)/eco.spef $(FIX_TOP)/electrical.spef; \
+	else \
+	  cd $(FIX_SESSION) && THREADS=$(ROUTE_THREADS) LEVEL=cpr_top BUILD_DIR=$(abspath $(FIX_TOP)) ECO_STEP=route \
+	    ECO_INPUT=$(abspath $(FIX_TOP))/electrical_placed.odb $(OPENROAD) flow/eco.tcl > $(abspath $(FIX_TOP))/electrical_route.log 2>&1 \
+	    || { tail -20 $(abspath $(FIX_TOP))/electrical_route.log; echo "cpr_top_fix electrical route: FAILED"; exit 1; }; \
+	  mv $(abspath $(FIX_TOP))/eco_routed.odb $(abspath $@); \
+	  grep -e "^eco: route" $(abspath $(FIX_TOP))/electrical_route.log | sed 's/^/cpr_top_fix /'; \
+	  THREADS=$(ROUTE_THREADS) LEVEL=cpr_top BUILD_DIR=$(abspath $(FIX_TOP)) ECO_STEP=extract ECO_INPUT=$(abspath $@) \
+	    ECO_SPEF=$(abspath $(FIX_TOP))/electrical.spef $(OPENROAD) flow/eco.tcl > $(abspath $(FIX_TOP))/electrical_extract.log 2>&1 || exit 1; \
+	  for mode in func capture mbist shift; do \
+	    THREADS=4 LEVEL=cpr_top BUILD_DIR=$(abspath $(FIX_TOP)) ECO_STEP=report FLOW_MODE=$$mode ECO_INPUT=$(abspath $@) \
+	      ECO_SPEF=$(abspath $(FIX_TOP))/electrical.spef $(OPENROAD) flow/eco.tcl > $(abspath $(FIX_TOP))/electrical_report_$$mode.log 2>&1 || exit 1; \
+	    grep -e "^timing eco_routed" $(abspath $(FIX_TOP))/electrical_report_$$mode.log | sed "s/^/cpr_top_fix $$mode /"; \
+	  done; \
+	fi
 
 $(FIX_TOP)/cones.hash: $(FIX_LANE)/abstract.hash
 $(FIX_TOP)/patch.json $(FIX_TOP)/patch.odb: | $(FIX_LANE_VIEWS)
@@ -205,6 +236,7 @@ fix-top-cones: $(FIX_TOP)/patch.json
 fix-top-patch: $(FIX_TOP)/patch.odb
 fix-top-route: $(FIX_TOP)/route.odb
 fix-top-timing: $(FIX_TOP)/eco.odb
+fix-top-electrical: $(FIX_TOP)/electrical.odb
 fix-top-final: $(FIX_TOP)/final.odb
 fix-top-gds: $(FIX_TOP)/final.gds
 
