@@ -165,9 +165,12 @@ Frozen check and size
 Each level's sign-off configuration (``signoff/cpr_lane_fix.toml`` and
 ``signoff/cpr_top_fix.toml``) includes the same locked limits and keeps the
 pins, their order, the outline and the placement of the routed 1.2 database.
-Its exceptions are the removed cells, in ``signoff/cpr_lane_fix_frozen.toml``
-and ``signoff/cpr_top_fix_frozen.toml``, which the patch stage writes and the
-rebuilt check holds equal to the committed copies. The goals bound the
+Its exceptions are the removed cells, in ``signoff/cpr_lane_fix_frozen.toml``,
+which the patch stage writes, and in ``signoff/cpr_top_fix_frozen.toml``, which
+``flow/fix_frozen.py`` writes after the block's final stage with the released
+cells that the timing repair resized and its legalization moved as well (19,
+by at most 1.188 um, in run fix-1). The rebuilt check holds each table equal
+to the committed copy. The goals bound the
 change: the cells added and the nets routed again.
 
 .. list-table::

@@ -180,6 +180,12 @@ $(FIX_TOP)/electrical.odb: $(FIX_TOP)/electrical.hash | $(FIX_TOP)/eco.odb $(FIX
 $(FIX_TOP)/cones.hash: $(FIX_LANE)/abstract.hash
 $(FIX_TOP)/patch.json $(FIX_TOP)/patch.odb: | $(FIX_LANE_VIEWS)
 
+# The block's frozen table names the cells that the patch removed and the released cells
+# that the timing repair resized and moved.
+$(FIX_TOP)/frozen_final.toml: $(FIX_TOP)/final.hash flow/fix_frozen.py | $(FIX_TOP)/final.odb
+	@python3 flow/fix_frozen.py --start $(SPARE_TOP)/final.def --final $(FIX_TOP)/final.def \
+	  --removed $(FIX_TOP)/fix_removed.txt --start-odb $(SPARE_TOP)/final.odb --out $@ | sed 's/^/cpr_top_fix /'
+
 # The block keeps release 1.2's bump map.
 $(FIX_TOP)/bumps.toml: $(FIX_TOP)/final.hash
 	@cp $(SPARE_TOP)/bumps.toml $(SPARE_TOP)/bumps.tcl $(FIX_TOP)/
@@ -214,7 +220,7 @@ $(FIX_LANE_VIEWS) &: $(FIX_LANE)/abstract.hash | $(FIX_LANE)/final.odb
 $(FIX_TOP)/gds.hash: $(FIX_TOP)/final.hash $(FIX_LANE)/gds.hash $(FIX_LANE)/abstract.hash FORCE
 	$(call stamp,$(FIX_TOP)/final.hash flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(FIX_LANE)/gds.hash $(FIX_LANE)/abstract.hash,$(GDS_LEFS) $(GDS_LIBRARIES))
 
-$(FIX_TOP)/final.gds: $(FIX_TOP)/gds.hash | $(FIX_TOP)/final.odb $(FIX_TOP)/bumps.toml $(FIX_LANE)/final.gds $(FIX_LANE_VIEWS)
+$(FIX_TOP)/final.gds: $(FIX_TOP)/gds.hash | $(FIX_TOP)/final.odb $(FIX_TOP)/bumps.toml $(FIX_TOP)/frozen_final.toml $(FIX_LANE)/final.gds $(FIX_LANE_VIEWS)
 	@echo "cpr_top_fix gds: running flow/gds.py, log $(FIX_TOP)/gds.log"
 	@start=$$(date +%s); \
 	$(PYTHON_EXE) flow/gds.py --def $(FIX_TOP)/final.def --top cpr_top --out $@ \

@@ -12,6 +12,13 @@ foreach corner [dict keys $corner_processes] {
   read_spef -corner $corner $::env(FIX_SPEF)
 }
 
+# Start the global router from the level's guides
+# The detailed router routes only nets with guides, so the new buffers' nets get theirs here.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M5 0.15
+global_route -start_incremental
+
 # The timer's pin of a database pin
 proc sta_pin {iterm} {
   set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
@@ -129,6 +136,7 @@ dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
 global_connect
+global_route -end_incremental
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

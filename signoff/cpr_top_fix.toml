@@ -139,10 +139,11 @@ max = 598
 figure = "nets_rerouted"
 max = 1764
 
-# The frozen table, written by the patch stage with the cells that it removes
+# The frozen table, written after the final stage with the cells that the patch removes and
+# the released cells that the timing repair resizes and moves
 [[rebuilt]]
 committed = "signoff/cpr_top_fix_frozen.toml"
-built = "build/cpr_top_fix/frozen.toml"
+built = "build/cpr_top_fix/frozen_final.toml"
 
 # Hand-off views of release 1.3, written by flow/views.sh (make fix-views)
 [[rebuilt]]
