@@ -213,12 +213,6 @@ spare-lane-views: $(SPARE_VIEWS)/cpr_lane/views.done
 spare-top-views: $(SPARE_VIEWS)/cpr_top/views.done
 spare-views: $(SPARE_VIEWS)/manifest.tsv
 
-# Block model by use, and on its bad case, from the 1.2 block's views
-.PHONY: block-model block-model-bad
-block-model: $(SPARE_VIEWS)/cpr_top/views.done
-	THREADS=4 scripts/block_model_check.sh $(SPARE_VIEWS)/cpr_top
-block-model-bad: $(SPARE_VIEWS)/cpr_top/views.done
-	THREADS=4 scripts/block_model_check.sh --bad $(SPARE_VIEWS)/cpr_top
 
 # Trial of a metal-only change on a scratch copy of the 1.2 block
 # One spare flop becomes a toggle through a spare XOR, clocked from the nearest clk_core
