@@ -184,7 +184,7 @@ change: the cells added and the nets routed again.
      - 336
    * - New gates, flops and buffers
      - 141, 4 and 24
-     - 487, 0 and 82, and 2 of the electrical stage
+     - 487, 0 and 82, and 3 of the electrical stage
    * - Nets taken from the routed netlist
      - 71
      - 134

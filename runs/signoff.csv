@@ -16,6 +16,23 @@ cpr_lane,setup_slack_ns,0.010499
 cpr_lane,synth_cells,25526
 cpr_lane,timed_endpoints,18778
 cpr_lane,wire_length_um,155205
+cpr_lane_fix,bench_evm_pct,1.01
+cpr_lane_fix,bench_pilot_latency_cycles,242
+cpr_lane_fix,bench_throughput_gbps,576.001
+cpr_lane_fix,bench_window_end_ns,5265
+cpr_lane_fix,bench_window_start_ns,1709.4
+cpr_lane_fix,cell_area_um2,3553
+cpr_lane_fix,core_area_um2,9468.84
+cpr_lane_fix,die_area_um2,9999.31
+cpr_lane_fix,excepted_endpoints,0
+cpr_lane_fix,exceptions,6
+cpr_lane_fix,hold_slack_ns,0.003648
+cpr_lane_fix,period_ns,0.888888
+cpr_lane_fix,power_mw,20.453
+cpr_lane_fix,setup_slack_ns,0.010167
+cpr_lane_fix,synth_cells,25036
+cpr_lane_fix,timed_endpoints,18678
+cpr_lane_fix,wire_length_um,158456
 cpr_lane_spare,bench_evm_pct,1
 cpr_lane_spare,bench_pilot_latency_cycles,243
 cpr_lane_spare,bench_throughput_gbps,576.001
@@ -69,6 +86,24 @@ cpr_top_eco,setup_slack_ns,0.00516
 cpr_top_eco,synth_cells,43790
 cpr_top_eco,timed_endpoints,55310
 cpr_top_eco,wire_length_um,623896
+cpr_top_fix,bench_evm_pct,1.01
+cpr_top_fix,bench_pilot_latency_cycles,242
+cpr_top_fix,bench_throughput_gbps,576.001
+cpr_top_fix,bench_window_end_ns,5265
+cpr_top_fix,bench_window_start_ns,1709.4
+cpr_top_fix,cell_area_um2,8311.56
+cpr_top_fix,core_area_um2,95658.8
+cpr_top_fix,die_area_um2,97081.8
+cpr_top_fix,excepted_endpoints,38243
+cpr_top_fix,exceptions,10
+cpr_top_fix,hold_slack_ns,0.002896
+cpr_top_fix,max_delays_ns,35.8889
+cpr_top_fix,period_ns,0.888888
+cpr_top_fix,power_mw,163.378
+cpr_top_fix,setup_slack_ns,0.001791
+cpr_top_fix,synth_cells,44485
+cpr_top_fix,timed_endpoints,55051
+cpr_top_fix,wire_length_um,659265
 cpr_top_spare,bench_evm_pct,1.01
 cpr_top_spare,bench_pilot_latency_cycles,242
 cpr_top_spare,bench_throughput_gbps,576.001
