@@ -48,9 +48,10 @@ near it. This change does not. The clear of a valid line changes the input of
 every valid bit, so it needs one new gate per bit and buffers for the clear,
 packed along the line: 133 bits in each lane's fine line and 257 in the
 block's coarse line, where a spare group holds 13 gates. The new cells
-therefore take free sites, as in release 1.1, every released cell stays where
-it is, and every net that the change does not touch keeps its wires. The
-spares stay unused and tied, for a later fix.
+therefore take free sites, as in release 1.1. Every released cell stays where
+it is, but for the block's cells that the timing repair resizes, and only the
+nets that the change touches are routed again, with every other wire kept as
+the router allows. The spares stay unused and tied, for a later fix.
 
 Stages
 ------

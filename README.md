@@ -10,66 +10,49 @@ and returns the symbols derotated at 576 Gb/s. It is built on ASAP7 at
 (`cpr_lane`), 12 SRAMs (fakeram7_64x256), full scan, March C- memory BIST and
 an IEEE 1149.1 TAP. Release 1.1 added the PHASE register (0x02C) and IDCODE
 version 2 (0x2C9A0001) as an ECO on the routed release 1.0 block
-(`doc/eco.rst`). Release 1.2 changes no function: it places spare cells on
-both levels' routed databases, so that the next fix can be made in the metal
-and via layers alone, and swaps the threshold of one clock buffer to narrow
-the block's `clk_core` spread (`doc/spares.rst`).
+(`doc/eco.rst`). Release 1.2 placed spare cells on both levels' routed
+databases and swapped the threshold of one clock buffer to narrow the block's
+`clk_core` spread (`doc/spares.rst`). Release 1.3 mends four function faults,
+at the commit, turn-on, BIST-stop and core-reset boundaries, in the RTL of
+both levels, and lays the mends out once as an ECO on the routed 1.2
+databases (`doc/fix.rst`).
 
-![cpr_top spare map, release 1.2](runs/cpr_top_spares.png)
+![cpr_top routed, release 1.3](runs/cpr_top_fix_routed.png)
 
-The block of release 1.2 with its 61 spare groups marked (the control groups
-around the APB registers, the configuration, the TAP and the BIST controller,
-the coverage grid and three channel groups), drawn from run spare-2.
-`runs/cpr_lane_spares.png` shows the lane's 26 groups,
-`runs/cpr_top_eco_routed.png` the routed block of release 1.1.
+The routed block of release 1.3 (run fix-1), with the supply straps hidden:
+the top's logic at the west edge, the coarse SRAM pairs in the middle and the
+four lanes stacked at the east edge. `runs/cpr_lane_fix_routed.png` shows the routed 1.3
+lane, and `runs/cpr_top_spares.png` the 61 spare groups of release 1.2, which
+release 1.3 leaves unused.
 
-**Status: release 1.2 is commit c08a60e, which adds channel groups to the
-block's spares (`runs/spare-2.rst`). One uninterrupted `make signoff` of its
-stage inputs from a fresh clone, run clean-7 of commit 2104f31
-(`runs/clean-7.rst`), gave the lane SIGNOFF PASS and the block SIGNOFF OPEN
-with only `ir`, the tool row, open. The block is not signed off, because that
-one sign-off item stays open as a fault of the command.**
+**Status: release 1.3 is commit 5ada77f. Run fix-1 (`runs/fix-1.rst`)
+built it in a working build on release 1.2's databases, which `make` rebuilt
+byte for byte from a fresh clone at the run's start, and signed both levels
+off: the lane SIGNOFF PASS, the block SIGNOFF FAIL with 29 checks passed,
+`ir` open as the tool row and `goals` failed on the size of the change
+(2,232 nets routed again against the 1,764 that the configuration allows,
+listed since in `signoff/pending`). Flat timing misses setup by 10.7 ps on
+the core reset's path into one lane. The block is not signed off. One
+uninterrupted `make signoff` of release 1.3 from a fresh clone has not been
+run.**
 
-- Run clean-7 is one uninterrupted `make signoff THREADS=8` from a fresh
-  clone with an empty build folder and HOME, of commit 2104f31: commit
-  c08a60e with later commits that change only documentation (README, `doc/`
-  and `runs/`), so every stage input and committed view is that of c08a60e. It exited 0 in
-  3 h 55 min, and every `final.odb` is byte for byte as built before: release
-  1.0 071a1b87... and 9908bc8a..., release 1.1 c4ad4477..., the 1.2 lane
-  4eba7b0e... and the 1.2 block 583f9f6c... (that of run spare-2).
-- Run spare-2 (`runs/spare-2.rst`) built the same commit's 1.2 lane and block
-  in a working build and holds the cause of the channel groups and the
-  metal-only trial.
-- Run clean-6 (`runs/clean-6.rst`) ran the same path uninterrupted for
-  commit 4479b8c, the form of release 1.2 before the channel groups.
-
-What run clean-7 gave on release 1.2:
-
-- `cpr_lane` of release 1.2: SIGNOFF PASS (30 checks), with the spares'
-  latches allowed by name and the spare flops and latches listed as the
-  frozen clock tree's exceptions.
-- `cpr_top_spare`, the 1.2 block: SIGNOFF OPEN, 30 checks passed and `ir`
-  open as the tool row in `signoff/pending` (3.4659% VDD and 3.6837% VSS with
-  each lane's current at one node). `rebuilt` passed on the committed 1.2
-  views and frozen table, and `levels` on the lane's report of the same run.
-- The 21 own steps passed on the 1.2 databases with the 1.2 lane, each bad
-  case failing as it should.
-- The spares reach every standard cell of the block within 30 um but 7 (505
-  before the channel groups), which stand in the channels between the lanes
-  with no free site within 30 um.
-- The block's flat `clk_core` spread at SS is 82.8 ps (57.9 ps at FF), down
-  from 99.2 ps in release 1.1, with one clock buffer's threshold swapped, and
-  setup rose from +5.2 to +7.1 ps.
-
-Release 1.2's first form, commit d3d9f21 without channel groups, was built by
-run clean-5 in two parts (`runs/clean-5.rst`) and, as commit 4479b8c, by
-run clean-6 in one. Releases 1.1 (commit 0ee3272)
-and 1.0 (commit b0a9042) keep their figures in `runs/clean-4.rst` and
-`runs/clean-3.rst`. No release is tagged in the repository.
+- The four mends and their directed cases are in `eco/1.3/`, laid out as an
+  ECO on every layer (`doc/fix.rst`): the lane gained 169 cells (4 flops),
+  the block 569 and 3 buffers of the electrical stage, both frozen against
+  release 1.2's pins, outline and placement. Only the changed nets were
+  routed again, with every other wire kept, but the router moved neighbours'
+  wires too (561 lane nets and 2,232 block nets differ from release 1.2).
+  Release 1.2's spares stay unused.
+- Every 1.3 stage checks its start database against release 1.2's sum, and
+  the 1.3 lane rebuilt byte for byte (ca323e10...) when the cones' script
+  changed.
+- Releases 1.2 (commit c08a60e, run clean-7), 1.1 (commit 0ee3272,
+  `runs/clean-4.rst`) and 1.0 (commit b0a9042, `runs/clean-3.rst`) keep
+  their figures in their records. No release is tagged in the repository.
 
 ## Targets and results
 
-Every figure comes from run clean-7 on the 1.2 databases of both levels:
+Every figure comes from run fix-1 on the 1.3 databases of both levels:
 sign-off's reports and `runs/signoff.csv`, and the project's own checks on the
 same build, except where a row names another run. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty,
@@ -80,82 +63,91 @@ views and on the typical-only SRAM model, so they are estimates.
 |---|---|---|---|---|
 | Throughput | at least 576 Gb/s | 576 Gb/s | sign-off's bench, both levels | met |
 | Pilot path latency | at most 256 cycles | 242 cycles at the largest alignment | sign-off's bench | met |
-| Cells, lane | 23,000 estimate (ceiling 69,000) | 25,526 synthesized, 28,617 routed with 410 spares | sign-off, `scripts/targets.sh` | reported |
-| Cells, top's own | 18,000 estimate (ceiling 54,000) | 43,790 synthesized, 58,686 routed with 1,024 spares | sign-off, final stage | over the estimate, under the ceiling |
+| Cells, lane | 23,000 estimate (ceiling 69,000) | 25,036 synthesized, 28,638 routed with 410 spares | sign-off, final stage | reported |
+| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,497 synthesized, 58,707 routed with 1,024 spares | sign-off, final stage | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off | met |
-| Block sign-off, all modes | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, `ir` open (tool row); antenna, faults and record not applicable | sign-off | open, tool row |
-| Spare population | about 1.5% of the lane's cells and 1.8% of the top's, every standard cell within about 30 um of a group | lane 410 cells (1.45%) in 26 groups, every cell within 28.1 um; top 1,024 cells (1.78%) in 61 groups (3 of them channel groups without flops), 7 of 57,627 cells 35.0 to 51.5 um from a group, with no free site within 30 um of them (run spare-2) | `flow/spare_place.tcl`, `scripts/spare_room.py`, `doc/spares.rst` | lane met; block not met for 7 cells (`signoff/pending`) |
-| APB region's fix | at least a 16-bit readable register with read path and chain links | 10 control groups: 20 flops, 20 AO22, 20 AO21, 10 lockup latches, 20 delay cells | `doc/spares.rst` | met by count; not yet wired (release 1.3) |
-| Size of the change | lane at most 420 cells added and 60 nets rerouted; block 1,080 and 150 | lane 410 and 52; block 1,024 added, 1 resized, 0 moved or removed, 122 rerouted | sign-off's frozen check and goals | met |
-| Frozen against the released databases | pins, pin order, outline, placement and clock tree kept | kept; the spare flops and latches and the swapped buffer are the listed exceptions | sign-off's frozen check | met |
-| Released wires | none changed | 0 of 28,428 lane nets and 0 of 60,119 block nets changed | the tie stage's comparison | met |
-| Metal-only fix on the spares | trial with the base layers kept | a spare flop and XOR wired as a toggle, 4 nets routed, sign-off's frozen check passed with `base_layers` (run spare-2) | `make spare-trial` | shown |
-| Lane setup and hold | 0 | setup +10.5 ps (SS), hold +4.2 ps (FF) | sign-off | met |
-| Block setup and hold | 0 | sign-off: setup +7.1 ps (SS), hold +3.4 ps (FF); flat timing: setup +7.1 ps in func, capture and mbist, hold +3.4 ps in every mode | sign-off, `scripts/flat_timing.sh` | met |
-| Lane utilization | 54% plus or minus 2 points, spares counted | 54.2% (53.7% without the spares) | `scripts/targets.sh` | met |
+| Block sign-off, all modes | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, `ir` open (tool row), `goals` failed (`nets_rerouted` 2,232 against 1,764, now in `signoff/pending`); antenna, faults and record not applicable | sign-off | open, tool row |
+| The four function faults | each case fails on release 1.1's RTL and passes on 1.3's | align, enables, bist and resets runs pass on 1.3's RTL and netlists; each case failed on 1.1's RTL | sign-off's bench and gatesim, `eco/1.3/02-bench.patch` | met |
+| Size of the change | lane at most 178 cells added and 580 nets rerouted; block 598 and 1,764 | lane 169 added, 148 removed, 561 rerouted; block 572 added, 551 removed, 77 resized, 19 moved, 2,232 rerouted | sign-off's frozen check and goals | lane met; block cells met, nets not met (`signoff/pending`) |
+| Frozen against release 1.2 | pins, pin order, outline and placement kept | kept; the removed cells of the old cones (148 and 551) and the block's 19 resized and moved cells are the listed exceptions | sign-off's frozen check | met |
+| Lane setup and hold | 0 | setup +10.2 ps (SS), hold +3.6 ps (FF) | sign-off | met |
+| Block setup and hold | 0 | sign-off: setup +1.8 ps (SS), hold +2.9 ps (FF); flat timing: setup -10.7 ps in func and mbist, +1.8 ps in capture, hold +2.9 ps in every mode | sign-off, `scripts/flat_timing.sh` | met in sign-off; flat setup not met by 10.7 ps (`signoff/pending`) |
+| Lane utilization | 54% plus or minus 2 points, spares counted | 54.2% | final stage, `scripts/targets.sh` | met |
 | Block outline | 2:1, at most 97,100 um2 | 440.64 x 220.32 um, 97,082 um2 | sign-off's goals | met |
 | Top channels | at most 12 um | 10.32 um widest | `scripts/targets.sh` | met |
-| Skew per domain | at most 100 ps; release 1.2 aims at 95 ps for `clk_core` at SS | `clk_core` flat over top and lanes 82.8 ps (SS) and 57.9 ps (FF), inside one lane 48.4 ps; `clk_apb` 10.9 and 8.5 ps; `tck` 1.9 ps | `scripts/flat_timing.sh` | met, 12.2 ps inside 95 ps |
+| Skew per domain | at most 100 ps; the block aims at 95 ps for `clk_core` at SS | `clk_core` flat over top and lanes 84.4 ps (SS) and 59.6 ps (FF), inside one lane 48.5 ps; `clk_apb` 11.2 and 8.7 ps; `tck` 1.9 ps | `scripts/flat_timing.sh` | met |
 | Port registers near their mean | within 44.4 ps (5% of the period) | both levels pass sign-off's clocks check in every mode and corner (lane 20 of 20, block 44 of 44 items) | sign-off | met |
-| Hold buffers | under 8% of cell area | lane 3.73%, top 5.90%, block 4.53%, spare delay cells counted | `scripts/targets.sh` | met |
-| SLVT share | at most 25% of cells | lane 4.78%, top 4.09%, block 4.55%, spares counted | `scripts/targets.sh` | met |
-| Static IR drop, lane | 0.4% at the workload's power | 0.387% VDD, 0.377% VSS | sign-off | met |
-| Static IR drop, block | 2.0% at the workload's power | flat at the bump map with the lanes' own layouts: 1.914% VDD, 1.964% VSS; sign-off, which takes each lane's current at one node: 3.466% VDD, 3.684% VSS | `scripts/flat_ir.sh`, sign-off | met flat; sign-off's reading is the tool row |
-| Static IR drop, block | 3% per rail at 1.25 times the workload's power | flat 2.393% VDD, 2.455% VSS | `scripts/flat_ir.sh` | met flat |
-| Standby power ratio | at most 18% | 13.57% (14.343 mW against 105.670 mW of standard cells, typical corner, final netlists) | `scripts/standby_power.sh` | met |
-| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 538 flops (mean 526.2, limit 510.4 to 542.0); every scan flop off the chains is a spare by its pins | `scripts/chain_balance.py` | met |
+| Hold buffers | under 8% of cell area | lane 3.72%, top 5.90%, block 4.53%, spare delay cells counted | `scripts/targets.sh` | met |
+| SLVT share | at most 25% of cells | lane 4.78%, top 4.11%, block 4.55%, spares counted | `scripts/targets.sh` | met |
+| Static IR drop, lane | 0.4% at the workload's power | 0.385% VDD, 0.375% VSS | sign-off | met |
+| Static IR drop, block | 2.0% at the workload's power | flat at the bump map with the lanes' own layouts: 1.907% VDD, 1.963% VSS; sign-off, which takes each lane's current at one node: 3.453% VDD, 3.670% VSS | `scripts/flat_ir.sh`, sign-off | met flat; sign-off's reading is the tool row |
+| Static IR drop, block | 3% per rail at 1.25 times the workload's power | flat 2.383% VDD, 2.454% VSS | `scripts/flat_ir.sh` | met flat |
+| Standby power ratio | at most 18% | 13.57% (14.362 mW against 105.833 mW of standard cells, typical corner, final netlists) | `scripts/standby_power.sh` | met |
+| Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 539 flops (mean 526.7, limit 510.9 to 542.5); every scan flop off the chains is a spare by its pins | `scripts/chain_balance.py` | met |
 | Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32, lengths and setup read from the STIL files | `scripts/shift_sim.sh` | met |
 | BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | `scripts/bist_sim.sh` | met |
 | Four-state reset | no control output unknown | 2 of 2 cases on the final netlists | `scripts/reset_x.sh` | met |
-| Scan data exception | proof or assertion | SE held at 0 on all 16,839 scan flops in func, capture and mbist, at 1 in shift; 324 spare flops exempted by their pins | `scripts/scan_exception.sh` | met |
-| Block timing model | within bound of the block's own timing | 48 of 48 port figures | `scripts/block_model_check.sh` | met |
+| Scan data exception | proof or assertion | SE held at 0 on all 16,855 scan flops in func, capture and mbist, at 1 in shift; 324 spare flops exempted by their pins | `scripts/scan_exception.sh` | met |
+| Block timing model | within bound of the block's own timing | 48 of 48 port figures (`make block-model` after the sign-off, whose own step had read release 1.2's views) | `scripts/block_model_check.sh` | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20; block 29/30 and 19/20 | sign-off's mutants check | met |
-| Coverage | 90% of lines and branches | lane 100% and 100%; block 98.7% lines and 95.9% branches | sign-off's coverage check | met |
+| Coverage | 90% of lines and branches | lane 100% and 100%; block 98.9% lines and 96.3% branches | sign-off's coverage check | met |
+| Spare population (release 1.2) | about 1.5% of the lane's cells and 1.8% of the top's, every standard cell within about 30 um of a group | lane 410 cells in 26 groups, every cell within 28.1 um; top 1,024 cells in 61 groups, 7 of 57,627 cells 35.0 to 51.5 um from a group (run spare-2); unused by release 1.3 | `doc/spares.rst` | lane met; block not met for 7 cells (`signoff/pending`) |
 
 ## What is closed and what is open
 
-Closed: the spare population of both levels as make stages on the released
-databases, which check both start databases against their released sums,
-place the groups on free sites off the clock nets and off released M2, with
-channel groups of gates where a standard group's flops find no room, and
-route the tie nets with every released wire held; the block's clock change,
-chosen by arrival, which brought the flat `clk_core` spread from 99.2 to
-82.8 ps; the 1.2 lane built in a folder of its own and named explicitly by the
-block, its configuration and every own check; each level's sign-off
-configuration with the same limits, a frozen table, size goals and `equiv`
-against the same synthesized netlist as its start; the own scan checks, which
-take a flop as a spare only by its pins and fail on a used spare left off the
-chains; the hand-off views of both 1.2 levels (`views/spare`); the spare plan
-(`doc/spares.rst`), with the largest fix of each region and how a flop added
-in metal joins a chain; a metal-only trial that sign-off's frozen check held
-to the base layers; review findings H1 to H5 in `doc/design_review.rst`.
+Closed: the four function faults of release 1.1, mended in the RTL as
+`eco/1.3/01-rtl.patch` at both levels where they occur (the weights load with
+`relock`; the lane's segment counter takes `lane_on` four edges late; BIST
+clears the coarse and fine valid lines; a handshake access raises no request
+while the core-reset synchronizer shows the reset), each with a directed case
+in the bench (`eco/1.3/02-bench.patch`) that fails on release 1.1's RTL and
+passes on 1.3's; the mends laid out once on both levels as make stages on
+release 1.2's databases (`flow/fix.mk`), which check their start databases
+against the released sums, cut each changed cone at the routed nets that
+already compute its inputs, buffer the new loads by place and split the loads
+of a driver that cannot be sized; both levels' sign-off configurations with
+the same limits, a frozen table against release 1.2, size goals and the 1.3
+lane's views; the hand-off views of both 1.3 levels (`views/fix`), the STIL
+files and the pictures; the documents' statements that the design
+contradicted, and the outcomes that they left open; review findings H1 to H5
+in `doc/design_review.rst`, H4 aside.
 
 Open:
+- The block's sign-off failed `goals`: the frozen check counts 2,232 nets
+  routed again against the 1,764 that the configuration allows, a bound
+  derived from the patch before the timing and electrical stages routed 221
+  more nets and moved neighbours' wires (`cpr_top_fix:goals` in
+  `signoff/pending`). Cells added (572 of at most 598) meet their goal.
 - The block is not signed off. Sign-off's `ir` check reads each lane's
-  current at one node (3.466% VDD, 3.684% VSS against 2.0% in run clean-7),
-  the tool row of `cpr_top`, `cpr_top_eco` and `cpr_top_spare` in
-  `signoff/pending`. Run without a lane sign-off in the build, the same check
-  counts each lane at 0 W and passes (1.996% on release 1.1), which is no
-  reading of the block either (run spare-1). `scripts/flat_ir.sh` stands in
-  and passes.
-- 7 of the block's 57,627 standard cells are 35.0 to 51.5 um from a spare
-  group, against the plan's about 30 um (`spare_coverage` in
-  `signoff/pending`). They stand in the 4.3 um channels between the lanes,
-  and `scripts/spare_room.py` finds no free site within 30 um of them, so no
-  group can stand nearer without moving a released cell.
-- The clock change moved only the early end of the `clk_core` spread: one
-  threshold swap reached 82.8 ps, and the next candidate for the late end
-  (`coarse_active_reg`, 446.7 ps) would have put an SLVT cell into the tree
-  for 6.5 ps more. The block's own final stage reads setup +3.7 ps, because
-  its SDC takes the port budget from a register in the delayed branch;
-  sign-off and flat timing read +7.1 ps.
-- How a flop added in metal joins a chain within the 3% band (finding H4) is
-  described in the spare plan and is proved only when release 1.3 does it.
-  The trial's toggle flop was off the chains, and only the frozen check was
-  run on it.
-- The comb3 clock-gate mutant in `u_pilot_hi`, the release 1.0 flow's
-  DRT-1231 stops and the top's branch balance stand as written for releases
-  1.0 and 1.1 (`runs/clean-3.rst`, `runs/clean-4.rst`).
+  current at one node (3.453% VDD, 3.670% VSS against 2.0% in run fix-1), the tool row of
+  `cpr_top`, `cpr_top_eco`, `cpr_top_spare` and `cpr_top_fix` in
+  `signoff/pending`. `scripts/flat_ir.sh` stands in and passes.
+- Flat timing misses setup by 10.7 ps in func and mbist at SS, on the core
+  reset's path from `u_reset_core.stage2_reg` to `u_lane0`'s `rst_n_q_reg`
+  (`flat_timing` in `signoff/pending`). The patch hung 8 of its fanout
+  buffers on that reset's inverter `_42082_` (3 loads in release 1.2, 11 in
+  1.3). The timing stage and sign-off's slack check time each lane from its
+  view and meet the path, while flat timing reads the lane's own input buffer
+  and wire. The next fix puts one buffer beside a released driver ahead of the
+  new loads' buffers, as the electrical stage did for the two slew misses.
+- One uninterrupted `make signoff` of release 1.3 from a fresh clone has not
+  been run. Run fix-1 built 1.3 in stages on a build whose 1.0 to 1.2
+  databases a fresh clone had rebuilt byte for byte. Its stages ran the
+  committed rules, but not as one run of one commit: the block's electrical
+  stage was added, and run again, after its timing repair had run.
+- 7 of the block's 57,627 released standard cells are 35.0 to 51.5 um from a
+  spare group, against the plan's about 30 um (`spare_coverage` in
+  `signoff/pending`), as in release 1.2.
+- Release 1.3 was too large for the spares near its logic, so it took new
+  sites, and how a flop added in metal joins a chain (finding H4) is still
+  proved only by the method in the spare plan.
+- The mutants checks leave three survivors that change nothing at the
+  block's ports: the comb3 clock gate of `u_pilot_hi` held open and the
+  interpolator's reset held off (both as in releases 1.1 and 1.2), and the
+  core reset of the lane's `valid_align` held off, which the cleared
+  `valid_tap` flushes within the reset's 8 cycles while `lane_on` stays 0.
+- The late end of the `clk_core` spread (`coarse_active_reg`) and the
+  release 1.0 flow's DRT-1231 stops stand as in release 1.2.
 
 ## Using the repository
 
@@ -165,19 +157,21 @@ ImageMagick, with the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`.
 
 The test command is `scripts/ci.sh` (called by `.ci/run`). It runs the
-function checks of the lane, of release 1.0's block and of release 1.1 on
-its patched sources (with coverage and mutants), the reset and BIST
-simulations of both releases with their failing cases, the lane flow
+function checks of release 1.0's lane and block and of release 1.3's lane and
+block on the patched sources (with coverage and mutants), the reset and BIST
+simulations of releases 1.0 and 1.3 with their failing cases, the lane flow
 through repair with the flow check and its failing case, the floorplan and
-scan check, the early sign-off of the lane and of the 1.0, 1.1 and 1.2
-blocks with the lane's committed views, and reads both release 1.2
-configurations, and ends with a line `N passed, N failed`. It took 14.1
-minutes on 8 threads from a fresh clone of commit f23eaac with an empty HOME
-on an idle machine (21 of 21 passed). `make signoff
-THREADS=8` from a clean checkout takes about 4 h on 15 cores (run
-clean-7: 2 h 42 min to release 1.0's GDS and the 1.1 ECO, then 1 h 13 min
-for the 1.2 block, the views and sign-off and the own checks, with the 1.2
-lane and its sign-off beside the top's flow).
+scan check, and the early sign-off of the 1.0 lane and block and of the 1.3
+lane and block with the committed views, and ends with a line `N passed, N
+failed`. It took 19.1 minutes on 8 threads from a fresh clone of commit
+a8fc8ec with an empty HOME, at low priority beside the block's ECO on the same
+machine (21 of 21 passed). `make signoff THREADS=8` from a clean checkout should take
+about 5 h 20 min on 15 cores, an estimate from the stage times of runs
+clean-7 and fix-1 that no single run has measured: releases 1.0 to 1.2 take
+2 h 56 min, the 1.3 lane and its sign-off go on beside the top's flow, and
+the 1.3 block takes about 1 h 30 min (of it 21 min to route the patch, 38 min
+of timing repair and 21 min of the electrical stage), then its views, and
+its sign-off beside the own checks about 1 h.
 
 The ECO stage of release 1.0 (`flow/eco.sh` driving `flow/eco.tcl`, `make
 lane-eco` or `make top-eco`) runs on the routed database, one OpenROAD
@@ -185,7 +179,8 @@ session for each mode, since `read_sdc` adds to the constraints already
 read. It extracts the wires, then repairs func, capture, mbist and shift in
 turn, each only where it misses, and routes only the nets of the cells that
 the mode changed, keeping every other wire. The release 1.1 ECO
-(`doc/eco.rst`) reuses its route and repair steps after its own patch stage.
+(`doc/eco.rst`) and release 1.3 (`doc/fix.rst`) reuse its route and repair
+steps after their own patch stages.
 
 Flow targets, each restarting from the stage whose inputs changed:
 
@@ -203,17 +198,28 @@ Flow targets, each restarting from the stage whose inputs changed:
     make spare-top-place spare-top-clock spare-top-ties spare-top-final spare-top-gds spare-views
     make spare-lane-image spare-top-image && scripts/small_picture.sh spares
     make spare-trial
+    make fix-src fix-base fix-lane-synth fix-lane-cones fix-lane-patch fix-lane-route fix-lane-timing
+    make fix-lane-final fix-lane-gds fix-lane-abstract fix-top-synth fix-top-cones fix-top-patch
+    make fix-top-route fix-top-timing fix-top-final fix-top-gds fix-views
+    make fix-lane-image fix-top-image && scripts/small_picture.sh fix
 
-`make signoff` builds release 1.0 to GDS and the release 1.1 ECO on the
-routed top, then release 1.2: it builds the 1.2 lane in `build/cpr_lane_spare`
-and signs it off beside the top's flow, checks both start databases against
-their released sums, builds the 1.2 block in `build/cpr_top_spare` (spares,
-clock change, tie routing, final, GDS), writes the views and STIL files from
-the 1.2 databases, and runs `signoff run` on `signoff/cpr_top_spare.toml`
-beside the project's own checks (`scripts/signoff.sh`), each also on its bad
-input. `LANE_DIR` and `TOP_DIR` name the folders that the own checks read;
-make sets them to the 1.2 folders. `build/cpr_lane` stays release 1.0's, since
-every stage of the 1.0 top hashes its abstract.
+`make signoff` builds release 1.0 to GDS, the release 1.1 ECO on the routed
+top and release 1.2 on both levels, then release 1.3: it builds the 1.3 lane
+in `build/cpr_lane_fix` and signs it off beside the top's flow, checks both
+1.2 databases against their released sums, builds the 1.3 block in
+`build/cpr_top_fix`, writes the views, STIL files and pictures from the 1.3
+databases, and runs `signoff run` on `signoff/cpr_top_fix.toml` beside the
+project's own checks (`scripts/signoff.sh`), each also on its bad input.
+`LANE_DIR` and `TOP_DIR` name the folders that the own checks read; make sets
+them to the 1.3 folders. `build/cpr_lane` stays release 1.0's, since every
+stage of the 1.0 top hashes its abstract.
+
+The sign-off configurations of releases 1.1 and 1.2
+(`signoff/cpr_top_eco.toml`, `signoff/cpr_lane_spare.toml`,
+`signoff/cpr_top_spare.toml`), their views (`views/cpr_top`, `views/spare`,
+`make views spare-views`), the 1.2 spare maps and `make spare-trial` stay in
+the tree outside `make signoff` and CI. They last ran, as the release's, in
+run clean-7 at commit 2104f31.
 
 | Check | Script | Make target |
 |---|---|---|
@@ -232,13 +238,13 @@ every stage of the 1.0 top hashes its abstract.
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL of release 1.0, one module per file (frozen) |
-| `eco/` | release 1.1 as patches to RTL, bench, model and own tests, applied by `make eco-src` to a copy |
+| `eco/` | release 1.1 as patches to RTL, bench, model and own tests, applied by `make eco-src` to a copy; `eco/1.3/` release 1.3's patches to RTL, bench and model, applied after them by `make fix-src` |
 | `sim/` | simulation models of the SRAM and the clock-gate cell |
 | `model/`, `tb/` | reference model and testbench |
 | `tests/` | own simulations; `tests/cases/` holds their inputs |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | Yosys and OpenROAD scripts, one for each stage, the ECO's (`eco_*`) and release 1.2's (`spare_*`, `spare.mk`) |
-| `views/` | hand-off views: `views/cpr_lane` of release 1.0, `views/cpr_top` of release 1.1, `views/spare` of release 1.2 |
+| `flow/` | Yosys and OpenROAD scripts, one for each stage, the ECO's (`eco_*`), release 1.2's (`spare_*`, `spare.mk`) and release 1.3's (`fix_*`, `fix.mk`) |
+| `views/` | hand-off views: `views/fix` of release 1.3; `views/cpr_lane` of release 1.0, `views/cpr_top` of release 1.1 and `views/spare` of release 1.2 |
 | `designs/`, `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, production test, scan checks, design review, integration notes, the top's clock tree stage, the release 1.1 ECO, the spare plan |
+| `doc/` | specification, interface, production test, scan checks, design review, integration notes, the top's clock tree stage, the release 1.1 ECO, the spare plan, the release 1.3 fix |
 | `runs/` | run table, run records and layout pictures |
