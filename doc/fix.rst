@@ -143,15 +143,25 @@ takes out the fill, makes the new cells and flops, moves each changed endpoint
 to its new cone, and removes every cell of the old cones that is left without
 a load. Each new cell is placed at the mean of the pins on its nets.
 
+In the block (``FIX_REUSE``), a new gate that drives changed endpoints alone
+is taken as the released gate that drove them, where that gate has the same
+master and no other loads. Only its changed inputs are reconnected, and it
+keeps its place and its output wire. Most bits of the coarse valid line are
+such a change, since each keeps its NOR2 and only the gate's reset input moves
+to the new clear.
+
 The new loads are then buffered by their places. A port buffer's net, or a
 released net that gains four new loads or more, drives its new loads through
 buffers of their own, and so does a new net with more than 12 loads. The loads
 are halved across their wider spread until each group holds 12 at most, and
 each group's BUFx4 stands at the group's centre. The group buffers hang on the
-released driver. Where the timing stage cannot size that driver (a port cell,
-which it leaves as routed, or a register at its largest size), their inputs
-can miss the slew limit, and the electrical stage then moves the far half of
-that net's loads behind a BUFx8 beside the driver.
+released driver. In the block (``FIX_ROOT_BUFFER``), a released net whose new
+loads take more than one group buffer drives them through one BUFx8 beside
+its driver, so that the driver gains one load and its released paths keep
+their delay, such as the core reset into each lane. Where the timing stage cannot size a driver (a port cell, which it leaves as
+routed, or a register at its largest size), its new buffers' inputs can miss
+the slew limit, and the electrical stage then moves the far half of that net's
+loads behind a BUFx8 beside the driver.
 
 Each new flop hangs on a ``clk_core`` leaf near the clock's median arrival,
 takes the scan enable of the nearest scan flop and follows the nearest scan

@@ -143,8 +143,11 @@ $(1)/final.odb: $(1)/final.hash | $(1)/$(7).odb
 	@grep -e "^final:" -e "^timing" $(1)/final.log | sed 's/^/$(notdir $(1)) /'
 endef
 # The lane's route and timing take four threads, since they run beside the block's flow.
+# The block's patch reuses released gates and puts a root buffer ahead of a wide set of new
+# loads (flow/fix_patch.tcl), to keep its rerouted nets within the goal and its released
+# reset paths at their delay. The lane's patch meets its goals without them.
 $(eval $(call fix_level_rules,$(FIX_LANE),cpr_lane,$(SPARE_LANE),FIX_CHAIN_CAP=1,,4,eco))
-$(eval $(call fix_level_rules,$(FIX_TOP),cpr_top,$(SPARE_TOP),FIX_CHAIN_CAP=13,$(FIX_SESSION)/ready,$(ROUTE_THREADS),electrical))
+$(eval $(call fix_level_rules,$(FIX_TOP),cpr_top,$(SPARE_TOP),FIX_CHAIN_CAP=13 FIX_REUSE=1 FIX_ROOT_BUFFER=1,$(FIX_SESSION)/ready,$(ROUTE_THREADS),electrical))
 
 # Slew and capacitance repair of the block by splitting loads
 # A driver that the timing stage cannot size (a port cell, or a register at its largest size)

@@ -173,10 +173,103 @@ foreach flop $flops {
   connect [$inst findITerm QN] [source_net [dict get $flop QN] {}]
 }
 set cells [dict get $patch cells]
+
+# Find the released gates that new gates can reuse
+# With FIX_REUSE, a new gate that drives changed endpoints alone, whose endpoints' released
+# net is driven by a gate of the same master with no other loads, is that released gate with
+# its inputs reconnected. It keeps its place and its output wire, so that the endpoints, the
+# output net and the inputs that stay the same are not rerouted.
+proc output_pin {master_name pin} {
+  set mterm [[$::db findMaster $master_name] findMTerm $pin]
+  return [expr {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"}]
+}
+set reuse [dict create]
+set kept_endpoints [dict create]
+if {[info exists ::env(FIX_REUSE)] && $::env(FIX_REUSE)} {
+  set read_references [dict create]
+  foreach cell $cells {
+    dict for {pin reference} [dict get $cell pins] {
+      if {![output_pin [dict get $cell master] $pin]} {
+        dict set read_references $reference 1
+      }
+    }
+  }
+  foreach flop $flops {
+    dict set read_references [dict get $flop D] 1
+  }
+  set endpoints_of [dict create]
+  foreach endpoint [dict get $patch endpoints] {
+    dict lappend endpoints_of [dict get $endpoint source] $endpoint
+  }
+  set reused_drivers [dict create]
+  foreach cell $cells {
+    set output ""
+    dict for {pin reference} [dict get $cell pins] {
+      if {[output_pin [dict get $cell master] $pin]} {
+        set output $reference
+      }
+    }
+    if {$output eq "" || [dict exists $read_references $output] || ![dict exists $endpoints_of $output]} continue
+    set terms {}
+    foreach endpoint [dict get $endpoints_of $output] {
+      if {![dict exists $endpoint pin]} {
+        set terms {}
+        break
+      }
+      set name [dict get $endpoint pin]
+      set slash [string last / $name]
+      lappend terms [[find_inst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    }
+    if {![llength $terms]} continue
+    set net [[lindex $terms 0] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set same 1
+    foreach term $terms {
+      if {[$term getNet] ne $net} {
+        set same 0
+      }
+    }
+    if {!$same} continue
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        lappend loads [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]
+      }
+    }
+    set endpoint_names [lmap term $terms {string cat [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]}]
+    if {$driver eq "" || [[$driver getMaster] getName] ne [dict get $cell master] \
+        || [dict exists $reused_drivers [$driver getName]] || [lsort $loads] ne [lsort $endpoint_names]} continue
+    dict set reuse [dict get $cell name] $driver
+    dict set reused_drivers [$driver getName] 1
+    dict set kept_endpoints $output 1
+  }
+}
+
+# Make the new gates and reconnect the reused ones
+set reused_terms {}
+set old_input_nets {}
 foreach cell $cells {
-  new_inst [dict get $cell master] [dict get $cell name]
+  if {![dict exists $reuse [dict get $cell name]]} {
+    new_inst [dict get $cell master] [dict get $cell name]
+  }
 }
 foreach cell $cells {
+  if {[dict exists $reuse [dict get $cell name]]} {
+    set inst [dict get $reuse [dict get $cell name]]
+    dict for {pin reference} [dict get $cell pins] {
+      if {[output_pin [dict get $cell master] $pin]} continue
+      set term [$inst findITerm $pin]
+      set net [source_net $reference $term]
+      if {[$term getNet] eq $net} continue
+      lappend old_input_nets [[$term getNet] getName]
+      connect $term $net
+      lappend reused_terms $term
+    }
+    continue
+  }
   set inst [$block findInst [dict get $cell name]]
   dict for {pin reference} [dict get $cell pins] {
     set term [$inst findITerm $pin]
@@ -190,12 +283,14 @@ foreach flop $flops {
   set inst [find_inst [dict get $flop name]]
   connect [$inst findITerm D] [source_net [dict get $flop D] {}]
 }
-puts "fix_patch: [llength $cells] gates, [llength $flops] flops and $tie_count tie cells made"
+puts "fix_patch: [expr {[llength $cells] - [dict size $reuse]}] gates, [llength $flops] flops and $tie_count tie cells made"
+puts "fix_patch: [dict size $reuse] released gates reused, [llength $reused_terms] of their inputs reconnected"
 
 # Reconnect the changed endpoints
 set old_nets {}
 set endpoint_terms {}
 foreach endpoint [dict get $patch endpoints] {
+  if {[dict exists $kept_endpoints [dict get $endpoint source]]} continue
   set net [source_net [dict get $endpoint source] {}]
   if {[dict exists $endpoint pin]} {
     set name [dict get $endpoint pin]
@@ -260,7 +355,7 @@ proc sweep {name} {
     sweep $input
   }
 }
-foreach name [lsort -unique $old_nets] {
+foreach name [lsort -unique [concat $old_nets $old_input_nets]] {
   sweep $name
 }
 puts "fix_patch: [llength $removed] cells of the old cones removed"
@@ -386,17 +481,44 @@ foreach inst $new_insts {
     dict lappend new_loads [$net getName] $term
   }
 }
-foreach term $endpoint_terms {
+foreach term [concat $endpoint_terms $reused_terms] {
   dict lappend new_loads [[$term getNet] getName] $term
 }
+
+# With FIX_ROOT_BUFFER, a released or port net whose new loads take more than one group
+# buffer drives them through one buffer beside its driver, so that the released driver gains
+# one load and its released paths keep their delay.
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+set root_buffers 0
 set buffered 0
 dict for {name terms} $new_loads {
   set is_new_net [dict exists $new_nets $name]
   if {$is_new_net ? [llength $terms] <= 12 : (![dict exists $port_nets $name] && [llength $terms] < 4)} continue
-  buffer_loads [$block findNet $name] $terms
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {[info exists ::env(FIX_ROOT_BUFFER)] && $::env(FIX_ROOT_BUFFER) && !$is_new_net && $driver ne "" \
+      && [llength [split_groups $terms 12]] > 1} {
+    set root_name fix_fanout_root_[incr root_buffers]
+    set root [new_inst BUFx8_ASAP7_75t_L $root_name]
+    dict set is_new $root_name 1
+    set root_net [new_net fix_fanout_root_net_$root_buffers]
+    connect [$root findITerm A] $net
+    connect [$root findITerm Y] $root_net
+    $root setLocation {*}[$driver getLocation]
+    $root setPlacementStatus PLACED
+    set net $root_net
+  }
+  buffer_loads $net $terms
   incr buffered
 }
-puts "fix_patch: $buffered nets take $fanout_buffers buffers for their new loads"
+puts "fix_patch: $buffered nets take $fanout_buffers buffers for their new loads, $root_buffers of them behind a root buffer"
 
 # Clock of each new flop
 # Candidates are the leaves of the same free-running clock within 40 um, or within 30 um
