@@ -45,9 +45,10 @@ Why an ECO on every layer
 
 Release 1.2's spares allow a fix in metal alone where a change fits the groups
 near it. This change does not. The clear of a valid line changes the input of
-every valid bit, so it needs one new gate per bit and buffers for the clear,
-packed along the line: 133 bits in each lane's fine line and 257 in the
-block's coarse line, where a spare group holds 13 gates. The new cells
+every valid bit, so each bit needs a new gate, or a new input on its released
+gate, and the clear needs buffers packed along the line: 133 bits in each
+lane's fine line and 257 in the block's coarse line, where a spare group
+holds 13 gates. The new cells
 therefore take free sites, as in release 1.1. Every released cell stays where
 it is, but for the block's cells that the timing repair resizes, and only the
 nets that the change touches are routed again, with every other wire kept as
@@ -179,8 +180,8 @@ pins, their order, the outline and the placement of the routed 1.2 database.
 Its exceptions are the removed cells, in ``signoff/cpr_lane_fix_frozen.toml``,
 which the patch stage writes, and in ``signoff/cpr_top_fix_frozen.toml``, which
 ``flow/fix_frozen.py`` writes after the block's final stage with the released
-cells that the timing repair resized and its legalization moved as well (19,
-by at most 1.188 um, in run fix-1). The rebuilt check holds each table equal
+cells that the timing repair resized and its legalization moved as well (20,
+by at most 2.160 um, in run fix-2). The rebuilt check holds each table equal
 to the committed copy. The goals bound the
 change: the cells added and the nets routed again.
 
@@ -195,15 +196,21 @@ change: the cells added and the nets routed again.
      - 336
    * - New gates, flops and buffers
      - 141, 4 and 24
-     - 487, 0 and 82, and 3 of the electrical stage
+     - 229, 0 and 90 (8 of them root buffers), and 3 of the electrical stage
+   * - Released gates reused
+     - none (``FIX_REUSE`` off)
+     - 258
    * - Nets taken from the routed netlist
      - 71
      - 134
    * - Cells of the old cones removed
      - 148
-     - 551
+     - 293
    * - Nets whose pins changed
      - 387
-     - 1,176
+     - 696
 
-The figures are those of run fix-1.
+The lane's figures are those of run fix-1 and the block's those of run fix-2.
+Sign-off's frozen check then counted 169 cells added and 561 nets routed
+again in the lane (goals 178 and 580), and 322 and 1,465 in the block (goals
+598 and 1,764).

@@ -338,10 +338,22 @@ run used.
      - 0
      - 0 (sign-off's routing and drc checks passed)
      - 8,311.6 standard cells with 1,024 spares, SRAMs not counted (63.7%)
+   * - fix-2
+     - e518cd9
+     - release 1.3's block laid out again with reused released gates and root
+       buffers, the lane rebuilt byte for byte: block SIGNOFF OPEN with 30
+       passed, ``ir`` open (tool row), 1,465 nets rerouted against 1,764; own
+       steps 21 of 21, flat setup +0.9 ps
+     - lane +10.2 (run fix-1), block +0.9 (sign-off, SS)
+     - 0
+     - lane +3.6 (run fix-1), block +2.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc checks passed)
+     - 8,312.7 standard cells with 1,024 spares, SRAMs not counted (63.7%)
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
 `lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `lane-7 <lane-7.rst>`_,
-`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_, `clean-3 <clean-3.rst>`_, `eco-1 <eco-1.rst>`_, `clean-4 <clean-4.rst>`_, `spare-1 <spare-1.rst>`_, `clean-5 <clean-5.rst>`_, `spare-2 <spare-2.rst>`_, `clean-6 <clean-6.rst>`_, `clean-7 <clean-7.rst>`_ and `fix-1 <fix-1.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
+`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_, `clean-3 <clean-3.rst>`_, `eco-1 <eco-1.rst>`_, `clean-4 <clean-4.rst>`_, `spare-1 <spare-1.rst>`_, `clean-5 <clean-5.rst>`_, `spare-2 <spare-2.rst>`_, `clean-6 <clean-6.rst>`_, `clean-7 <clean-7.rst>`_, `fix-1 <fix-1.rst>`_ and `fix-2 <fix-2.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

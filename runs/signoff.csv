@@ -91,19 +91,19 @@ cpr_top_fix,bench_pilot_latency_cycles,242
 cpr_top_fix,bench_throughput_gbps,576.001
 cpr_top_fix,bench_window_end_ns,5265
 cpr_top_fix,bench_window_start_ns,1709.4
-cpr_top_fix,cell_area_um2,8311.56
+cpr_top_fix,cell_area_um2,8312.73
 cpr_top_fix,core_area_um2,95658.8
 cpr_top_fix,die_area_um2,97081.8
 cpr_top_fix,excepted_endpoints,38243
 cpr_top_fix,exceptions,10
-cpr_top_fix,hold_slack_ns,0.002896
+cpr_top_fix,hold_slack_ns,0.00288
 cpr_top_fix,max_delays_ns,35.8889
 cpr_top_fix,period_ns,0.888888
-cpr_top_fix,power_mw,163.378
-cpr_top_fix,setup_slack_ns,0.001791
+cpr_top_fix,power_mw,163.365
+cpr_top_fix,setup_slack_ns,0.000853
 cpr_top_fix,synth_cells,44485
 cpr_top_fix,timed_endpoints,55051
-cpr_top_fix,wire_length_um,659265
+cpr_top_fix,wire_length_um,649359
 cpr_top_spare,bench_evm_pct,1.01
 cpr_top_spare,bench_pilot_latency_cycles,242
 cpr_top_spare,bench_throughput_gbps,576.001

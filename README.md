@@ -19,42 +19,42 @@ databases (`doc/fix.rst`).
 
 ![cpr_top routed, release 1.3](runs/cpr_top_fix_routed.png)
 
-The routed block of release 1.3 (run fix-1), with the supply straps hidden:
+The routed block of release 1.3 (run fix-2), with the supply straps hidden:
 the top's logic at the west edge, the coarse SRAM pairs in the middle and the
 four lanes stacked at the east edge. `runs/cpr_lane_fix_routed.png` shows the routed 1.3
 lane, and `runs/cpr_top_spares.png` the 61 spare groups of release 1.2, which
 release 1.3 leaves unused.
 
-**Status: release 1.3 is commit 5ada77f. Run fix-1 (`runs/fix-1.rst`)
-built it in a working build on release 1.2's databases, which `make` rebuilt
-byte for byte from a fresh clone at the run's start, and signed both levels
-off: the lane SIGNOFF PASS, the block SIGNOFF FAIL with 29 checks passed,
-`ir` open as the tool row and `goals` failed on the size of the change
-(2,232 nets routed again against the 1,764 that the configuration allows,
-listed since in `signoff/pending`). Flat timing misses setup by 10.7 ps on
-the core reset's path into one lane. The block is not signed off. One
-uninterrupted `make signoff` of release 1.3 from a fresh clone has not been
-run.**
+**Status: release 1.3's layout, views and records come from commit e518cd9.
+Run fix-2 (`runs/fix-2.rst`) laid the block out again, with a patch stage
+that reuses released gates, and signed it off: SIGNOFF OPEN with 30 checks
+passed and only `ir` open, as the tool row. The lane, rebuilt byte for byte,
+keeps run fix-1's SIGNOFF PASS (`runs/fix-1.rst`). All 21 of the project's
+own steps passed on the 1.3 databases. The block is not signed off, since
+sign-off's `ir` check stays the tool row. One uninterrupted `make signoff` of
+release 1.3 from a fresh clone has not been run.**
 
 - The four mends and their directed cases are in `eco/1.3/`, laid out as an
   ECO on every layer (`doc/fix.rst`): the lane gained 169 cells (4 flops),
-  the block 569 and 3 buffers of the electrical stage, both frozen against
-  release 1.2's pins, outline and placement. Only the changed nets were
-  routed again, with every other wire kept, but the router moved neighbours'
-  wires too (561 lane nets and 2,232 block nets differ from release 1.2).
+  the block 322, and the block reuses 258 released gates whose inputs alone
+  changed. Both levels are frozen against release 1.2's pins, outline and
+  placement. Only the changed nets were routed again, with every other wire
+  kept, but the router moved neighbours' wires too (561 lane nets and 1,465
+  block nets differ from release 1.2, within goals of 580 and 1,764).
   Release 1.2's spares stay unused.
 - Every 1.3 stage checks its start database against release 1.2's sum, and
-  the 1.3 lane rebuilt byte for byte (ca323e10...) when the cones' script
-  changed.
+  the 1.3 lane rebuilt byte for byte (ca323e10...) each time the cones' or
+  the patch stage's script changed.
 - Releases 1.2 (commit c08a60e, run clean-7), 1.1 (commit 0ee3272,
   `runs/clean-4.rst`) and 1.0 (commit b0a9042, `runs/clean-3.rst`) keep
   their figures in their records. No release is tagged in the repository.
 
 ## Targets and results
 
-Every figure comes from run fix-1 on the 1.3 databases of both levels:
-sign-off's reports and `runs/signoff.csv`, and the project's own checks on the
-same build, except where a row names another run. Timing is at the slow
+Every figure comes from the 1.3 databases of commit e518cd9: the block's
+sign-off and the project's own checks in run fix-2, the lane's sign-off in
+run fix-1 on the same lane database, from sign-off's reports and
+`runs/signoff.csv`, except where a row names another run. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty,
 and hold at the fast corner. Figures of the block rest on the lane's timing
 views and on the typical-only SRAM model, so they are estimates.
@@ -64,31 +64,31 @@ views and on the typical-only SRAM model, so they are estimates.
 | Throughput | at least 576 Gb/s | 576 Gb/s | sign-off's bench, both levels | met |
 | Pilot path latency | at most 256 cycles | 242 cycles at the largest alignment | sign-off's bench | met |
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 25,036 synthesized, 28,638 routed with 410 spares | sign-off, final stage | reported |
-| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,497 synthesized, 58,707 routed with 1,024 spares | sign-off, final stage | over the estimate, under the ceiling |
+| Cells, top's own | 18,000 estimate (ceiling 54,000) | 44,497 synthesized, 58,715 routed with 1,024 spares | sign-off, final stage | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off | met |
-| Block sign-off, all modes | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, `ir` open (tool row), `goals` failed (`nets_rerouted` 2,232 against 1,764, now in `signoff/pending`); antenna, faults and record not applicable | sign-off | open, tool row |
+| Block sign-off, all modes | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, `ir` open (tool row); antenna, faults and record not applicable | sign-off | open, tool row |
 | The four function faults | each case fails on release 1.1's RTL and passes on 1.3's | align, enables, bist and resets runs pass on 1.3's RTL and netlists; each case failed on 1.1's RTL | sign-off's bench and gatesim, `eco/1.3/02-bench.patch` | met |
-| Size of the change | lane at most 178 cells added and 580 nets rerouted; block 598 and 1,764 | lane 169 added, 148 removed, 561 rerouted; block 572 added, 551 removed, 77 resized, 19 moved, 2,232 rerouted | sign-off's frozen check and goals | lane met; block cells met, nets not met (`signoff/pending`) |
-| Frozen against release 1.2 | pins, pin order, outline and placement kept | kept; the removed cells of the old cones (148 and 551) and the block's 19 resized and moved cells are the listed exceptions | sign-off's frozen check | met |
+| Size of the change | lane at most 178 cells added and 580 nets rerouted; block 598 and 1,764 | lane 169 added, 148 removed, 561 rerouted; block 322 added, 293 removed, 66 resized, 20 moved, 1,465 rerouted | sign-off's frozen check and goals | met |
+| Frozen against release 1.2 | pins, pin order, outline and placement kept | kept; the removed cells of the old cones (148 and 293) and the block's 20 resized and moved cells are the listed exceptions | sign-off's frozen check | met |
 | Lane setup and hold | 0 | setup +10.2 ps (SS), hold +3.6 ps (FF) | sign-off | met |
-| Block setup and hold | 0 | sign-off: setup +1.8 ps (SS), hold +2.9 ps (FF); flat timing: setup -10.7 ps in func and mbist, +1.8 ps in capture, hold +2.9 ps in every mode | sign-off, `scripts/flat_timing.sh` | met in sign-off; flat setup not met by 10.7 ps (`signoff/pending`) |
+| Block setup and hold | 0 | sign-off: setup +0.9 ps (SS), hold +2.9 ps (FF); flat timing: setup +0.9 ps in func, capture and mbist, hold +2.9 ps in every mode | sign-off, `scripts/flat_timing.sh` | met |
 | Lane utilization | 54% plus or minus 2 points, spares counted | 54.2% | final stage, `scripts/targets.sh` | met |
 | Block outline | 2:1, at most 97,100 um2 | 440.64 x 220.32 um, 97,082 um2 | sign-off's goals | met |
 | Top channels | at most 12 um | 10.32 um widest | `scripts/targets.sh` | met |
-| Skew per domain | at most 100 ps; the block aims at 95 ps for `clk_core` at SS | `clk_core` flat over top and lanes 84.4 ps (SS) and 59.6 ps (FF), inside one lane 48.5 ps; `clk_apb` 11.2 and 8.7 ps; `tck` 1.9 ps | `scripts/flat_timing.sh` | met |
+| Skew per domain | at most 100 ps; the block aims at 95 ps for `clk_core` at SS | `clk_core` flat over top and lanes 84.1 ps (SS) and 59.4 ps (FF), inside one lane 48.5 ps; `clk_apb` 11.3 and 9.1 ps; `tck` 2.0 and 1.9 ps | `scripts/flat_timing.sh` | met |
 | Port registers near their mean | within 44.4 ps (5% of the period) | both levels pass sign-off's clocks check in every mode and corner (lane 20 of 20, block 44 of 44 items) | sign-off | met |
 | Hold buffers | under 8% of cell area | lane 3.72%, top 5.90%, block 4.53%, spare delay cells counted | `scripts/targets.sh` | met |
 | SLVT share | at most 25% of cells | lane 4.78%, top 4.11%, block 4.55%, spares counted | `scripts/targets.sh` | met |
 | Static IR drop, lane | 0.4% at the workload's power | 0.385% VDD, 0.375% VSS | sign-off | met |
-| Static IR drop, block | 2.0% at the workload's power | flat at the bump map with the lanes' own layouts: 1.907% VDD, 1.963% VSS; sign-off, which takes each lane's current at one node: 3.453% VDD, 3.670% VSS | `scripts/flat_ir.sh`, sign-off | met flat; sign-off's reading is the tool row |
-| Static IR drop, block | 3% per rail at 1.25 times the workload's power | flat 2.383% VDD, 2.454% VSS | `scripts/flat_ir.sh` | met flat |
-| Standby power ratio | at most 18% | 13.57% (14.362 mW against 105.833 mW of standard cells, typical corner, final netlists) | `scripts/standby_power.sh` | met |
+| Static IR drop, block | 2.0% at the workload's power | flat at the bump map with the lanes' own layouts: 1.905% VDD, 1.962% VSS; sign-off, which takes each lane's current at one node: 3.453% VDD, 3.670% VSS | `scripts/flat_ir.sh`, sign-off | met flat; sign-off's reading is the tool row |
+| Static IR drop, block | 3% per rail at 1.25 times the workload's power | flat 2.382% VDD, 2.453% VSS | `scripts/flat_ir.sh` | met flat |
+| Standby power ratio | at most 18% | 13.56% (14.354 mW against 105.820 mW of standard cells, typical corner, final netlists) | `scripts/standby_power.sh` | met |
 | Scan chains | 32, each within 3% of the mean | 32 chains of 523 to 539 flops (mean 526.7, limit 510.9 to 542.5); every scan flop off the chains is a spare by its pins | `scripts/chain_balance.py` | met |
 | Shift simulation | every chain | lane final netlist 8 of 8, block final netlist 32 of 32, lengths and setup read from the STIL files | `scripts/shift_sim.sh` | met |
 | BIST through the TAP on the final netlists | all 12 macros, the right macro for each stuck bit | 13 of 13 runs | `scripts/bist_sim.sh` | met |
 | Four-state reset | no control output unknown | 2 of 2 cases on the final netlists | `scripts/reset_x.sh` | met |
 | Scan data exception | proof or assertion | SE held at 0 on all 16,855 scan flops in func, capture and mbist, at 1 in shift; 324 spare flops exempted by their pins | `scripts/scan_exception.sh` | met |
-| Block timing model | within bound of the block's own timing | 48 of 48 port figures (`make block-model` after the sign-off, whose own step had read release 1.2's views) | `scripts/block_model_check.sh` | met |
+| Block timing model | within bound of the block's own timing | 48 of 48 port figures on the 1.3 views | `scripts/block_model_check.sh` | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20; block 29/30 and 19/20 | sign-off's mutants check | met |
 | Coverage | 90% of lines and branches | lane 100% and 100%; block 98.9% lines and 96.3% branches | sign-off's coverage check | met |
 | Spare population (release 1.2) | about 1.5% of the lane's cells and 1.8% of the top's, every standard cell within about 30 um of a group | lane 410 cells in 26 groups, every cell within 28.1 um; top 1,024 cells in 61 groups, 7 of 57,627 cells 35.0 to 51.5 um from a group (run spare-2); unused by release 1.3 | `doc/spares.rst` | lane met; block not met for 7 cells (`signoff/pending`) |
@@ -104,8 +104,10 @@ in the bench (`eco/1.3/02-bench.patch`) that fails on release 1.1's RTL and
 passes on 1.3's; the mends laid out once on both levels as make stages on
 release 1.2's databases (`flow/fix.mk`), which check their start databases
 against the released sums, cut each changed cone at the routed nets that
-already compute its inputs, buffer the new loads by place and split the loads
-of a driver that cannot be sized; both levels' sign-off configurations with
+already compute its inputs, reuse a released gate whose inputs alone change,
+buffer the new loads by place behind a root buffer beside a released driver
+and split the loads of a driver that cannot be sized; the block's flat
+timing and its size goals; both levels' sign-off configurations with
 the same limits, a frozen table against release 1.2, size goals and the 1.3
 lane's views; the hand-off views of both 1.3 levels (`views/fix`), the STIL
 files and the pictures; the documents' statements that the design
@@ -113,28 +115,15 @@ contradicted, and the outcomes that they left open; review findings H1 to H5
 in `doc/design_review.rst`, H4 aside.
 
 Open:
-- The block's sign-off failed `goals`: the frozen check counts 2,232 nets
-  routed again against the 1,764 that the configuration allows, a bound
-  derived from the patch before the timing and electrical stages routed 221
-  more nets and moved neighbours' wires (`cpr_top_fix:goals` in
-  `signoff/pending`). Cells added (572 of at most 598) meet their goal.
 - The block is not signed off. Sign-off's `ir` check reads each lane's
-  current at one node (3.453% VDD, 3.670% VSS against 2.0% in run fix-1), the tool row of
-  `cpr_top`, `cpr_top_eco`, `cpr_top_spare` and `cpr_top_fix` in
-  `signoff/pending`. `scripts/flat_ir.sh` stands in and passes.
-- Flat timing misses setup by 10.7 ps in func and mbist at SS, on the core
-  reset's path from `u_reset_core.stage2_reg` to `u_lane0`'s `rst_n_q_reg`
-  (`flat_timing` in `signoff/pending`). The patch hung 8 of its fanout
-  buffers on that reset's inverter `_42082_` (3 loads in release 1.2, 11 in
-  1.3). The timing stage and sign-off's slack check time each lane from its
-  view and meet the path, while flat timing reads the lane's own input buffer
-  and wire. The next fix puts one buffer beside a released driver ahead of the
-  new loads' buffers, as the electrical stage did for the two slew misses.
+  current at one node (3.453% VDD, 3.670% VSS against 2.0%, the same in runs
+  fix-1 and fix-2), the tool row of `cpr_top`, `cpr_top_eco`,
+  `cpr_top_spare` and `cpr_top_fix` in `signoff/pending`.
+  `scripts/flat_ir.sh` stands in and passes.
 - One uninterrupted `make signoff` of release 1.3 from a fresh clone has not
-  been run. Run fix-1 built 1.3 in stages on a build whose 1.0 to 1.2
-  databases a fresh clone had rebuilt byte for byte. Its stages ran the
-  committed rules, but not as one run of one commit: the block's electrical
-  stage was added, and run again, after its timing repair had run.
+  been run. Run fix-2 built the 1.3 lane and block in one pass of the rules of
+  commit e518cd9, on a build whose 1.0 to 1.2 databases a fresh clone had rebuilt
+  byte for byte before run fix-1.
 - 7 of the block's 57,627 released standard cells are 35.0 to 51.5 um from a
   spare group, against the plan's about 30 um (`spare_coverage` in
   `signoff/pending`), as in release 1.2.
@@ -165,12 +154,12 @@ scan check, and the early sign-off of the 1.0 lane and block and of the 1.3
 lane and block with the committed views, and ends with a line `N passed, N
 failed`. It took 18.7 minutes on 8 threads from a fresh clone of commit
 e38a97b with an empty HOME, on an otherwise idle machine (21 of 21 passed). `make signoff THREADS=8` from a clean checkout should take
-about 5 h 20 min on 15 cores, an estimate from the stage times of runs
-clean-7 and fix-1 that no single run has measured: releases 1.0 to 1.2 take
+about 5 h on 15 cores, an estimate from the stage times of runs clean-7,
+fix-1 and fix-2 that no single run has measured: releases 1.0 to 1.2 take
 2 h 56 min, the 1.3 lane and its sign-off go on beside the top's flow, and
-the 1.3 block takes about 1 h 30 min (of it 21 min to route the patch, 38 min
-of timing repair and 21 min of the electrical stage), then its views, and
-its sign-off beside the own checks about 1 h.
+the 1.3 block takes about 1 h 20 min (of it 19 min to route the patch, 41 min
+of timing repair and 13 min of the electrical stage), then its views, and
+its sign-off beside the own checks about 35 min.
 
 The ECO stage of release 1.0 (`flow/eco.sh` driving `flow/eco.tcl`, `make
 lane-eco` or `make top-eco`) runs on the routed database, one OpenROAD
@@ -199,7 +188,7 @@ Flow targets, each restarting from the stage whose inputs changed:
     make spare-trial
     make fix-src fix-base fix-lane-synth fix-lane-cones fix-lane-patch fix-lane-route fix-lane-timing
     make fix-lane-final fix-lane-gds fix-lane-abstract fix-top-synth fix-top-cones fix-top-patch
-    make fix-top-route fix-top-timing fix-top-final fix-top-gds fix-views
+    make fix-top-route fix-top-timing fix-top-electrical fix-top-final fix-top-gds fix-views
     make fix-lane-image fix-top-image && scripts/small_picture.sh fix
 
 `make signoff` builds release 1.0 to GDS, the release 1.1 ECO on the routed
