@@ -152,8 +152,8 @@ simulations of releases 1.0 and 1.3 with their failing cases, the lane flow
 through repair with the flow check and its failing case, the floorplan and
 scan check, and the early sign-off of the 1.0 lane and block and of the 1.3
 lane and block with the committed views, and ends with a line `N passed, N
-failed`. It took 18.7 minutes on 8 threads from a fresh clone of commit
-e38a97b with an empty HOME, on an otherwise idle machine (21 of 21 passed). `make signoff THREADS=8` from a clean checkout should take
+failed`. It took 13.1 minutes on 8 threads from a fresh clone of commit
+bd6baf1 with an empty HOME, on an otherwise idle machine (21 of 21 passed). `make signoff THREADS=8` from a clean checkout should take
 about 5 h on 15 cores, an estimate from the stage times of runs clean-7,
 fix-1 and fix-2 that no single run has measured: releases 1.0 to 1.2 take
 2 h 56 min, the 1.3 lane and its sign-off go on beside the top's flow, and
