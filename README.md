@@ -25,8 +25,8 @@ four lanes stacked at the east edge. `runs/cpr_lane_fix_routed.png` shows the ro
 lane, and `runs/cpr_top_spares.png` the 61 spare groups of release 1.2, which
 release 1.3 leaves unused.
 
-**Status: release 1.3's layout, views and records come from commit e518cd9.
-Run fix-2 (`runs/fix-2.rst`) laid the block out again, with a patch stage
+**Status: release 1.3's layout and views come from commit e518cd9, and the
+figures below from run fix-2 on it. Run fix-2 (`runs/fix-2.rst`) laid the block out again, with a patch stage
 that reuses released gates, and signed it off: SIGNOFF OPEN with 30 checks
 passed and only `ir` open, as the tool row. The lane, rebuilt byte for byte,
 keeps run fix-1's SIGNOFF PASS (`runs/fix-1.rst`). All 21 of the project's
