@@ -14,7 +14,7 @@ FIX_TOP_SHA256 := 604e72882a595043660083a82d7d0e9bfb0a34a3ae733a9c24ddd8ea7a84cc
 
 .PHONY: mend-src mend-base mend-lane-synth mend-lane-cones mend-lane-patch mend-lane-route \
 	mend-lane-timing mend-lane-final mend-lane-gds mend-lane-abstract mend-lane-image mend-top-synth \
-	mend-top-cones mend-top-patch mend-top-route mend-top-timing mend-top-electrical mend-top-final \
+	mend-top-cones mend-top-patch mend-top-route mend-top-timing mend-top-electrical mend-top-last mend-top-final \
 	mend-top-gds mend-top-image mend-lane-views mend-top-views mend-views
 
 mend-base:
@@ -130,7 +130,8 @@ endef
 # The block's timing stage routes again the nets of any violations that its router leaves
 # (flow/mend_eco.sh).
 $(eval $(call mend_level_rules,$(MEND_LANE),cpr_lane,$(FIX_LANE),$(FIX_LANE_SHA256),FIX_CHAIN_CAP=1 FIX_REUSE=1 FIX_ROOT_BUFFER=1,,4,eco,flow/eco.sh))
-$(eval $(call mend_level_rules,$(MEND_TOP),cpr_top,$(FIX_TOP),$(FIX_TOP_SHA256),FIX_CHAIN_CAP=13 FIX_REUSE=1 FIX_ROOT_BUFFER=1,$(MEND_SESSION)/ready,$(ROUTE_THREADS),electrical,flow/mend_eco.sh flow/mend_reroute.tcl))
+# Its final stage starts from the last repair (flow/mend_last.sh), after the electrical stage.
+$(eval $(call mend_level_rules,$(MEND_TOP),cpr_top,$(FIX_TOP),$(FIX_TOP_SHA256),FIX_CHAIN_CAP=13 FIX_REUSE=1 FIX_ROOT_BUFFER=1,$(MEND_SESSION)/ready,$(ROUTE_THREADS),last,flow/mend_eco.sh flow/mend_reroute.tcl))
 
 # Slew and capacitance repair of the block by splitting loads
 $(MEND_TOP)/electrical.hash: $(MEND_TOP)/eco.hash FORCE
@@ -159,6 +160,19 @@ $(MEND_TOP)/electrical.odb: $(MEND_TOP)/electrical.hash | $(MEND_TOP)/eco.odb $(
 	    grep -e "^timing eco_routed" $(abspath $(MEND_TOP))/electrical_report_$$mode.log | sed "s/^/cpr_top_mend $$mode /"; \
 	  done; \
 	fi
+
+# Last repair of the block: repeaters on single-load nets over the slew limit, which the
+# electrical stage cannot split, and setup with the pin swaps that the timing stage's sessions
+# drop where a repair changes no cell (flow/mend_last.sh, flow/mend_last.tcl)
+$(MEND_TOP)/last.hash: $(MEND_TOP)/electrical.hash FORCE
+	$(call stamp,$(MEND_TOP)/electrical.hash flow/setup.tcl flow/eco.tcl flow/mend_last.sh flow/mend_last.tcl flow/mend_reroute.tcl flow/spef_without.py constraints/cpr_top.sdc,$(ROUTE_THREADS) $(FLOW_MODE) $(REPAIR_PASSES))
+
+$(MEND_TOP)/last.odb: $(MEND_TOP)/last.hash | $(MEND_TOP)/electrical.odb $(MEND_SESSION)/ready
+	@cd $(MEND_SESSION) && THREADS=$(ROUTE_THREADS) LEVEL=cpr_top BUILD_DIR=$(abspath $(MEND_TOP)) \
+	  OPENROAD="$(OPENROAD)" sh flow/mend_last.sh
+	@touch $@
+
+mend-top-last: $(MEND_TOP)/last.odb
 
 $(MEND_TOP)/cones.hash: $(MEND_LANE)/abstract.hash
 $(MEND_TOP)/patch.json $(MEND_TOP)/patch.odb: | $(MEND_LANE_VIEWS)
