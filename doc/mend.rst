@@ -94,15 +94,17 @@ in the folders ``cpr_lane_mend`` and ``cpr_top_mend``, with the targets named
   lane keeps ``flow/eco.sh``.
 - The block's final stage starts from a last repair (``flow/mend_last.sh``,
   target ``mend-top-last``), after the electrical stage. Where a mode
-  misses setup, slew or capacitance, it puts a BUFx8 repeater at the middle
-  of each net over a limit that has one driver and one load, which the
-  electrical stage cannot split, and repairs setup with the timing stage's
-  moves in ``flow/mend_last.tcl``. That script counts an instance as changed
-  where its cell or the net on any of its pins changed, so that a repair
-  made of pin swaps alone is kept and routed: the timing stage's sessions
-  list changes by cell, and drop such a repair. The changed nets are routed
-  as in the timing stage, and the stage fails unless every mode then meets
-  setup, hold, slew and capacitance.
+  misses setup, slew or capacitance, each net over a limit takes a BUFx8
+  repeater at the middle between its driver and its farthest load, which the
+  electrical stage cannot do for a net with one load, and setup is repaired
+  by threshold swaps and sizing in ``flow/mend_last.tcl``. That script judges
+  each repair on the extracted wires read again, since the resizer's own
+  estimate of the nets that it tries reads better than their wires, and it
+  leaves out pin swaps, which the timer reads far better than they route. It
+  counts an instance as changed where it is new or where its cell or the net
+  on any of its pins changed. The changed nets are routed as in the timing
+  stage, in at most two rounds, and the stage fails unless every mode then
+  meets setup, hold, slew and capacitance.
 - ``flow/fix_frozen.py`` writes the frozen table of both levels after the
   final stage.
 

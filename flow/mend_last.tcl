@@ -1,19 +1,25 @@
-# Last repair of one mode on the routed block: repeaters on long single-load nets, and setup
-# with pin swaps kept
+# Last repair of one mode on the routed block: repeaters on long nets over the slew limit,
+# setup by sizing, and hold where the sizing broke it
 #
 # Repeaters: the electrical stage (flow/fix_electrical.tcl) splits the loads of a net over
 # the slew or capacitance limit, which a net with one load does not have. In run mend-1 two
 # such nets ran about 120 um from the new valid taps' last gates (OA211x2, the largest size)
-# to the released gate that the patch reused, at 403 and 328 ps of slew against 320 ps. With
-# MEND_REPEATERS=1, each such net takes a BUFx8 at the middle of its driver and its load.
+# to the released gate that the patch reused, at 403 and 328 ps of slew against 320 ps, and
+# routes of the stage itself left two flops' nets with one far load at 324 and 328 ps. With
+# MEND_REPEATERS=1, each net over a limit takes a BUFx8 at the middle between its driver and
+# its farthest load, which then drives that load alone.
 #
-# Pin swaps: flow/eco.tcl lists a repair's changes by each instance's cell, so a repair that
-# only swaps the nets on a gate's equivalent inputs changes no cell, and its session writes
-# nothing. In run mend-1 the block's third timing round mended func's -61.9 ps to +5.4 ps by
-# pin swaps on eight gates of the coarse line's valid tap, and lost them. This session makes
-# the timing stage's moves (threshold swaps, sizing and pin swaps, no buffers), and counts an
-# instance as changed where it is new or where its cell or the net on any of its pins
-# changed. Hold is not repaired here: flow/mend_last.sh fails on a hold miss.
+# Setup: the timing stage's moves less pin swaps, that is threshold swaps and sizing. A pin
+# swap reads far better in this session than it routes: in run mend-1, swaps on eight gates
+# of the coarse line's valid tap read func's -61.9 ps as +5.4 ps, and once routed the path
+# read -72.6 ps. The routed capacitance of the 287 mend nets was 1.95 times their placement
+# estimate, since they were routed around the wires of the released design, so each repair
+# is judged on the extracted wires (below). An instance counts as changed where it is new
+# or where its cell or the net on any of its pins changed.
+#
+# Hold: where the sizing leaves a hold miss (in run mend-1, an upsized delay-step flop made a
+# scan path -2.5 ps at FF), repair_timing -hold mends it with a margin of 4 ps, which covers
+# the 1.5 ps by which sign-off read a path worse than the timing stage in run top-5.
 #
 # Environment: FLOW_MODE, ECO_INPUT (routed or partly routed database), ECO_SPEF (extracted
 # wires of the last routed database), ECO_CHANGED (nets changed earlier in the round, which
@@ -159,31 +165,81 @@ if {[info exists ::env(MEND_REPEATERS)] && $::env(MEND_REPEATERS)} {
         lappend loads $iterm
       }
     }
-    if {$driver eq "" || [llength $loads] != 1 || [llength [$db_net getBTerms]]} {
-      puts "mend_last: $net_name is not a net of one driver and one load, left"
+    if {$driver eq "" || ![llength $loads] || [llength [$db_net getBTerms]]} {
+      puts "mend_last: $net_name has no driving cell or is on a port, left"
       continue
     }
-    set load [lindex $loads 0]
     lassign [[$driver getInst] getLocation] dx dy
-    lassign [[$load getInst] getLocation] lx ly
-    set x [expr {($dx + $lx) / 2.0 / $dbu}]
-    set y [expr {($dy + $ly) / 2.0 / $dbu}]
+    set far [lindex [lsort -integer -index 0 [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm
+    }]] end]
+    lassign $far distance load
+    set x [expr {($dx + [lindex [[$load getInst] getLocation] 0]) / 2.0 / $dbu}]
+    set y [expr {($dy + [lindex [[$load getInst] getLocation] 1]) / 2.0 / $dbu}]
     set name mend_last_repeater_[incr repeaters]
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [sta_pin $load]] \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
     est::estimate_parasitic_net [sta_net $db_net]
     est::estimate_parasitic_net [sta_net [$load getNet]]
-    puts [format "mend_last: %s, a repeater at (%.1f, %.1f) um, %.1f um from its driver" $net_name \
-      $x $y [expr {(abs($dx - $lx) + abs($dy - $ly)) / 2.0 / $dbu}]]
+    puts [format "mend_last: %s, a repeater at (%.1f, %.1f) um for its farthest of %d loads, %.1f um from the driver" \
+      $net_name $x $y [llength $loads] [expr {$distance / 2.0 / $dbu}]]
   }
   puts "mend_last: $mode, $repeaters repeaters, [llength [electrical_violators]] pins over on placement estimates"
 }
 
-# The timing stage's setup margin and moves (flow/eco.tcl)
-set setup_margin [expr {$mode eq "func" ? 5 : 0}]
-if {[sta::worst_slack -max -scene slow] < 0} {
+# Setup by threshold swaps and sizing, judged on the extracted wires
+# The resizer estimates on placement each net whose driver or load it tries, and keeps that
+# estimate where it takes the move back, so its own slack reads better than the extracted
+# wires give: in run mend-1 its first repair read +15.2 ps, and the same database read
+# -10.8 ps at u_coarse.valid_b[1]_reg in a fresh session with the same wires. After each
+# repair the session therefore reads the extracted wires again, estimates only the nets
+# that this round changed or that new cells drive, and repairs again, at most four times,
+# until setup is at least the margin. In run mend-1 the second repair gained 0.5 ps and the
+# third 14.7 ps. The margin is 15 ps
+# in every mode, where the timing stage aims at 5 ps in func, since the changed nets are
+# routed again around the released wires.
+proc new_instance_nets {before} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+proc extracted_wires {before} {
+  set file $::out/mend_last_$::mode.nets
+  set handle [open $file w]
+  if {[file exists $::env(ECO_CHANGED)]} {
+    set changed [open $::env(ECO_CHANGED)]
+    puts -nonewline $handle [read $changed]
+    close $changed
+  }
+  foreach name [new_instance_nets $before] {
+    puts $handle $name
+  }
+  close $handle
+  read_wires $::env(ECO_SPEF) $file
+  file delete $file
+}
+set setup_margin 15
+set last_wns [sta::worst_slack -max -scene slow]
+for {set pass 1} {$pass <= 4 && $last_wns < $setup_margin} {incr pass} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  puts [format "mend_last: %s, repair %d reads setup %.1f ps in its own estimate" $mode $pass \
+    [sta::worst_slack -max -scene slow]]
+  extracted_wires $before
+  set last_wns [sta::worst_slack -max -scene slow]
+  report_slack mend_last_${mode}_repair$pass
+}
+if {[sta::worst_slack -min -scene fast] < 0 || [sta::worst_slack -min -scene slow] < 0} {
+  repair_timing -hold -hold_margin 4
 }
 report_slack mend_last_${mode}_repaired
 report_hold mend_last_${mode}_repaired
@@ -199,9 +255,7 @@ dict for {name pins} [connections] {
     lappend changed $name
   }
 }
-if {$new != $repeaters} {
-  error "mend_last: $new new instances, $repeaters of them repeaters"
-}
+puts "mend_last: $mode, $new new instances, $repeaters of them repeaters and the rest hold buffers"
 puts "mend_last: $mode, [llength $changed] instances new or with a new cell or new pin nets"
 if {![llength $changed]} {
   exit 0
