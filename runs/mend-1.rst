@@ -120,129 +120,106 @@ netlist.
        ``u_derotator.g_field[3].q_cos[3]_reg/SE`` and passed with that net's
        wires taken off (340 s); hold -0.1 ps after routing
    * - timing, round 2
-     - about 7 min
-     - 3 cells new or resized, routed in 282 s; every mode met setup
-       (+8.6 ps) and hold (+3.9 ps)
-   * - final
-     - 35 s
-     - 28,328 cells, utilization 53.9%, setup +8.6 ps (SS), hold +3.9 ps (FF);
-       ``flow/fix_frozen.py``: 1,081 cells removed, 1 released cell resized
-       and moved, by 0.054 um
+     - about 75 min
+     - 35 cells new or resized and pin swaps on 19 gates, every mode met at
+       placement (setup +5.6 ps, hold +6.4 ps); the route of the 100 nets
+       without wires stood at 1 violation from its 20th pass, and that
+       violation's net routed clean in 403 s; func and capture then read
+       setup -61.9 ps at ``u_coarse.valid_b[1]_reg``
+   * - timing, round 3
+     - about 5 min
+     - func's repair read +5.4 ps after pin swaps on eight gates of the
+       valid tap alone, and its session, which lists changes by cell, wrote
+       nothing; the stage ended on round 2's database
+   * - electrical
+     - about 8 min
+     - 4 pins over the slew limit: the far loads of one net split behind a
+       BUFx8; the two 120 um single-load nets from the valid taps' last
+       gates to the reused released gate (403 and 328 ps) and one released
+       net (321 ps) left, since a net with one load cannot be split
+   * - last
+     - see below
+     - see below
 
-The lane's final database is e88a0c98....
+The stage was resumed by hand twice, each time with the steps of the
+committed ``flow/mend_eco.sh``. The first attempt at the round 1 route ran
+with release 1.3's ``flow/eco.sh``, whose router takes 64 passes. It was
+stopped at its 44th pass, which took about 5 minutes, with the same 8
+violations, and the stage was resumed at that route, on the repair sessions'
+database: the bounded route, the route of the violations' nets and the
+reports. The first run of the violations' route routed clean but stopped at
+its last line, since ``flow/mend_reroute.tcl`` was edited while it ran, and
+was run again from the same database with the committed script. Round 2's
+route was stopped at its 12th pass when the previous session ended, and was
+run again from round 2's repaired database (``eco_round2_func.odb``), then
+round 3. The stamp of the stage was then written with the committed rule.
+A from-scratch run of the stage has not been made.
 
-Lane sign-off
--------------
+Last repair
+-----------
 
-``scripts/signoff.sh lane`` (``signoff run signoff/cpr_lane_mend.toml -j 4
---record``) on e88a0c98... gave 28 checks passed and two failed::
+Round 3 showed two faults of the timing stage's sessions. A repair made of
+pin swaps alone changes no cell, and ``flow/eco.tcl`` lists changes by cell,
+so the swaps were dropped. And the resizer's own slack reads better than the
+extracted wires give. The routed capacitance of the 287 mend nets was 1.95
+times their placement estimate, since they run around the released wires,
+and the path to ``u_coarse.valid_b[1]_reg`` zigzags between the valid tap's
+levels (x = 152, 179, 152, 207, 195 and 170 um along y = 111 um): its nets
+read 11 to 27 fF routed against 5 to 14 fF estimated. The resizer estimates
+each net that it tries on placement, and keeps that estimate where it takes a
+move back.
 
-    FAIL  ir           0 of 2 items passed, 413 s
-            fail drop/VDD: 0.41043 % (at most 0.4), 2.87 mV at clkbuf_4_4_0_clk_core_regs (52.11, 35.37)
-            fail drop/VSS: 0.40114 % (at most 0.4), 2.81 mV at input103 (35.721, 32.94)
-    FAIL  goals        2 of 3 items passed, 0 s
-            fail cells_added: 771 (at most 746)
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.3
-     - First layout
-     - Second layout
-   * - Cells added, removed
-     - 169, 148
-     - 1,194, 1,213
-     - 771, 1,081
-   * - Nets rerouted
-     - 561
-     - 3,526
-     - 2,863
-   * - Power (mW)
-     - 20.45
-     - 21.18
-     - 20.80
-   * - Drop, VDD
-     - 0.38529%
-     - 0.47071%
-     - 0.41043%
-   * - Drop, VSS
-     - 0.37514%
-     - 0.382%
-     - 0.40114%
-   * - Setup, hold (ps)
-     - +10.2, +3.6
-     - +6.8, +2.5
-     - +8.6, +3.9
-
-Both misses stand in ``signoff/pending`` (``cpr_lane_mend:ir`` and
-``cpr_lane_mend:goals``). The worst nodes are those of release 1.3, which had
-3.7% and 6.2% of margin there. The 256 gates of the new output multiplexer
-and the held words' new inputs stand beside the fine line's SRAM pins, so the
-lane's power and the drop at those nodes rose. Every other check passed,
-with mutants 30 of 30 and 20 of 20, coverage 100% of lines and branches,
-setup and hold in every mode, frozen, equiv, rtl and gatesim.
-
-With the two misses listed, the same sign-off ran again on the same
-database: SIGNOFF OPEN, 28 passed, ``ir`` and ``goals`` open.
-
-Block
-=====
-
-``make mend-top-gds`` on the 1.4 lane's views. The cones stage found one
-endpoint with a new function (``lane_valid_reg``), four new flops behind the
-coarse line's clock gate (``valid_a``, ``valid_b``) and three registers that
-the new RTL no longer reads (``valid_line[255:253]``). Its patch holds 239
-gates, with 39 nets taken from the routed netlist.
+``flow/mend_last.sh`` (make ``mend-top-last``) therefore repairs after the
+electrical stage: a BUFx8 repeater at the middle between the driver and the
+farthest load of each net over a limit, setup by threshold swaps and sizing
+judged on the extracted wires read again after each repair, and hold where
+the sizing breaks it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Time
-     - Result
-   * - patch
-     - about 2 min
-     - 238 gates (one released gate reused), 4 flops on leaves of the
-       coarse gate's tree and 41 buffers (5 of them root buffers), 90 cells
-       removed, chain 16 takes the 4 flops and chain 18 loses the 3
-       registers, 469 nets changed
-   * - route
-     - 1,438 s
-     - 465 nets routed, 0 violations
-   * - timing, round 1
-     - about 80 min
-     - func started at setup -583.5 ps and hold -8.9 ps, with 207 pins over
-       the slew limit on the new valid taps' wide nets; 158 cells resized
-       and 39 hold buffers; the route of the 508 changed nets stood at 8
-       violations from its 29th pass on, in a 1.5 um spot at 152 x 109 um
-       where new group buffers meet; with its passes bounded at 30 and the 9
-       nets of those violations routed again, it came out clean; func and
-       capture then read setup -186.9 ps
-   * - timing, round 2
-     - stopped
-     - 35 cells new or resized, every mode met at placement (setup +5.6 ps,
-       hold +6.4 ps); the route of the 80 changed nets stood at 103
-       violations after 12 passes and 23 minutes, and was stopped
+   * - Attempt
+     - Repair (func)
+     - Route
+     - Routed (func and capture)
+   * - pin swaps kept, round 1
+     - 3 repeaters and 8 pin swaps, +5.8 ps in the resizer's estimate
+     - 41 nets, clean after 1,251 s
+     - setup -72.6 ps, 8 slew misses
+   * - pin swaps kept, round 2
+     - 7 gates, +6.5 ps in the resizer's estimate
+     - 27 nets, clean
+     - setup -69.6 ps; the stage failed
+   * - judged on the wires, round 1
+     - 3 repeaters, four repairs (-10.8, -10.3, +4.4 and +15.2 ps on the
+       wires), hold +2.3 ps
+     - 185 nets, clean at its 24th pass (1,459 s)
+     - setup -14.0 ps, 16 slew and capacitance misses over the four modes
+   * - judged on the wires, round 2
+     - 3 repeaters and one hold buffer, four repairs to +15.3 ps on the
+       wires
+     - 40 nets
+     - still routing when this record was written, at 98 violations after
+       14 passes
 
-The first attempt at the round 1 route ran with release 1.3's
-``flow/eco.sh``, whose router takes 64 passes. It was stopped at its 44th
-pass, which took about 5 minutes, with the same 8 violations. The stage was
-then resumed by hand at that route, on the repair sessions' database, with the
-steps of the committed ``flow/mend_eco.sh``: the bounded route, the route of
-the violations' nets and the reports. The first run of the violations' route
-routed clean but stopped at its last line, since ``flow/mend_reroute.tcl`` was
-edited while it ran, and was run again from the same database with the
-committed script. A from-scratch run of the stage has not
-been made.
+A first run judged on the wires stopped its repairs when one gained less than
+1 ps (the second gained 0.5 ps, the third of the next run 14.7 ps); it was
+stopped before its route, and the script now makes all four repairs.
+With the pin swaps kept, the routed slack came out 76 to 78 ps below the
+resizer's reading. Judged on the wires, the route of the 185 changed nets
+still lost 29 ps, since the rerouted nets again run around the released
+wires, and their slew rose over the limit on four pins in each mode.
 
-Round 2's route was stopped so that the release could land between runs,
-since its remaining passes, the electrical and final stages, the views and
-the block's sign-off with the own checks would have taken about two more
-hours. The block of release 1.4 therefore has no final database, views,
-frozen table or sign-off, ``signoff/cpr_top_mend_frozen.toml`` holds no
-exceptions, and none of the project's own checks ran on release 1.4. The
-wide nets of the new valid taps (the six delay-step bits and the tapped
-valid-line bits, spread along the coarse line) are the cause to look at
-first: they gave the block's first timing round 207 slew misses and -583.5 ps
-of setup, and its routes converge slowly where their group buffers meet.
+So the block of release 1.4 has no final database, views, frozen table or
+sign-off, ``signoff/cpr_top_mend_frozen.toml`` holds no exceptions, and none
+of the project's own checks ran on release 1.4's block. The first repair of
+the first round judged on the wires made 55 threshold swaps, which change no
+pin, and 19 upsizings, and the nets of every changed instance lost their
+wires and were routed again. Keeping those wires, so that only resized and new cells'
+nets are routed again, and placing the valid tap's levels beside each other
+before the timing stage, are the next steps.
+
+The same day, the ``ir`` check of release 1.3's block was run again
+(``signoff run signoff/cpr_top_fix.toml --only power,ir``, signoff 1.6d): it
+read the same 3.4527% (VDD) and 3.6697% (VSS) at the same lane terminals, so
+the tool rows stand.

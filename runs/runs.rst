@@ -351,11 +351,12 @@ run used.
      - 0 (sign-off's routing and drc checks passed)
      - 8,312.7 standard cells with 1,024 spares, SRAMs not counted (63.7%)
    * - mend-1
-     - 296faef (lane), ef211ef (block)
+     - 296faef (lane), a229d0c (block)
      - release 1.4 as an ECO on both levels' 1.3 databases: the lane laid out
        twice, its second layout SIGNOFF OPEN with 28 passed, ``ir`` (0.41043%
        VDD against 0.4%) and ``goals`` (771 cells added against 746) open;
-       the block stopped in the route of its second timing round
+       the block through its timing and electrical stages, its last repair
+       short of setup after routing (func -14.0 ps after its first round)
      - lane +6.1 (sign-off, SS)
      - 0
      - lane +8.6 (sign-off, FF)

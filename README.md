@@ -30,9 +30,12 @@ release 1.2, which releases 1.3 and 1.4 leave unused.
 
 **Status: the 1.4 lane's layout comes from the rules of commit 296faef, its
 views and frozen table are at commit ef211ef, and its figures below come from
-run mend-1 (`runs/mend-1.rst`). The 1.4 block's layout was stopped in its
-timing stage, so the block has no 1.4 database, views or sign-off here, and
-its rows below give release 1.3's figures. Neither level is signed off. The
+run mend-1 (`runs/mend-1.rst`). The 1.4 block's layout has passed its
+timing and electrical stages, and its last repair (`flow/mend_last.sh`, at
+commit a229d0c) still misses setup after routing (func and capture -14.0 ps
+at `u_coarse.valid_b[1]_reg` after its first round), so the block has no 1.4
+final database, views or sign-off here, and its rows below give release
+1.3's figures. Neither level is signed off. The
 lane's sign-off gives SIGNOFF OPEN
 with 28 checks passed: its static drop reads 0.41043% (VDD) and 0.40114% (VSS)
 against 0.4%, and it added 771 cells against its goal of 746. One
@@ -43,7 +46,7 @@ run.**
   lane it is laid out as an ECO on every layer: the fine line adds its
   odd-delay cycle behind the SRAM read, and the lane gained 771 cells and
   lost 1,081. The block's patch makes 238 gates, four flops and 41 buffers,
-  and its layout was stopped in the timing stage. The lane is
+  and its layout stops in the last repair, short of setup. The lane is
   frozen against release 1.3's pins, outline and placement, and the
   registers that the new RTL no longer holds (four in each lane, three in
   the block) leave their chains. Release 1.2's spares stay unused.
@@ -122,15 +125,21 @@ Open:
   read 0.47071%.
 - The lane added 771 cells against its goal of 746, since the timing stage
   added 61 where the goal allowed 36 (`cpr_lane_mend:goals`).
-- The 1.4 block's layout is not finished. Its timing stage met every mode
-  at placement in its second round, but that round's route stood at 103
-  violations after 12 passes and was stopped, so that the release could land
-  between runs (`runs/mend-1.rst`). The block has no 1.4 final database,
-  views or sign-off, `signoff/cpr_top_mend_frozen.toml` holds no exceptions,
-  and the own checks have not run on release 1.4. The first round, resumed
-  by hand at its route with the committed `flow/mend_eco.sh` steps, routed
-  clean once `flow/mend_reroute.tcl` had routed the nets of its last 8
-  violations again.
+- The 1.4 block's layout is not finished (`runs/mend-1.rst`). Its timing
+  stage ended at setup -61.9 ps (func and capture) on the path from the
+  delay steps through the new valid tap to `u_coarse.valid_b[1]_reg`, whose
+  gates zigzag along the coarse line and whose nets route at about twice
+  their placement estimate around the released wires. The last repair
+  (`flow/mend_last.sh`), judged on the extracted wires, reads +15.2 ps
+  before each route, and the route of its changed nets took it back to
+  -14.0 ps in its first round; its second round was still routing when this
+  commit was made. The block has no 1.4 final database, views or sign-off,
+  `signoff/cpr_top_mend_frozen.toml` holds no exceptions, and the own checks
+  have not run on release 1.4. The timing stage was resumed by hand twice
+  with the committed `flow/mend_eco.sh` steps, and has not run from scratch.
+  Next: keep the wires of threshold swaps, which change no pin, so that only
+  resized cells' nets are routed again, and place the valid tap's levels
+  beside each other before the timing stage.
 - A COMMIT that changes COARSE and a fine delay at once gives the words
   inside the fine line at the switch the old c and the new d_k
   (`commit_coarse_and_fine`). Release 1.4 mends the pairing of valid bits and
@@ -165,16 +174,16 @@ simulations of releases 1.0 and 1.4 with their failing cases, the lane flow
 through repair with the flow check and its failing case, the floorplan and
 scan check, and the early sign-off of the 1.0 lane and block and of the 1.4
 lane and block with the committed views, and ends with a line `N passed, N
-failed`. It took 16.7 minutes on 8 threads from a fresh clone of commit
-ef211ef with an empty HOME, at the lowest priority beside a routing run on 12
+failed`. It took 15.5 minutes on 8 threads from a fresh clone of commit
+a229d0c with an empty HOME, at the lowest priority beside a routing run on 12
 threads (21 of 21 passed).
 
 `make signoff THREADS=8` from a clean checkout has not been timed as a whole.
 In runs clean-7, fix-2 and mend-1, releases 1.0 to 1.2 took 2 h 56 min and
 the 1.3 block about 1 h 20 min, with the 1.3 and 1.4 lanes (about 45 min
-each) and the lane's sign-off beside them. The 1.4 block's route took 24 min
-and its first timing round over an hour, and its later stages have not run
-to the end.
+each) and the lane's sign-off beside them. The 1.4 block's route took 24 min,
+its timing stage about 3 h 20 min over three rounds, and each round of its
+last repair 30 to 45 min; its final stage has not run.
 
 The ECO stage of release 1.0 (`flow/eco.sh` driving `flow/eco.tcl`, `make
 lane-eco` or `make top-eco`) runs on the routed database, one OpenROAD
@@ -208,7 +217,7 @@ Flow targets, each restarting from the stage whose inputs changed:
     make mend-src mend-base mend-lane-synth mend-lane-cones mend-lane-patch mend-lane-route
     make mend-lane-timing mend-lane-final mend-lane-gds mend-lane-abstract mend-top-synth
     make mend-top-cones mend-top-patch mend-top-route mend-top-timing mend-top-electrical
-    make mend-top-final mend-top-gds mend-views
+    make mend-top-last mend-top-final mend-top-gds mend-views
     make mend-lane-image mend-top-image && scripts/small_picture.sh mend
 
 `make signoff` builds release 1.0 to GDS, the release 1.1 ECO on the routed
