@@ -102,9 +102,11 @@ in the folders ``cpr_lane_mend`` and ``cpr_top_mend``, with the targets named
   estimate of the nets that it tries reads better than their wires, and it
   leaves out pin swaps, which the timer reads far better than they route. It
   counts an instance as changed where it is new or where its cell or the net
-  on any of its pins changed. The changed nets are routed as in the timing
-  stage, in at most two rounds, and the stage fails unless every mode then
-  meets setup, hold, slew and capacitance.
+  on any of its pins changed. A cell swapped to another threshold flavour of
+  itself keeps its place, and its nets keep their wires; only the nets of
+  resized, new and reconnected cells get new guides and are routed again, as
+  in the timing stage, in at most two rounds. The stage fails unless every
+  mode then meets setup, hold, slew and capacitance.
 - ``flow/fix_frozen.py`` writes the frozen table of both levels after the
   final stage.
 

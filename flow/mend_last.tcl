@@ -128,11 +128,16 @@ proc connections {} {
   return $result
 }
 
-# The same guides as the timing stage, so that the changed nets get new ones
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M5 0.15
-global_route -start_incremental
+proc connections_of {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set pins [list [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [dict create $name $pins]
+}
+
 read_wires $::env(ECO_SPEF) $::env(ECO_CHANGED)
 report_slack mend_last_${mode}_start
 report_hold mend_last_${mode}_start
@@ -261,11 +266,63 @@ if {![llength $changed]} {
   exit 0
 }
 
-# Legalize the changed cells alone; unchanged cells keep their places
+# Threshold swaps
+# A cell swapped to another threshold flavour of the same cell (_L, _R, _SL) has the same
+# outline and pins, so it keeps its place and its nets keep their wires, unless a net also
+# touches a resized or new cell. In run mend-1 the first repair of the stage made 55 such
+# swaps beside 19 upsizings, and without this the nets of all of them were routed again.
+proc cell_base {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+  return $base
+}
+set swapped {}
+set moved {}
+foreach name $changed {
+  set pins [dict get [connections_of $name] $name]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $pins 1 end]
+      && [cell_base [lindex [dict get $before $name] 0]] eq [cell_base [lindex $pins 0]]} {
+    lappend swapped $name
+  } else {
+    lappend moved $name
+  }
+}
+puts "mend_last: $mode, [llength $swapped] threshold swaps, [llength $moved] resized, new or reconnected instances"
+
+# Guides for the nets of the resized, new and reconnected cells alone
+# The repairs above ran outside the global router's incremental mode. Inside it, a cell
+# whose master changes marks its nets for routing, and the router then takes their wires off:
+# run mend-1's threshold swaps, made inside it, kept none of the wires of their 109 nets.
+# So the resized, new and reconnected cells are marked here by a swap to their own
+# threshold sibling and back, and are legalized here; the threshold swaps stay unmarked.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M5 0.15
+global_route -start_incremental
+proc sibling {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
+    error "mend_last: no threshold sibling for $master_name"
+  }
+  foreach other {R L SL} {
+    if {$other eq $flavour} continue
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$other]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  error "mend_last: no threshold sibling for $master_name"
+}
+foreach name $moved {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  $inst swapMaster [sibling [$master getName]]
+  $inst swapMaster $master
+}
+
+# Legalize the resized and new cells alone; every other cell keeps its place
 set statuses [dict create]
 foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getName] ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -280,9 +337,10 @@ foreach inst [$block getInsts] {
 global_connect
 global_route -end_incremental
 
-# Every signal net on a changed instance loses its wires and is routed again
+# Every signal net on a resized, new or reconnected instance loses its wires and is routed
+# again
 set nets [dict create]
-foreach name $changed {
+foreach name $moved {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -296,6 +354,21 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
+set kept 0
+set lost 0
+foreach name $swapped {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} continue
+    if {[$net getWire] ne "NULL"} {
+      incr kept
+    } else {
+      incr lost
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "mend_last: $mode, nets of the threshold swaps alone: $kept keep their wires, $lost have none and are routed"
 puts "mend_last: $mode, [dict size $nets] nets to route"
 write_db $::env(MEND_OUTPUT)
 set handle [open $::env(ECO_CHANGED) a]

@@ -199,8 +199,15 @@ the sizing breaks it.
      - 3 repeaters and one hold buffer, four repairs to +15.3 ps on the
        wires
      - 40 nets
-     - still routing when this record was written, at 98 violations after
-       14 passes
+     - stopped at 83 violations after 15 passes and about 31 minutes, the
+       later passes taking about 10 minutes each
+   * - threshold swaps keep their wires, round 1
+     - the same four repairs (+15.2 ps on the wires, hold +2.3 ps); 48
+       threshold swaps keep their places and the wires of their 133 nets,
+       and 28 resized, new and reconnected cells give 76 nets to route
+     - 1,149 violations after the first pass, 71 after the eighth (about
+       25 minutes, the last passes about 7 minutes each); stopped
+     - not routed
 
 A first run judged on the wires stopped its repairs when one gained less than
 1 ps (the second gained 0.5 ps, the third of the next run 14.7 ps); it was
@@ -210,14 +217,26 @@ resizer's reading. Judged on the wires, the route of the 185 changed nets
 still lost 29 ps, since the rerouted nets again run around the released
 wires, and their slew rose over the limit on four pins in each mode.
 
-So the block of release 1.4 has no final database, views, frozen table or
+The first repair of the first round judged on the wires made 55 threshold
+swaps, which change no pin, and 19 upsizings, and the nets of every changed
+instance lost their wires and were routed again. Inside the global router's
+incremental mode a change of master marks the cell's nets, and the router
+then takes their wires off, so the repairs now run outside it, and only the
+resized, new and reconnected cells are marked, by a swap to their own
+threshold sibling and back. The threshold swaps then kept every wire, and
+the route fell from 185 to 76 nets, but it converged no faster: each of
+these routes starts at 550 to 1,700 violations for 27 to 185 nets, in the
+band of the valid tap beside the coarse SRAMs (x 90 to 210 um, y 107 to
+128 um), where the released wires fill the tracks.
+
+The last run was stopped so that the release lands between runs. The block
+of release 1.4 therefore has no final database, views, frozen table or
 sign-off, ``signoff/cpr_top_mend_frozen.toml`` holds no exceptions, and none
-of the project's own checks ran on release 1.4's block. The first repair of
-the first round judged on the wires made 55 threshold swaps, which change no
-pin, and 19 upsizings, and the nets of every changed instance lost their
-wires and were routed again. Keeping those wires, so that only resized and new cells'
-nets are routed again, and placing the valid tap's levels beside each other
-before the timing stage, are the next steps.
+of the project's own checks ran on release 1.4's block. The next step is the
+valid tap's placement: its levels zigzag over up to 60 um between
+neighbours, so its nets are long and run through that band. Placing each
+level beside the next before the timing stage would shorten them and leave
+the last repair less to route.
 
 The same day, the ``ir`` check of release 1.3's block was run again
 (``signoff run signoff/cpr_top_fix.toml --only power,ir``, signoff 1.6d): it

@@ -356,7 +356,8 @@ run used.
        twice, its second layout SIGNOFF OPEN with 28 passed, ``ir`` (0.41043%
        VDD against 0.4%) and ``goals`` (771 cells added against 746) open;
        the block through its timing and electrical stages, its last repair
-       short of setup after routing (func -14.0 ps after its first round)
+       short of setup after routing (func -14.0 ps after its first round at
+       a229d0c), its later routes stopped short of clean
      - lane +6.1 (sign-off, SS)
      - 0
      - lane +8.6 (sign-off, FF)

@@ -31,11 +31,13 @@ release 1.2, which releases 1.3 and 1.4 leave unused.
 **Status: the 1.4 lane's layout comes from the rules of commit 296faef, its
 views and frozen table are at commit ef211ef, and its figures below come from
 run mend-1 (`runs/mend-1.rst`). The 1.4 block's layout has passed its
-timing and electrical stages, and its last repair (`flow/mend_last.sh`, at
-commit a229d0c) still misses setup after routing (func and capture -14.0 ps
-at `u_coarse.valid_b[1]_reg` after its first round), so the block has no 1.4
-final database, views or sign-off here, and its rows below give release
-1.3's figures. Neither level is signed off. The
+timing and electrical stages, and its last repair (`flow/mend_last.sh`) has
+not met setup after routing: func and capture read -14.0 ps at
+`u_coarse.valid_b[1]_reg` after its first round at commit a229d0c, and the
+routes of its later runs were stopped short of clean so that the release
+lands between runs. So the block has no 1.4 final database, views or
+sign-off here, and its rows below give release 1.3's figures. Neither level
+is signed off. The
 lane's sign-off gives SIGNOFF OPEN
 with 28 checks passed: its static drop reads 0.41043% (VDD) and 0.40114% (VSS)
 against 0.4%, and it added 771 cells against its goal of 746. One
@@ -132,14 +134,16 @@ Open:
   their placement estimate around the released wires. The last repair
   (`flow/mend_last.sh`), judged on the extracted wires, reads +15.2 ps
   before each route, and the route of its changed nets took it back to
-  -14.0 ps in its first round; its second round was still routing when this
-  commit was made. The block has no 1.4 final database, views or sign-off,
+  -14.0 ps in its first round. Its later routes, of 40 and then 76 nets
+  once threshold swaps kept their wires, stood at 83 and 71 violations
+  after 15 and 8 passes, at up to 10 minutes a pass, and were stopped. The
+  block has no 1.4 final database, views or sign-off,
   `signoff/cpr_top_mend_frozen.toml` holds no exceptions, and the own checks
   have not run on release 1.4. The timing stage was resumed by hand twice
   with the committed `flow/mend_eco.sh` steps, and has not run from scratch.
-  Next: keep the wires of threshold swaps, which change no pin, so that only
-  resized cells' nets are routed again, and place the valid tap's levels
-  beside each other before the timing stage.
+  Next: place the valid tap's levels beside each other before the timing
+  stage, since they zigzag over up to 60 um between neighbours through the
+  band beside the coarse SRAMs where the released wires fill the tracks.
 - A COMMIT that changes COARSE and a fine delay at once gives the words
   inside the fine line at the switch the old c and the new d_k
   (`commit_coarse_and_fine`). Release 1.4 mends the pairing of valid bits and
