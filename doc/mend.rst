@@ -99,7 +99,7 @@ in the folders ``cpr_lane_mend`` and ``cpr_top_mend``, with the targets named
   electrical stage cannot do for a net with one load, and setup is repaired
   by threshold swaps and sizing in ``flow/mend_last.tcl``. That script judges
   each repair on the extracted wires read again, since the resizer's own
-  estimate of the nets that it tries reads better than their wires, and it
+  slack reads better than the extracted wires give, and it
   leaves out pin swaps, which the timer reads far better than they route. It
   counts an instance as changed where it is new or where its cell or the net
   on any of its pins changed. A cell swapped to another threshold flavour of

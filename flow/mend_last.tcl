@@ -194,10 +194,11 @@ if {[info exists ::env(MEND_REPEATERS)] && $::env(MEND_REPEATERS)} {
 }
 
 # Setup by threshold swaps and sizing, judged on the extracted wires
-# The resizer estimates on placement each net whose driver or load it tries, and keeps that
-# estimate where it takes the move back, so its own slack reads better than the extracted
-# wires give: in run mend-1 its first repair read +15.2 ps, and the same database read
-# -10.8 ps at u_coarse.valid_b[1]_reg in a fresh session with the same wires. After each
+# The resizer's own slack reads better than the extracted wires give: in run mend-1 its
+# first repair read +15.2 ps, and the same database read -10.8 ps at
+# u_coarse.valid_b[1]_reg in a fresh session with the same wires, most likely since it
+# estimates on placement each net that it tries and keeps that estimate where it takes
+# the move back. After each
 # repair the session therefore reads the extracted wires again, estimates only the nets
 # that this round changed or that new cells drive, and repairs again, at most four times,
 # until setup is at least the margin. In run mend-1 the second repair gained 0.5 ps and the

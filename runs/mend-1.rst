@@ -120,6 +120,117 @@ netlist.
        ``u_derotator.g_field[3].q_cos[3]_reg/SE`` and passed with that net's
        wires taken off (340 s); hold -0.1 ps after routing
    * - timing, round 2
+     - about 7 min
+     - 3 cells new or resized, routed in 282 s; every mode met setup
+       (+8.6 ps) and hold (+3.9 ps)
+   * - final
+     - 35 s
+     - 28,328 cells, utilization 53.9%, setup +8.6 ps (SS), hold +3.9 ps (FF);
+       ``flow/fix_frozen.py``: 1,081 cells removed, 1 released cell resized
+       and moved, by 0.054 um
+
+The lane's final database is e88a0c98....
+
+Lane sign-off
+-------------
+
+``scripts/signoff.sh lane`` (``signoff run signoff/cpr_lane_mend.toml -j 4
+--record``) on e88a0c98... gave 28 checks passed and two failed::
+
+    FAIL  ir           0 of 2 items passed, 413 s
+            fail drop/VDD: 0.41043 % (at most 0.4), 2.87 mV at clkbuf_4_4_0_clk_core_regs (52.11, 35.37)
+            fail drop/VSS: 0.40114 % (at most 0.4), 2.81 mV at input103 (35.721, 32.94)
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail cells_added: 771 (at most 746)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - First layout
+     - Second layout
+   * - Cells added, removed
+     - 169, 148
+     - 1,194, 1,213
+     - 771, 1,081
+   * - Nets rerouted
+     - 561
+     - 3,526
+     - 2,863
+   * - Power (mW)
+     - 20.45
+     - 21.18
+     - 20.80
+   * - Drop, VDD
+     - 0.38529%
+     - 0.47071%
+     - 0.41043%
+   * - Drop, VSS
+     - 0.37514%
+     - 0.382%
+     - 0.40114%
+   * - Setup, hold (ps)
+     - +10.2, +3.6
+     - +6.8, +2.5
+     - +8.6, +3.9
+
+Both misses stand in ``signoff/pending`` (``cpr_lane_mend:ir`` and
+``cpr_lane_mend:goals``). The worst nodes are those of release 1.3, which had
+3.7% and 6.2% of margin there. The 256 gates of the new output multiplexer
+and the held words' new inputs stand beside the fine line's SRAM pins, so the
+lane's power and the drop at those nodes rose. Every other check passed,
+with mutants 30 of 30 and 20 of 20, coverage 100% of lines and branches,
+setup and hold in every mode, frozen, equiv, rtl and gatesim.
+
+With the two misses listed, the same sign-off ran again on the same
+database: SIGNOFF OPEN, 28 passed, ``ir`` and ``goals`` open.
+
+The drop's voltages (``build/signoff/cpr_lane_mend/ir``) read about 1.3 mV
+on VDD at the M5 straps on either side of the worst node (x 50.1 and
+55.5 um), and the other 1.5 mV along the M1 and M2 rails to
+``clkbuf_4_4_0_clk_core_regs`` (BUFx12f), which stands midway between them.
+The check's own script, run again by hand on a copy of the database with
+that buffer moved under the strap at x 50.17 um, neither legalized nor
+routed, read 0.39543% on VDD, worst then at ``input83`` (35.72, 29.97 um).
+VSS stayed at 0.40114% at ``input103``, among the input buffers at the
+rows' left end. No third layout was made, since any change of the lane
+restarts the block's stages from its cones.
+
+Block
+=====
+
+``make mend-top-gds`` on the 1.4 lane's views. The cones stage found one
+endpoint with a new function (``lane_valid_reg``), four new flops behind the
+coarse line's clock gate (``valid_a``, ``valid_b``) and three registers that
+the new RTL no longer reads (``valid_line[255:253]``). Its patch holds 239
+gates, with 39 nets taken from the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - patch
+     - about 2 min
+     - 238 gates (one released gate reused), 4 flops on leaves of the
+       coarse gate's tree and 41 buffers (5 of them root buffers), 90 cells
+       removed, chain 16 takes the 4 flops and chain 18 loses the 3
+       registers, 469 nets changed
+   * - route
+     - 1,438 s
+     - 465 nets routed, 0 violations
+   * - timing, round 1
+     - about 80 min
+     - func started at setup -583.5 ps and hold -8.9 ps, with 207 pins over
+       the slew limit on the new valid taps' wide nets; 158 cells resized
+       and 39 hold buffers; the route of the 508 changed nets stood at 8
+       violations from its 29th pass on, in a 1.5 um spot at 152 x 109 um
+       where new group buffers meet; with its passes bounded at 30 and the 9
+       nets of those violations routed again, it came out clean; func and
+       capture then read setup -186.9 ps
+   * - timing, round 2
      - about 75 min
      - 35 cells new or resized and pin swaps on 19 gates, every mode met at
        placement (setup +5.6 ps, hold +6.4 ps); the route of the 100 nets
@@ -150,10 +261,11 @@ database: the bounded route, the route of the violations' nets and the
 reports. The first run of the violations' route routed clean but stopped at
 its last line, since ``flow/mend_reroute.tcl`` was edited while it ran, and
 was run again from the same database with the committed script. Round 2's
-route was stopped at its 12th pass when the previous session ended, and was
-run again from round 2's repaired database (``eco_round2_func.odb``), then
-round 3. The stamp of the stage was then written with the committed rule.
-A from-scratch run of the stage has not been made.
+route was stopped at its 12th pass, so that the release could land between
+runs, and was later run again from round 2's repaired database
+(``eco_round2_func.odb``), then round 3. The stamp of the stage was then
+written with the committed rule. A from-scratch run of the stage has not been
+made.
 
 Last repair
 -----------
@@ -165,9 +277,11 @@ extracted wires give. The routed capacitance of the 287 mend nets was 1.95
 times their placement estimate, since they run around the released wires,
 and the path to ``u_coarse.valid_b[1]_reg`` zigzags between the valid tap's
 levels (x = 152, 179, 152, 207, 195 and 170 um along y = 111 um): its nets
-read 11 to 27 fF routed against 5 to 14 fF estimated. The resizer estimates
-each net that it tries on placement, and keeps that estimate where it takes a
-move back.
+read 11 to 27 fF routed against 5 to 14 fF estimated. The resizer's own
+slack after its first repair read +15.2 ps, and a fresh session on the same
+database and wires read -10.8 ps, most likely since the resizer estimates on
+placement each net that it tries and keeps that estimate where it takes a
+move back; this was not traced in its source.
 
 ``flow/mend_last.sh`` (make ``mend-top-last``) therefore repairs after the
 electrical stage: a BUFx8 repeater at the middle between the driver and the

@@ -37,12 +37,10 @@ not met setup after routing: func and capture read -14.0 ps at
 routes of its later runs were stopped short of clean so that the release
 lands between runs. So the block has no 1.4 final database, views or
 sign-off here, and its rows below give release 1.3's figures. Neither level
-is signed off. The
-lane's sign-off gives SIGNOFF OPEN
-with 28 checks passed: its static drop reads 0.41043% (VDD) and 0.40114% (VSS)
-against 0.4%, and it added 771 cells against its goal of 746. One
-uninterrupted `make signoff` of release 1.4 from a fresh clone has not been
-run.**
+is signed off. The lane's sign-off gives SIGNOFF OPEN with 28 checks passed:
+its static drop reads 0.41043% (VDD) and 0.40114% (VSS) against 0.4%, and it
+added 771 cells against its goal of 746. One uninterrupted `make signoff` of
+release 1.4 from a fresh clone has not been run.**
 
 - The mend and its bench case are in `eco/1.4/` (`doc/mend.rst`). In the
   lane it is laid out as an ECO on every layer: the fine line adds its
@@ -124,7 +122,8 @@ Open:
   where release 1.3 read 0.38529% and 0.37514%; the mend's output
   multiplexer stands there (`cpr_lane_mend:ir` in `signoff/pending`). Two
   layouts were tried; the first, with the write slot gating each SRAM input,
-  read 0.47071%.
+  read 0.47071%. A third has not been tried, since any change of the lane
+  restarts the block's stages from its cones.
 - The lane added 771 cells against its goal of 746, since the timing stage
   added 61 where the goal allowed 36 (`cpr_lane_mend:goals`).
 - The 1.4 block's layout is not finished (`runs/mend-1.rst`). Its timing
