@@ -232,7 +232,11 @@ in `build/cpr_top_mend`, writes the views, STIL files and pictures from the
 the project's own checks (`scripts/signoff.sh`), each also on its bad input.
 `LANE_DIR` and `TOP_DIR` name the folders that the own checks read; make sets
 them to the 1.4 folders. `build/cpr_lane` stays release 1.0's, since every
-stage of the 1.0 top hashes its abstract.
+stage of the 1.0 top hashes its abstract. The block's last repair (`make
+mend-top-last`) fails where any mode still misses setup after its second
+round, as in every run of it so far, and `make signoff` then stops there, so
+that the block's views, STIL, pictures, sign-off and own checks of release
+1.4 do not run.
 
 The sign-off configurations of releases 1.1 and 1.2
 (`signoff/cpr_top_eco.toml`, `signoff/cpr_lane_spare.toml`,
