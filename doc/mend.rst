@@ -86,6 +86,15 @@ in the folders ``cpr_lane_mend`` and ``cpr_top_mend``, with the targets named
   two free sites on either side of every new cell while it legalizes them.
 - Both levels reuse released gates and root the new loads' buffers
   (``FIX_REUSE`` and ``FIX_ROOT_BUFFER``).
+- The block's route takes its new gates and buffers placed again
+  (``flow/mend_place.tcl``, target ``mend-top-place``). The patch stage starts
+  each new cell at the middle of the pins on its nets, which weighs a net by
+  its pin count, so the coarse line's valid tap followed its wide select nets
+  away from the ``valid_line`` flops that feed it. The place stage moves each
+  new gate and buffer to the middle of its nets, each net weighed as one, until
+  the cells settle, then to the median of its nets' bounds, which is the point
+  of least half-perimeter length, and legalizes them alone as the patch does.
+  The new flops keep the places and clock leaves that the patch chose.
 - The block's timing stage is ``flow/mend_eco.sh``, release 1.3's with its
   routes made by ``flow/mend_reroute.tcl`` in at most 30 passes. Where a
   route ends with violations, the nets that they name lose their wires and

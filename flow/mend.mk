@@ -14,7 +14,7 @@ FIX_TOP_SHA256 := 604e72882a595043660083a82d7d0e9bfb0a34a3ae733a9c24ddd8ea7a84cc
 
 .PHONY: mend-src mend-base mend-lane-synth mend-lane-cones mend-lane-patch mend-lane-route \
 	mend-lane-timing mend-lane-final mend-lane-gds mend-lane-abstract mend-lane-image mend-top-synth \
-	mend-top-cones mend-top-patch mend-top-route mend-top-timing mend-top-electrical mend-top-last mend-top-final \
+	mend-top-cones mend-top-patch mend-top-place mend-top-route mend-top-timing mend-top-electrical mend-top-last mend-top-final \
 	mend-top-gds mend-top-image mend-lane-views mend-top-views mend-views
 
 mend-base:
@@ -79,7 +79,7 @@ $(MEND_SESSION)/ready:
 
 # Patch, route, timing and final database of one level: folder, level, start folder, start sum,
 # settings, session folder, threads of the route and timing stages, the stage before the final one,
-# the timing stage's scripts
+# the timing stage's scripts, the stage whose database the route takes
 define mend_level_rules
 $(1)/patch.hash: $(1)/patch.json $(1)/gone.txt FORCE
 	$$(call stamp,$(1)/patch.json $(1)/gone.txt $(3)/final.odb $(3)/scan_chains.tsv flow/setup.tcl flow/spare_setup.tcl flow/mend_patch.tcl constraints/$(2).sdc,$(THREADS) $(5))
@@ -90,14 +90,14 @@ $(1)/patch.odb: $(1)/patch.hash
 	  ECO_START=$(3)/final.odb ECO_PATCH=$(1)/patch.json ECO_CHAINS=$(3)/scan_chains.tsv MEND_GONE=$(1)/gone.txt)
 	@grep -e "^mend_patch: [0-9]" -e "^mend_patch: chain" -e "^mend_patch: .* leaves" $(1)/patch.log | sed 's/^/$(notdir $(1)) /'
 
-$(1)/route.hash: $(1)/patch.hash FORCE
-	$$(call stamp,$(1)/patch.hash flow/setup.tcl flow/eco.tcl,$(7))
+$(1)/route.hash: $(1)/$(10).hash FORCE
+	$$(call stamp,$(1)/$(10).hash flow/setup.tcl flow/eco.tcl,$(7))
 
-$(1)/route.odb: $(1)/route.hash | $(1)/patch.odb $(6)
+$(1)/route.odb: $(1)/route.hash | $(1)/$(10).odb $(6)
 	@echo "$(notdir $(1)) route: running flow/eco.tcl (route step), log $(1)/route.log"
 	@start=$$$$(date +%s); \
 	cd $(if $(6),$(MEND_SESSION),$(CURDIR)) && THREADS=$(7) LEVEL=$(2) BUILD_DIR=$(abspath $(1)) \
-	  ECO_STEP=route ECO_INPUT=$(abspath $(1))/patch.odb $(OPENROAD) flow/eco.tcl > $(abspath $(1))/route.log 2>&1 \
+	  ECO_STEP=route ECO_INPUT=$(abspath $(1))/$(10).odb $(OPENROAD) flow/eco.tcl > $(abspath $(1))/route.log 2>&1 \
 	  || { tail -20 $(abspath $(1))/route.log; echo "$(notdir $(1)) route: FAILED"; exit 1; }; \
 	echo "$(notdir $(1)) route: done in $$$$(( $$$$(date +%s) - start )) s"
 	@mv $(1)/eco_routed.odb $$@
@@ -129,9 +129,22 @@ endef
 # the block's flow.
 # The block's timing stage routes again the nets of any violations that its router leaves
 # (flow/mend_eco.sh).
-$(eval $(call mend_level_rules,$(MEND_LANE),cpr_lane,$(FIX_LANE),$(FIX_LANE_SHA256),FIX_CHAIN_CAP=1 FIX_REUSE=1 FIX_ROOT_BUFFER=1,,4,eco,flow/eco.sh))
-# Its final stage starts from the last repair (flow/mend_last.sh), after the electrical stage.
-$(eval $(call mend_level_rules,$(MEND_TOP),cpr_top,$(FIX_TOP),$(FIX_TOP_SHA256),FIX_CHAIN_CAP=13 FIX_REUSE=1 FIX_ROOT_BUFFER=1,$(MEND_SESSION)/ready,$(ROUTE_THREADS),last,flow/mend_eco.sh flow/mend_reroute.tcl))
+$(eval $(call mend_level_rules,$(MEND_LANE),cpr_lane,$(FIX_LANE),$(FIX_LANE_SHA256),FIX_CHAIN_CAP=1 FIX_REUSE=1 FIX_ROOT_BUFFER=1,,4,eco,flow/eco.sh,patch))
+# Its route takes the new cells as placed again on their nets' bounding boxes (flow/mend_place.tcl),
+# and its final stage starts from the last repair (flow/mend_last.sh), after the electrical stage.
+$(eval $(call mend_level_rules,$(MEND_TOP),cpr_top,$(FIX_TOP),$(FIX_TOP_SHA256),FIX_CHAIN_CAP=13 FIX_REUSE=1 FIX_ROOT_BUFFER=1,$(MEND_SESSION)/ready,$(ROUTE_THREADS),last,flow/mend_eco.sh flow/mend_reroute.tcl,place))
+
+# The block's new gates and buffers placed again, each where its nets' bounding boxes are
+# least (flow/mend_place.tcl): in run mend-1 the patch's placement pulled the coarse line's
+# valid tap towards its select flops, away from its data
+MEND_PLACE_ROUNDS := 40
+$(MEND_TOP)/place.hash: $(MEND_TOP)/patch.hash FORCE
+	$(call stamp,$(MEND_TOP)/patch.hash $(FIX_TOP)/final.def flow/setup.tcl flow/spare_setup.tcl flow/mend_place.tcl,$(THREADS) $(MEND_PLACE_ROUNDS))
+
+$(MEND_TOP)/place.odb: $(MEND_TOP)/place.hash | $(MEND_TOP)/patch.odb
+	$(call fix_openroad,$(MEND_TOP),place,flow/mend_place.tcl,LEVEL=cpr_top LANE_DIR=$(MEND_LANE) \
+	  MEND_INPUT=$(MEND_TOP)/patch.odb MEND_START_DEF=$(FIX_TOP)/final.def MEND_PLACE_ROUNDS=$(MEND_PLACE_ROUNDS))
+	@grep "^mend_place: " $(MEND_TOP)/place.log | sed 's/^/cpr_top_mend /'
 
 # Slew and capacitance repair of the block by splitting loads
 $(MEND_TOP)/electrical.hash: $(MEND_TOP)/eco.hash FORCE
@@ -231,6 +244,7 @@ mend-lane-abstract: $(MEND_LANE_VIEWS)
 mend-top-synth: $(MEND_TOP)/synth.v
 mend-top-cones: $(MEND_TOP)/patch.json
 mend-top-patch: $(MEND_TOP)/patch.odb
+mend-top-place: $(MEND_TOP)/place.odb
 mend-top-route: $(MEND_TOP)/route.odb
 mend-top-timing: $(MEND_TOP)/eco.odb
 mend-top-electrical: $(MEND_TOP)/electrical.odb
