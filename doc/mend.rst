@@ -94,7 +94,9 @@ in the folders ``cpr_lane_mend`` and ``cpr_top_mend``, with the targets named
   new gate and buffer to the middle of its nets, each net weighed as one, until
   the cells settle, then to the median of its nets' bounds, which is the point
   of least half-perimeter length, and legalizes them alone as the patch does.
-  The new flops keep the places and clock leaves that the patch chose.
+  A new flop keeps the clock leaf that the patch chose and stays within 5 um
+  in either axis of that leaf's buffer, since a flop 33 um from its leaf
+  read 114 ps of clock slew against 60 ps (run mend-2).
 - The block's timing stage is ``flow/mend_eco.sh``, release 1.3's with its
   routes made by ``flow/mend_reroute.tcl`` in at most 30 passes. Where a
   route ends with violations, the nets that they name lose their wires and

@@ -134,16 +134,19 @@ $(eval $(call mend_level_rules,$(MEND_LANE),cpr_lane,$(FIX_LANE),$(FIX_LANE_SHA2
 # and its final stage starts from the last repair (flow/mend_last.sh), after the electrical stage.
 $(eval $(call mend_level_rules,$(MEND_TOP),cpr_top,$(FIX_TOP),$(FIX_TOP_SHA256),FIX_CHAIN_CAP=13 FIX_REUSE=1 FIX_ROOT_BUFFER=1,$(MEND_SESSION)/ready,$(ROUTE_THREADS),last,flow/mend_eco.sh flow/mend_reroute.tcl,place))
 
-# The block's new gates and buffers placed again, each where its nets' bounding boxes are
-# least (flow/mend_place.tcl): in run mend-1 the patch's placement pulled the coarse line's
-# valid tap towards its select flops, away from its data
+# The block's new cells placed again, each where its nets' bounding boxes are least, the new
+# flops within 5 um in each axis of their clock leaf's buffer (flow/mend_place.tcl): in run
+# mend-1 the patch's placement pulled the coarse line's valid tap towards its select flops,
+# away from its data
 MEND_PLACE_ROUNDS := 40
+MEND_LEAF_REACH := 5
 $(MEND_TOP)/place.hash: $(MEND_TOP)/patch.hash FORCE
-	$(call stamp,$(MEND_TOP)/patch.hash $(FIX_TOP)/final.def flow/setup.tcl flow/spare_setup.tcl flow/mend_place.tcl,$(THREADS) $(MEND_PLACE_ROUNDS))
+	$(call stamp,$(MEND_TOP)/patch.hash $(FIX_TOP)/final.def flow/setup.tcl flow/spare_setup.tcl flow/mend_place.tcl,$(THREADS) $(MEND_PLACE_ROUNDS) $(MEND_LEAF_REACH))
 
 $(MEND_TOP)/place.odb: $(MEND_TOP)/place.hash | $(MEND_TOP)/patch.odb
 	$(call fix_openroad,$(MEND_TOP),place,flow/mend_place.tcl,LEVEL=cpr_top LANE_DIR=$(MEND_LANE) \
-	  MEND_INPUT=$(MEND_TOP)/patch.odb MEND_START_DEF=$(FIX_TOP)/final.def MEND_PLACE_ROUNDS=$(MEND_PLACE_ROUNDS))
+	  MEND_INPUT=$(MEND_TOP)/patch.odb MEND_START_DEF=$(FIX_TOP)/final.def MEND_PLACE_ROUNDS=$(MEND_PLACE_ROUNDS) \
+	  MEND_LEAF_REACH=$(MEND_LEAF_REACH))
 	@grep "^mend_place: " $(MEND_TOP)/place.log | sed 's/^/cpr_top_mend /'
 
 # Slew and capacitance repair of the block by splitting loads

@@ -13,18 +13,23 @@
 # other cells where they stand: in each axis that is the median of the low and high bounds
 # of its nets' other pins, and where a range of points is as good, the one nearest to where
 # the cell stands. A load inside the span of a wide select net then costs that net nothing,
-# so a gate goes to its data. The new flops keep the places and clock leaves that the patch
-# chose for them, and released cells keep theirs. The moved cells are then legalized alone
-# with two free sites on either side, as in the patch, and their nets take new guides.
+# so a gate goes to its data. A new flop keeps the clock leaf that the patch chose for it and
+# moves in the same way, but no farther than MEND_LEAF_REACH um in either axis from that
+# leaf's buffer: in run mend-2's first layout the patch had left valid_a[1:0] about 30 um
+# from their leaf, and sign-off read 114 ps of clock slew at their clock pins against 60 ps
+# at TT. Released cells keep their places. The moved cells are then legalized alone with
+# two free sites on either side, as in the patch, and their nets take new guides.
 #
 # Environment: MEND_INPUT (the patch's database), MEND_START_DEF (the released DEF, whose
-# components are the released cells), MEND_PLACE_ROUNDS; writes $out/place.odb.
+# components are the released cells), MEND_PLACE_ROUNDS, MEND_LEAF_REACH; writes
+# $out/place.odb.
 
 source flow/spare_setup.tcl
 read_db $::env(MEND_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rounds $::env(MEND_PLACE_ROUNDS)
+set reach [expr {round($::env(MEND_LEAF_REACH) * $dbu)}]
 
 # The released cells: the components of the released DEF
 set released [dict create]
@@ -47,9 +52,9 @@ if {[dict size $released] == 0} {
   error "mend_place: no components in $::env(MEND_START_DEF)"
 }
 
-# Movable cells: new cells that are neither flops nor physical only
+# Movable cells: every new cell; a new flop stays in a box around its clock leaf's buffer
 set movable {}
-set new_flops 0
+set leaf_box [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[dict exists $released $name]} continue
@@ -57,13 +62,29 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED}} {
     error "mend_place: new cell [$inst getName] is [$master getType], [$inst getPlacementStatus]"
   }
-  if {[$master isSequential]} {
-    incr new_flops
-    continue
-  }
   lappend movable $inst
+  if {[$master isSequential]} {
+    set leaf ""
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] || [$other getIoType] eq "OUTPUT"} {
+          set leaf [$other getInst]
+        }
+      }
+    }
+    if {$leaf eq ""} {
+      error "mend_place: no clock leaf buffer for new flop [$inst getName]"
+    }
+    set box [$leaf getBBox]
+    set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set leaf_box [$inst getName] [list [$leaf getName] [expr {$lx - $reach}] [expr {$lx + $reach}] \
+      [expr {$ly - $reach}] [expr {$ly + $reach}]]
+  }
 }
-puts "mend_place: [dict size $released] released cells, [llength $movable] new gates and buffers to place, $new_flops new flops kept"
+puts "mend_place: [dict size $released] released cells, [llength $movable] new cells to place, [dict size $leaf_box] of them flops"
 if {[llength $movable] == 0} {
   error "mend_place: no new gates"
 }
@@ -187,6 +208,11 @@ foreach {phase limit} [list centre [expr {$rounds * 10}] median $rounds] {
         set new_x [median_point [concat {*}[lmap net $nets_of {lrange $net 0 1}]] $x]
         set new_y [median_point [concat {*}[lmap net $nets_of {lrange $net 3 4}]] $y]
       }
+      if {[dict exists $leaf_box $name]} {
+        lassign [dict get $leaf_box $name] leaf x_low x_high y_low y_high
+        set new_x [expr {min(max($new_x, $x_low), $x_high)}]
+        set new_y [expr {min(max($new_y, $y_low), $y_high)}]
+      }
       set moved [expr {$moved + abs($new_x - $x) + abs($new_y - $y)}]
       dict set centre $name [list $new_x $new_y]
     }
@@ -248,6 +274,13 @@ foreach inst $movable {
 }
 puts [format "mend_place: %d cells legalized, at most %.1f um from their points, wire length %.1f um" \
   [llength $movable] [expr {$worst / double($dbu)}] [hpwl $nets]]
+dict for {name entry} $leaf_box {
+  set leaf [$block findInst [lindex $entry 0]]
+  lassign [point_of [$block findInst $name]] x y
+  lassign [point_of $leaf] lx ly
+  puts [format "mend_place: %s %.1f um from its clock leaf %s" $name \
+    [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}] [$leaf getName]]
+}
 global_connect
 global_route -end_incremental
 
