@@ -350,7 +350,8 @@ of the project's own checks ran on release 1.4's block. The next step is the
 valid tap's placement: its levels zigzag over up to 60 um between
 neighbours, so its nets are long and run through that band. Placing each
 level beside the next before the timing stage would shorten them and leave
-the last repair less to route.
+the last repair less to route. Run mend-2 took that step (`mend-2
+<mend-2.rst>`_).
 
 The same day, the ``ir`` check of release 1.3's block was run again
 (``signoff run signoff/cpr_top_fix.toml --only power,ir``, signoff 1.6d): it

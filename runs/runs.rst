@@ -364,10 +364,23 @@ run used.
      - 0
      - lane 0 (sign-off's routing and drc checks passed)
      - lane 3,521.1 standard cells with 410 spares, SRAMs not counted (53.9%)
+   * - mend-2
+     - 850e195, c06bc2b
+     - release 1.4's block from its patch with a new place stage: the first
+       layout met every mode but failed ``clocks`` (114 ps of clock slew at
+       ``valid_a[1:0]``) and ``goals`` (299 cells added against 297); the
+       second, with the new flops by their clock leaves, SIGNOFF OPEN with
+       29 passed, ``ir`` (tool row) and ``levels`` open; own steps 20 of 20
+     - block +5.4 (sign-off, SS)
+     - 0
+     - block +2.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc checks passed)
+     - 8,329.9 standard cells with 1,024 spares, SRAMs not counted (63.7%)
 
 The records of these runs are in this folder: `lane-1 <lane-1.rst>`_,
 `top-size-1 <top-size-1.rst>`_, `lane-2 <lane-2.rst>`_, `top-1 <top-1.rst>`_,
 `top-2 <top-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `lane-4 <lane-4.rst>`_,
 `lane-5 <lane-5.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `lane-7 <lane-7.rst>`_,
-`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_, `clean-3 <clean-3.rst>`_, `eco-1 <eco-1.rst>`_, `clean-4 <clean-4.rst>`_, `spare-1 <spare-1.rst>`_, `clean-5 <clean-5.rst>`_, `spare-2 <spare-2.rst>`_, `clean-6 <clean-6.rst>`_, `clean-7 <clean-7.rst>`_, `fix-1 <fix-1.rst>`_, `fix-2 <fix-2.rst>`_ and `mend-1 <mend-1.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
+`top-6 <top-6.rst>`_, `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `clean-1 <clean-1.rst>`_, `clean-2 <clean-2.rst>`_, `top-9 <top-9.rst>`_, `clean-3 <clean-3.rst>`_, `eco-1 <eco-1.rst>`_, `clean-4 <clean-4.rst>`_, `spare-1 <spare-1.rst>`_, `clean-5 <clean-5.rst>`_, `spare-2 <spare-2.rst>`_, `clean-6 <clean-6.rst>`_, `clean-7 <clean-7.rst>`_, `fix-1 <fix-1.rst>`_, `fix-2 <fix-2.rst>`_, `mend-1 <mend-1.rst>`_ and `mend-2 <mend-2.rst>`_. The hand-off views are recorded in `views-1 <views-1.rst>`_. The testbench and mutant runs
 are recorded in `bench-1 <bench-1.rst>`_.

@@ -121,6 +121,24 @@ cpr_top_fix,setup_slack_ns,0.000853
 cpr_top_fix,synth_cells,44485
 cpr_top_fix,timed_endpoints,55051
 cpr_top_fix,wire_length_um,649359
+cpr_top_mend,bench_evm_pct,1.01
+cpr_top_mend,bench_pilot_latency_cycles,242
+cpr_top_mend,bench_throughput_gbps,576.001
+cpr_top_mend,bench_window_end_ns,5265
+cpr_top_mend,bench_window_start_ns,1709.4
+cpr_top_mend,cell_area_um2,8329.92
+cpr_top_mend,core_area_um2,95658.8
+cpr_top_mend,die_area_um2,97081.8
+cpr_top_mend,excepted_endpoints,38250
+cpr_top_mend,exceptions,10
+cpr_top_mend,hold_slack_ns,0.002743
+cpr_top_mend,max_delays_ns,35.8889
+cpr_top_mend,period_ns,0.888888
+cpr_top_mend,power_mw,164.804
+cpr_top_mend,setup_slack_ns,0.005356
+cpr_top_mend,synth_cells,43068
+cpr_top_mend,timed_endpoints,55055
+cpr_top_mend,wire_length_um,653823
 cpr_top_spare,bench_evm_pct,1.01
 cpr_top_spare,bench_pilot_latency_cycles,242
 cpr_top_spare,bench_throughput_gbps,576.001

@@ -20,36 +20,35 @@ its data in both delay lines when a delay changes while its subcarrier is on,
 and lays the mend out as an ECO on the routed 1.3 databases
 (`doc/mend.rst`).
 
-![cpr_top routed, release 1.3](runs/cpr_top_fix_routed.png)
+![cpr_top routed, release 1.4](runs/cpr_top_mend_routed.png)
 
-The routed block of release 1.3 (run fix-2), with the supply straps hidden:
+The routed block of release 1.4 (run mend-2), with the supply straps hidden:
 the top's logic at the west edge, the coarse SRAM pairs in the middle and the
 four lanes stacked at the east edge. `runs/cpr_lane_mend_routed.png` shows
-the routed 1.4 lane, and `runs/cpr_top_spares.png` the 61 spare groups of
+the routed 1.4 lane, `runs/cpr_top_fix_routed.png` the 1.3 block, and `runs/cpr_top_spares.png` the 61 spare groups of
 release 1.2, which releases 1.3 and 1.4 leave unused.
 
 **Status: the 1.4 lane's layout comes from the rules of commit 296faef, its
 views and frozen table are at commit ef211ef, and its figures below come from
-run mend-1 (`runs/mend-1.rst`). The 1.4 block's layout has passed its
-timing and electrical stages, and its last repair (`flow/mend_last.sh`) has
-not met setup after routing: func and capture read -14.0 ps at
-`u_coarse.valid_b[1]_reg` after its first round at commit a229d0c, and the
-routes of its later runs were stopped short of clean so that the release
-lands between runs. So the block has no 1.4 final database, views or
-sign-off here, and its rows below give release 1.3's figures. Neither level
-is signed off. The lane's sign-off gives SIGNOFF OPEN with 28 checks passed:
-its static drop reads 0.41043% (VDD) and 0.40114% (VSS) against 0.4%, and it
-added 771 cells against its goal of 746. One uninterrupted `make signoff` of
-release 1.4 from a fresh clone has not been run.**
+run mend-1 (`runs/mend-1.rst`). The 1.4 block's layout comes from the rules
+of commit c06bc2b, and its figures, views and frozen table from run mend-2
+(`runs/mend-2.rst`). Neither level is signed off. The block's sign-off gives
+SIGNOFF OPEN with 29 checks passed: its `ir` check fails as the tool row of every release
+(`cpr_top_mend:ir`), and its `levels` check stays open while the lane's
+sign-off is open. The lane's sign-off gives SIGNOFF OPEN with 28 checks
+passed: its static drop reads 0.41043% (VDD) and 0.40114% (VSS) against
+0.4%, and it added 771 cells against its goal of 746. One uninterrupted
+`make signoff` of release 1.4 from a fresh clone has not been run.**
 
 - The mend and its bench case are in `eco/1.4/` (`doc/mend.rst`). In the
   lane it is laid out as an ECO on every layer: the fine line adds its
   odd-delay cycle behind the SRAM read, and the lane gained 771 cells and
   lost 1,081. The block's patch makes 238 gates, four flops and 41 buffers,
-  and its layout stops in the last repair, short of setup. The lane is
-  frozen against release 1.3's pins, outline and placement, and the
-  registers that the new RTL no longer holds (four in each lane, three in
-  the block) leave their chains. Release 1.2's spares stay unused.
+  which a place stage (`flow/mend_place.tcl`) moves to their nets' least
+  bounding boxes before the route; the block gained 284 cells and lost 90.
+  Both levels are frozen against release 1.3's pins, outline and placement,
+  and the registers that the new RTL no longer holds (four in each lane,
+  three in the block) leave their chains. Release 1.2's spares stay unused.
 - A COMMIT that changes COARSE and a fine delay at once still gives some
   words a latency of neither setting (4c_old + 14 + d_new). It is listed in
   `signoff/pending` (`commit_coarse_and_fine`) and not mended.
@@ -62,9 +61,9 @@ release 1.4 from a fresh clone has not been run.**
 ## Targets and results
 
 The lane's figures come from its 1.4 database (e88a0c98...) of commit 296faef,
-in run mend-1: its sign-off and, where a row says so, its final stage.
-Release 1.4's block was not laid out in full, so each block row gives
-release 1.3's figure (run fix-2, commit e518cd9) and says so.
+in run mend-1, and the block's from its 1.4 database (b01347bd...) of commit
+c06bc2b, in run mend-2: their sign-off and, where a row says so, their final
+stage or the project's own checks (`scripts/signoff.sh top`).
 Figures come from sign-off's reports and `runs/signoff.csv`, except where a
 row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and the specification's uncertainty, and hold at the fast corner.
@@ -76,23 +75,23 @@ SRAM model, so they are estimates.
 | Throughput | at least 576 Gb/s | 576 Gb/s | sign-off's bench, both levels | met |
 | Pilot path latency | at most 256 cycles | 242 cycles at the largest alignment | sign-off's bench | met |
 | Cells, lane | 23,000 estimate (ceiling 69,000) | 24,661 synthesized, 28,328 routed with 410 spares | sign-off, final stage | reported |
-| Cells, top's own | 18,000 estimate (ceiling 54,000) | release 1.3, run fix-2: 44,497 synthesized, 58,715 routed with 1,024 spares | sign-off, final stage | over the estimate, under the ceiling |
+| Cells, top's own | 18,000 estimate (ceiling 54,000) | 43,068 synthesized, 40,035 by sign-off's size check (buffers and ties aside), 58,909 routed with 1,024 spares | sign-off, final stage | over the estimate, under the ceiling |
 | Lane sign-off, all modes | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, `ir` and `goals` open; antenna, levels, faults and record not applicable | sign-off | open |
-| Block sign-off, all modes | SIGNOFF PASS | release 1.3, run fix-2: SIGNOFF OPEN: 30 passed, `ir` open (tool row); release 1.4's block not signed off | sign-off | open |
+| Block sign-off, all modes | SIGNOFF PASS | run mend-2: SIGNOFF OPEN: 29 passed, `ir` open (tool row) and `levels` open while the lane's sign-off is open; antenna, faults and record not applicable | sign-off | open |
 | Valid bits beside their words (release 1.4) | each valid word entered valid, with the old or the new latency | the `delays` run checks every valid word at the ports through three fine-delay and 25 coarse-delay COMMITs; it fails on release 1.3's RTL and passes on 1.4's, at both levels | sign-off's bench, `eco/1.4/02-bench.patch` | met for a change of COARSE or of fine delays; not met for both in one COMMIT (`commit_coarse_and_fine`) |
 | The four function faults of release 1.3 | each case fails on release 1.1's RTL and passes on 1.3's | the align, enables, bist and resets runs pass on 1.4's RTL and netlists | sign-off's bench and gatesim | met |
 | Size of the change, lane | at most 746 cells added and 3,132 nets rerouted | 771 added, 1,081 removed, 2 resized, 1 moved, 2,863 rerouted | sign-off's frozen check and goals | cells not met (`signoff/pending`) |
-| Size of the change, block | at most 297 cells added and 1,032 nets rerouted | not measured at this commit | sign-off's frozen check and goals | open |
-| Frozen against release 1.3 | pins, pin order, outline and placement kept | lane kept; its removed cells (1,081, with the four gone registers) and one resized and moved cell are the listed exceptions; block not measured at this commit | sign-off's frozen check | met |
+| Size of the change, block | at most 297 cells added and 1,032 nets rerouted | 284 added, 90 removed, 4 resized and moved, 984 rerouted | sign-off's frozen check and goals | met |
+| Frozen against release 1.3 | pins, pin order, outline and placement kept | lane kept; its removed cells (1,081, with the four gone registers) and one resized and moved cell are the listed exceptions; block kept, with its 90 removed cells and four cells resized and moved by at most 0.54 um listed | sign-off's frozen check | met |
 | Lane setup and hold | 0 | setup +6.1 ps (SS), hold +8.6 ps (FF) | sign-off | met |
-| Block setup and hold | 0 | release 1.3, run fix-2: sign-off: setup +0.9 ps (SS), hold +2.9 ps (FF); flat timing: setup +0.9 ps in func, capture and mbist, hold +2.9 ps in every mode | sign-off, `scripts/flat_timing.sh` | met on release 1.3 |
+| Block setup and hold | 0 | sign-off: setup +5.4 ps (SS), hold +2.7 ps (FF); flat timing: setup +5.4 ps in func, capture and mbist, hold +2.7 ps in every mode | sign-off, `scripts/flat_timing.sh` | met |
 | Lane utilization | 54% plus or minus 2 points, spares counted | 53.9% | final stage | met |
 | Static IR drop, lane | 0.4% at the workload's power | 0.41043% VDD, 0.40114% VSS | sign-off | not met (`signoff/pending`) |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 20/20; block 29/30 and 19/20 (RTL of release 1.4) | sign-off's mutants check | met |
 | Coverage | 90% of lines and branches | lane 100% and 100%; block 98.9% lines and 96.4% branches (RTL of release 1.4) | sign-off's coverage check | met |
 | Block outline | 2:1, at most 97,100 um2 | 440.64 x 220.32 um, 97,082 um2, unchanged by the ECOs | sign-off's goals | met |
-| Static IR drop, block | 2.0% at the workload's power | release 1.3, run fix-2: flat at the bump map with the lanes' own layouts: 1.905% VDD, 1.962% VSS; sign-off, which takes each lane's current at one node: 3.453% VDD, 3.670% VSS | `scripts/flat_ir.sh`, sign-off | met flat on release 1.3; sign-off's reading is the tool row |
-| Own checks of the block (flat timing, skew, hold buffers, SLVT share, standby power, chains, shift, BIST, four-state reset, scan exception, block model) | as in the specification | release 1.3, run fix-2: 21 of 21 steps passed | `scripts/signoff.sh top` | not run on release 1.4 at this commit |
+| Static IR drop, block | 2.0% at the workload's power | flat at the bump map with the lanes' own layouts: 1.906% VDD, 1.962% VSS (2.382% and 2.453% at 1.25 times the power, against 3%); sign-off, which takes each lane's current at one node: 3.5114% VDD, 3.732% VSS | `scripts/flat_ir.sh`, sign-off | met flat; sign-off's reading is the tool row (`cpr_top_mend:ir`) |
+| Own checks of the block (flat timing, skew, hold buffers, SLVT share, standby power, chains, shift, BIST, four-state reset, scan exception, block model) | as in the specification | run mend-2: 20 of 20 own steps passed beside the sign-off (flat setup +5.4 ps and hold +2.7 ps in every mode, `clk_core` spread at most 83.5 ps against 100 ps, hold buffers 5.89% of the top's cell area and 4.64% of the block's, SLVT 4.58% of the block's cells, standby 13.36% of the workload, 32 chains within 3%, shift 32 of 32, BIST 13 of 13, four-state reset, scan exception, block model, each bad case failing); the sign-off step read SIGNOFF FAIL, on `ir` alone, before its tool row was listed, and SIGNOFF OPEN when run again with it | `scripts/signoff.sh top` | met |
 | Spare population (release 1.2) | about 1.5% of the lane's cells and 1.8% of the top's, every standard cell within about 30 um of a group | lane 410 cells in 26 groups, every cell within 28.1 um; top 1,024 cells in 61 groups, 7 of 57,627 cells 35.0 to 51.5 um from a group (run spare-2); unused by releases 1.3 and 1.4 | `doc/spares.rst` | lane met; block not met for 7 cells (`signoff/pending`) |
 
 ## What is closed and what is open
@@ -107,8 +106,12 @@ release 1.3's RTL and passes on 1.4's; the make stages that lay the mend out
 on release 1.3's databases (`flow/mend.mk`), whose patch stage also removes
 the registers that the new RTL no longer holds and closes their chains,
 hangs new flops behind a released clock gate on that gate's tree, and pads
-the new cells while they are legalized; the 1.4 lane's layout, its frozen
-table and hand-off views (`views/mend/cpr_lane`) and its picture; both
+the new cells while they are legalized, and whose block place stage puts
+the new cells where their nets' bounding boxes are least; the 1.4 layouts of
+the lane and the block, their frozen tables, hand-off views
+(`views/mend/cpr_lane`, `views/mend/cpr_top`) and pictures; the block's setup,
+hold, clock, size and frozen checks and the project's own checks on release
+1.4; both
 levels' sign-off configurations with the same limits and size goals; the
 four function faults of release 1.1, mended in
 release 1.3 (`doc/fix.rst`), whose cases pass on release 1.4's RTL; the
@@ -126,31 +129,24 @@ Open:
   restarts the block's stages from its cones.
 - The lane added 771 cells against its goal of 746, since the timing stage
   added 61 where the goal allowed 36 (`cpr_lane_mend:goals`).
-- The 1.4 block's layout is not finished (`runs/mend-1.rst`). Its timing
-  stage ended at setup -61.9 ps (func and capture) on the path from the
-  delay steps through the new valid tap to `u_coarse.valid_b[1]_reg`, whose
-  gates zigzag along the coarse line and whose nets route at about twice
-  their placement estimate around the released wires. The last repair
-  (`flow/mend_last.sh`), judged on the extracted wires, reads +15.2 ps
-  before each route, and the route of its changed nets took it back to
-  -14.0 ps in its first round. Its later routes, of 40 and then 76 nets
-  once threshold swaps kept their wires, stood at 83 and 71 violations
-  after 15 and 8 passes, at up to 10 minutes a pass, and were stopped. The
-  block has no 1.4 final database, views or sign-off,
-  `signoff/cpr_top_mend_frozen.toml` holds no exceptions, and the own checks
-  have not run on release 1.4. The timing stage was resumed by hand twice
-  with the committed `flow/mend_eco.sh` steps, and has not run from scratch.
-  Next: place the valid tap's levels beside each other before the timing
-  stage, since they zigzag over up to 60 um between neighbours through the
-  band beside the coarse SRAMs where the released wires fill the tracks.
+- The block's `ir` check reads 3.5114% (VDD) and 3.732% (VSS) against 2.0%
+  at the lane terminals, since it takes each lane's whole current at one
+  node, as in every release (`cpr_top_mend:ir`, a tool row); the flat drop
+  of `scripts/flat_ir.sh` stands in and passes.
+- The block's last repair (`flow/mend_last.sh`) passed its input through in
+  run mend-2, since every mode met after the timing stage. Its repair rounds
+  ran only in run mend-1, on the earlier placement, and never came out clean
+  (`runs/mend-1.rst`).
 - A COMMIT that changes COARSE and a fine delay at once gives the words
   inside the fine line at the switch the old c and the new d_k
   (`commit_coarse_and_fine`). Release 1.4 mends the pairing of valid bits and
   data alone, and the `delays` run changes them in separate COMMITs.
 - One uninterrupted `make signoff` of release 1.4 from a fresh clone has not
-  been run. Run mend-1 built the 1.4 lane and block from release 1.3's
-  databases of run fix-2 (ca323e10... and 604e7288...), which the committed
-  rules of the earlier releases find up to date.
+  been run. Runs mend-1 and mend-2 built the 1.4 lane and block from
+  release 1.3's databases of run fix-2 (ca323e10... and 604e7288...), which
+  the committed rules of the earlier releases find up to date; run mend-2
+  built the block from its place stage, on run mend-1's patch, whose stamp
+  is unchanged.
 - 7 of the block's 57,627 released standard cells are 35.0 to 51.5 um from a
   spare group, against the plan's about 30 um (`spare_coverage` in
   `signoff/pending`), as in release 1.2.
@@ -185,9 +181,12 @@ and a comment of `flow/mend_last.tcl`, which CI does not run.
 `make signoff THREADS=8` from a clean checkout has not been timed as a whole.
 In runs clean-7, fix-2 and mend-1, releases 1.0 to 1.2 took 2 h 56 min and
 the 1.3 block about 1 h 20 min, with the 1.3 and 1.4 lanes (about 45 min
-each) and the lane's sign-off beside them. The 1.4 block's route took 24 min,
+each) and the lane's sign-off beside them. In run mend-2 the 1.4 block took
+about 55 min from its place stage to GDS (its route 24 min, its timing stage
+one round of about 17 min), and its sign-off with the own checks beside it
+about 30 min. In run mend-1, on the earlier placement, its route took 24 min,
 its timing stage about 3 h 20 min over three rounds, and each round of its
-last repair 30 to 45 min; its final stage has not run.
+last repair 30 to 45 min, and it had no final stage.
 
 The ECO stage of release 1.0 (`flow/eco.sh` driving `flow/eco.tcl`, `make
 lane-eco` or `make top-eco`) runs on the routed database, one OpenROAD
@@ -220,7 +219,7 @@ Flow targets, each restarting from the stage whose inputs changed:
     make fix-lane-image fix-top-image && scripts/small_picture.sh fix
     make mend-src mend-base mend-lane-synth mend-lane-cones mend-lane-patch mend-lane-route
     make mend-lane-timing mend-lane-final mend-lane-gds mend-lane-abstract mend-top-synth
-    make mend-top-cones mend-top-patch mend-top-route mend-top-timing mend-top-electrical
+    make mend-top-cones mend-top-patch mend-top-place mend-top-route mend-top-timing mend-top-electrical
     make mend-top-last mend-top-final mend-top-gds mend-views
     make mend-lane-image mend-top-image && scripts/small_picture.sh mend
 
@@ -235,9 +234,8 @@ the project's own checks (`scripts/signoff.sh`), each also on its bad input.
 them to the 1.4 folders. `build/cpr_lane` stays release 1.0's, since every
 stage of the 1.0 top hashes its abstract. The block's last repair (`make
 mend-top-last`) fails where any mode still misses setup after its second
-round, as in every run of it so far, and `make signoff` then stops there, so
-that the block's views, STIL, pictures, sign-off and own checks of release
-1.4 do not run.
+round, and `make signoff` would then stop there; in run mend-2 every mode
+met before it, and it passed its input through.
 
 The sign-off configurations of releases 1.1 and 1.2
 (`signoff/cpr_top_eco.toml`, `signoff/cpr_lane_spare.toml`,
