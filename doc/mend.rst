@@ -95,8 +95,8 @@ in the folders ``cpr_lane_mend`` and ``cpr_top_mend``, with the targets named
   the cells settle, then to the median of its nets' bounds, which is the point
   of least half-perimeter length, and legalizes them alone as the patch does.
   A new flop keeps the clock leaf that the patch chose and stays within 5 um
-  in either axis of that leaf's buffer, since a flop 33 um from its leaf
-  read 114 ps of clock slew against 60 ps (run mend-2).
+  in either axis of that leaf's buffer, which keeps its clock slew within
+  the limit.
 - The block's timing stage is ``flow/mend_eco.sh``, release 1.3's with its
   routes made by ``flow/mend_reroute.tcl`` in at most 30 passes. Where a
   route ends with violations, the nets that they name lose their wires and
@@ -168,4 +168,5 @@ cells that the timing repair resized and moved.
 
 The figures are those of run mend-1's patch stages. Sign-off's frozen check
 then counted 771 cells added and 2,863 nets routed again in the lane, against
-goals of 746 and 3,132 (``signoff/pending``).
+goals of 746 and 3,132 (``signoff/pending``), and 284 cells added and 984
+nets routed again in the block (run mend-2), against goals of 297 and 1,032.

@@ -173,10 +173,9 @@ simulations of releases 1.0 and 1.4 with their failing cases, the lane flow
 through repair with the flow check and its failing case, the floorplan and
 scan check, and the early sign-off of the 1.0 lane and block and of the 1.4
 lane and block with the committed views, and ends with a line `N passed, N
-failed`. It took 11.8 minutes on 8 threads from a fresh clone of commit
-291d21c with an empty HOME, at the lowest priority on an otherwise idle
-machine (21 of 21 passed); the later commits change only documents, records
-and a comment of `flow/mend_last.tcl`, which CI does not run.
+failed`. It took 11.3 minutes on 8 threads from a fresh clone of commit
+da08ca7 with an empty HOME, at the lowest priority on an otherwise idle
+machine (21 of 21 passed).
 
 `make signoff THREADS=8` from a clean checkout has not been timed as a whole.
 In runs clean-7, fix-2 and mend-1, releases 1.0 to 1.2 took 2 h 56 min and
